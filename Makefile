@@ -34,7 +34,7 @@ SDC      := $(sort $(wildcard constraints/$(LEVEL).*.sdc))
 ENV      := DESIGN=$(LEVEL) OUT_DIR=$(OUT) FLOW_DIR=flow ENGINE_DIR=$(ENGINE)
 
 .NOTPARALLEL:
-.PHONY: synth floorplan place abstract abstract-corner reports floorplan-check ci-flow all clean FORCE
+.PHONY: synth floorplan place groute route final final-reports bump-sources abstract abstract-corner reports floorplan-check ci-flow all clean FORCE
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -201,13 +201,90 @@ $(OUT)/reports/5_cts.%.metrics: $(OUT)/reports/5_cts.key
 	$(call run,cts_report_$*,$(ENV) MODE=$* $(OPENROAD) flow/cts_report.tcl)
 
 # ---------------------------------------------------------------------------
+# Routing and hand-off files
+# ---------------------------------------------------------------------------
+
+groute: $(OUT)/6_groute.odb
+
+$(OUT)/6_groute.key: $(OUT)/5_cts.odb FORCE
+	$(call stamp,$(OUT)/5_cts.odb $(LEVEL_DEPS) flow/groute.tcl flow/load.tcl $(SDC) $(SETTINGS))
+
+$(OUT)/6_groute.odb: $(OUT)/6_groute.key
+	@mkdir -p $(OUT)/reports
+	$(call run,6_groute_func,$(ENV) MODE=func $(OPENROAD) flow/groute.tcl)
+	$(call run,6_groute_bist,$(ENV) MODE=bist $(OPENROAD) flow/groute.tcl)
+	$(call run,6_groute_shift,$(ENV) MODE=shift $(OPENROAD) flow/groute.tcl)
+
+route: $(OUT)/6_route.odb
+
+$(OUT)/6_route.key: $(OUT)/6_groute.odb FORCE
+	$(call stamp,$(OUT)/6_groute.odb $(LEVEL_DEPS) flow/droute.tcl flow/load.tcl $(SETTINGS))
+
+$(OUT)/6_route.odb: $(OUT)/6_route.key
+	$(call run,6_route,$(ENV) $(OPENROAD) flow/droute.tcl)
+
+final: $(OUT)/6_final.gds
+
+$(OUT)/6_final.key: $(OUT)/6_route.odb FORCE
+	$(call stamp,$(OUT)/6_route.odb $(LEVEL_DEPS) flow/final.tcl flow/load.tcl $(SETTINGS))
+
+$(OUT)/6_final.odb: $(OUT)/6_final.key
+	$(call run,6_final,$(ENV) $(OPENROAD) flow/final.tcl)
+
+# The GDS merges the cells' layouts into the DEF; the SRAM abstracts have no
+# layout and stay empty. Its LEF paths are relative to the DEF's folder.
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x28.lef
+CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ifeq ($(LEVEL),brv_engine)
+GDS_LEFS  := $(CELL_LEFS)
+GDS_FILES := $(CELL_GDS)
+else
+GDS_LEFS  := $(CELL_LEFS) $(VIEWS)/brv_engine.lef
+GDS_FILES := $(CELL_GDS) $(ENGINE)/6_final.gds
+endif
+
+$(OUT)/6_final.gds: $(OUT)/6_final.odb $(filter $(ENGINE)/6_final.gds,$(GDS_FILES))
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(OUT)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(OUT)
+	$(call run,6_gds,env GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -rd design_name=$(LEVEL) \
+	  -rd in_def=$(OUT)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$(OUT)/6_final.gds -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+FINAL_REPORTS := $(foreach mode,$(MODES),$(OUT)/reports/6_final.$(mode).metrics) $(OUT)/6_final.png
+
+final-reports: $(FINAL_REPORTS)
+	@for mode in $(MODES); do echo "-- $$mode"; cat $(OUT)/reports/6_final.$$mode.metrics; done
+
+$(OUT)/reports/6_final.key: $(OUT)/6_final.odb FORCE
+	$(call stamp,$(OUT)/6_final.odb $(LEVEL_DEPS) flow/final_report.tcl flow/load.tcl flow/image.py $(SDC) $(SETTINGS))
+
+$(OUT)/reports/6_final.%.metrics: $(OUT)/reports/6_final.key
+	$(call run,final_report_$*,$(ENV) MODE=$* $(OPENROAD) flow/final_report.tcl)
+
+$(OUT)/6_final.png: $(OUT)/reports/6_final.key
+	$(call run,final_image,$(KLAYOUT) -r flow/image.py -rd def_file=$(OUT)/6_final.def -rd lefs="$(LEFS)" \
+	  -rd png_file=$@ -rd width=900)
+
+# Supply feed points of the top's bumps, committed for sign-off
+bump-sources:
+	$(MAKE) --no-print-directory LEVEL=brv_top $(BUILD)/brv_top/2_floorplan.odb
+	DESIGN=brv_top OUT_DIR=$(BUILD)/brv_top FLOW_DIR=flow ENGINE_DIR=$(ENGINE) SOURCES_STAGE=2_floorplan \
+	  SOURCES_FILE=signoff/brv_top.bumps.toml $(OPENROAD) flow/bump_sources.tcl
+
+# ---------------------------------------------------------------------------
 # Engine views for the top
 # ---------------------------------------------------------------------------
 
 abstract: $(ENGINE)/views/brv_engine.lef $(foreach corner,$(CORNERS),$(ENGINE)/views/brv_engine_$(corner).lib)
 
-$(ENGINE)/abstract.key: $(ENGINE)/3_place.odb FORCE
-	$(call stamp,$(ENGINE)/3_place.odb flow/abstract.tcl flow/load.tcl flow/platform.tcl flow/brv_engine.settings.tcl \
+# Views come from the routed engine; ABSTRACT_STAGE=5_cts lets the top
+# start before the engine is routed.
+ABSTRACT_STAGE ?= 6_final
+
+$(ENGINE)/abstract.key: $(ENGINE)/$(ABSTRACT_STAGE).odb FORCE
+	$(call stamp,$(ENGINE)/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/load.tcl flow/platform.tcl flow/brv_engine.settings.tcl \
 	  constraints/brv_engine.func.sdc constraints/brv_engine.ports.sdc)
 
 $(ENGINE)/views/brv_engine_%.lib: $(ENGINE)/abstract.key
@@ -216,7 +293,7 @@ $(ENGINE)/views/brv_engine_%.lib: $(ENGINE)/abstract.key
 $(ENGINE)/views/brv_engine.lef: $(ENGINE)/views/brv_engine_SS.lib
 
 abstract-corner:
-	$(call run,abstract_$(CORNER),$(ENV) CORNER=$(CORNER) $(OPENROAD) flow/abstract.tcl)
+	$(call run,abstract_$(CORNER),$(ENV) CORNER=$(CORNER) ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) flow/abstract.tcl)
 
 # ---------------------------------------------------------------------------
 # Checks

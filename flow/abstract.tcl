@@ -1,12 +1,18 @@
 # ============================================================================
-# abstract.tcl : placed engine views for the top, one corner
+# abstract.tcl : engine views for the top, one corner
 # ============================================================================
 
-set stage_input 3_place.odb
+set stage_input $::env(ABSTRACT_STAGE).odb
 set timing_view 1
 set corner      $::env(CORNER)
 set corners     [list $corner]
+set routed      [string match 6_* $::env(ABSTRACT_STAGE)]
+
+# Port budgets count from the tree's mean arrival, and the view carries the
+# engine's own insertion delay in every clock arc.
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
+set_propagated_clock [all_clocks]
 
 set views $out_dir/views
 file mkdir $views
@@ -19,7 +25,12 @@ sta::set_recovery_removal_checks_enabled 1
 
 # The mode SDC sets no driving cell on clk, which would otherwise be counted
 # into every arc of the model.
-estimate_parasitics -placement
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 if {$corner eq "SS"} {

@@ -62,14 +62,23 @@ set tap_clock       {}
 
 set rail_width      0.018
 set m5_width        0.120
-set m5_pitch        10.800
+set m5_pitch        10.560
+set m5_offset       2.592
 set m6_width        0.288
-set m6_pitch        5.400
+set m6_pitch        5.760
+set m6_offset       1.280
 set macro_m5_pitch  2.160
+set macro_m5_offset 0.528
 
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
+
+# Outputs of the clock muxes, kept as synthesized
+set clock_mux_nets  {}
+# Register trees delayed to the core tree's mean arrival (clock, root net)
+set delayed_trees   {}
+set delay_buffer    BUFx4f_ASAP7_75t_R
 
 set place_density   0.62
 set welltap_spacing 25

@@ -64,17 +64,37 @@ set tap_clock       tck
 
 set rail_width      0.018
 set m5_width        0.120
-set m5_pitch        10.800
+set m5_pitch        10.560
+set m5_offset       2.592
 set m6_width        0.288
-set m6_pitch        5.400
+set m6_pitch        11.520
+set m6_offset       2.560
+
+# M7 to M9 are placed from the die's corner against the bump map
 set m7_width        0.544
-set m7_pitch        10.800
-set mesh_width      1.600
-set mesh_pitch      25.000
+set m7_spacing      0.160
+set m7_pitch        10.240
+set m7_offset       2.560
+set mesh_width      1.000
+set mesh_spacing    1.000
+set mesh_pitch      4.000
+set m8_offset       1.000
+set m9_offset       4.000
+
+# Bump map: first VDD bump centre from the die's origin, pitch and pad size
+set bump_origin     {15.0 20.0}
+set bump_pitch      50.0
+set bump_pad        16.0
 
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
+
+# Outputs of the clock muxes, kept as synthesized
+set clock_mux_nets  {core_clk ahb_clk}
+# Register trees delayed to the core tree's mean arrival (clock, root net)
+set delayed_trees   {tck tck hclk ahb_clk}
+set delay_buffer    BUFx4f_ASAP7_75t_R
 
 set place_density   0.55
 set welltap_spacing 25

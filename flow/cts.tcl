@@ -30,10 +30,36 @@ unset_case_analysis [get_ports scan_en]
 # ---------------------------------------------------------------------------
 
 if {$build_tree} {
+  set clock_buffer BUFx12f_ASAP7_75t_[lindex $vt_flavours 0]
+  set block [ord::get_db_block]
+
+  # A clock mux is a plain gate, which the tree builder takes for a clock
+  # gate to clone, and it stops there (cloneClockGaters). Each mux drives
+  # one buffer beside it, so that the tree starts below the gate.
+  foreach name $clock_mux_nets {
+    set mux_net  [$block findNet $name]
+    set mux      [[$mux_net getFirstOutput] getInst]
+    $mux setDoNotTouch 0
+    set root     [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${name}_root]
+    set root_net [odb::dbNet_create $block ${name}_tree]
+    $root_net setSigType CLOCK
+    foreach load [$mux_net getITerms] {
+      if {[$load getInst] ne $mux} {
+        $load disconnect
+        $load connect $root_net
+      }
+    }
+    [$root findITerm A] connect $mux_net
+    [$root findITerm Y] connect $root_net
+    lassign [$mux getLocation] x y
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+  }
+  detailed_placement
+
   # The tree builder puts the SRAM clock gates on a macro tree of their own,
   # about 200 ps ahead of the registers. The gates leave the root net for
   # the build and join the register tree after it.
-  set block [ord::get_db_block]
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -47,7 +73,6 @@ if {$build_tree} {
 
   # Clusters of up to 20 sinks over 50 um left 62 ps of slew at typical on
   # some leaves, over the 60 ps that sign-off allows, so they are smaller.
-  set clock_buffer BUFx12f_ASAP7_75t_[lindex $vt_flavours 0]
   clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
     -repair_clock_nets
@@ -157,6 +182,54 @@ if {$build_tree} {
     [$gate findITerm CLK] connect $best_net
     puts [format "clock gate %s on %s, %.1f ps from the target" $name [$best_net getName] $best_error]
   }
+
+  # In shift every register runs on tck, the TAP's directly and the rest
+  # through the muxes and the core tree, which is about 700 ps deeper at SS
+  # with the engines' own insertion. The TAP and AHB trees are delayed by a
+  # chain at their roots to the core registers' mean arrival, so that the
+  # crossings between them need no hold buffers in shift.
+  proc mean_register_arrival {clock_name} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  estimate_parasitics -placement
+  set target [mean_register_arrival clk]
+  foreach {clock_name root_net_name} $delayed_trees {
+    set root_net [$block findNet $root_net_name]
+    set roots {}
+    foreach load [$root_net getITerms] {
+      if {[[[$load getInst] getMaster] getName] eq $clock_buffer} {
+        lappend roots $load
+      }
+    }
+    if {![llength $roots]} {
+      error "no tree root on net $root_net_name"
+    }
+    set index 0
+    while {[mean_register_arrival $clock_name] < $target - 15.0} {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] ${root_net_name}_delay_$index]
+      set delay_net [odb::dbNet_create $block ${root_net_name}_delayed_$index]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect $root_net
+      [$delay findITerm Y] connect $delay_net
+      foreach root $roots {
+        $root disconnect
+        $root connect $delay_net
+      }
+      lassign [[[lindex $roots 0] getInst] getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set root_net $delay_net
+      incr index
+      estimate_parasitics -placement
+    }
+    puts [format "%s tree: %d delay buffers, mean arrival %.1f ps against %.1f" \
+      $clock_name $index [mean_register_arrival $clock_name] $target]
+  }
+  detailed_placement
   global_connect
 }
 

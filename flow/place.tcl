@@ -10,6 +10,12 @@ source $::env(FLOW_DIR)/load.tcl
 # from repair. It is freed here so that its net is buffered for shift.
 unset_case_analysis [get_ports scan_en]
 
+# A clock mux is a plain gate after synthesis. Repair would clone it onto a
+# new clock net, on which the tree builder stops (cloneClockGaters).
+foreach name $clock_mux_nets {
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == output"]]
+}
+
 # Slew and load repair stays in RVT and LVT, so that SLVT is spent only on
 # the paths that need its speed.
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]

@@ -1,0 +1,29 @@
+# ============================================================================
+# final.tcl : fill, checks and hand-off files
+# ============================================================================
+
+set stage_input 6_route.odb
+set corners     {SS}
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+
+# Fill cells carry only the rails, so they go in after routing.
+set fillers {}
+foreach flavour $vt_flavours {
+  lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db      $out_dir/6_final.odb
+write_def     $out_dir/6_final.def
+write_verilog $out_dir/6_final.v
+write_verilog -include_pwr_gnd $out_dir/6_final.pg.v
+
+# Parasitics and constraints for the hand-off, after the database is written
+# because extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/6_final.spef
+write_sdc  $out_dir/6_final.sdc

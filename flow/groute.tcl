@@ -1,0 +1,59 @@
+# ============================================================================
+# groute.tcl : global route, then setup and hold repair by mode
+# ============================================================================
+
+# The func pass routes the design. The bist and shift passes repair their
+# own misses against the routed estimate and update the routes they touch.
+set passes {
+  func  {5_cts.odb          6_groute_func.odb}
+  bist  {6_groute_func.odb  6_groute_bist.odb}
+  shift {6_groute_bist.odb  6_groute.odb}
+}
+lassign [dict get $passes $::env(MODE)] stage_input stage_output
+set first_pass [expr {$::env(MODE) eq "func"}]
+
+set corners {SS FF}
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+if {$first_pass} {
+  set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $out_dir/reports/6_groute.congestion.rpt
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+global_route -start_incremental
+if {$first_pass} {
+  repair_design
+  repair_timing -setup -setup_margin 0
+}
+# The same hold margin as after the tree
+set hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/6_groute.$::env(MODE).congestion.rpt
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $out_dir/$stage_output
