@@ -346,8 +346,10 @@ module eng_slots #(
           slot_busy[s] <= 1'b0;
         end
         slot_done[s] <= done_next[s];
+        // The slot is retried at once when its region moves in the cycle of
+        // the park, because that move came after the check and may be the last.
         if (check_here && check_park) begin
-          slot_sched[s] <= SCHED_WAIT;
+          slot_sched[s] <= region_moved[slot_region[s]] ? SCHED_READY : SCHED_WAIT;
         end else if (issued_here) begin
           slot_sched[s] <= SCHED_NONE;
         end else if (return_valid && return_slot == SLOT_BITS'(s)) begin
