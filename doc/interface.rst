@@ -481,10 +481,9 @@ either form.
      - ERROR at once
    * - core register access in progress when ``rst_n`` asserts
      - ERROR
-   * - any access while ``hresetn`` is low, or in the two ``hclk`` cycles
-       after it rises
-     - no transfer; ``ahb_hreadyout`` is held low by the synchronized reset,
-       so the address phase waits until the slave is out of reset
+   * - address phase in the two ``hclk`` cycles after ``hresetn`` rises
+     - taken, and ``ahb_hreadyout`` is low in its data phase until the slave
+       is out of reset, then the access completes as usual
    * - core register write in progress when ``hresetn`` asserts
      - abandoned, and the write may or may not take effect
    * - TAP access while the core is in reset

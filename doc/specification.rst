@@ -234,7 +234,8 @@ The ports of the top are grouped by die edge. Transfers use valid and ready,
 and a transfer happens at a rising edge of ``clk`` where both are high. A
 source holds its valid and data until the transfer. Every ready output and
 ``vrd_valid`` come from a register, gated low by the domain's synchronized
-reset.
+reset. The exception is ``ahb_hreadyout``, which is high in reset as AHB-Lite
+requires (section 7.2).
 
 ====================  =====  ===================  ==============================================
 Port                  Dir    Edge                 Function
@@ -405,7 +406,10 @@ rst_n    Clears the engines, steering, merge and BIST sequencer. Streams,
 hresetn  Clears the AHB slave, SCRATCH and the hclk side of the AHB
          handshakes, and the core side of those handshakes. Traffic is
          not affected. A BIST request that the core has already taken
-         runs on.
+         runs on. ``ahb_hreadyout`` is high while ``hresetn`` is low. An
+         address phase that completes in the two ``hclk`` cycles after
+         ``hresetn`` rises is kept, and its data phase is extended until
+         the slave is out of reset.
 trst_n   Puts the TAP in Test-Logic-Reset with IDCODE selected, and clears
          both sides of the TAP handshakes. Traffic is not affected.
 =======  =================================================================

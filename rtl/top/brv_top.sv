@@ -191,6 +191,7 @@ module brv_top (
   top_ahb u_ahb (
     .ahb_clk            (ahb_clk),
     .ahb_rst_n          (ahb_rst_n),
+    .bus_rst_n          (hresetn),
     .core_rst_n_ahb     (core_rst_n_ahb),
     .core_alive_ahb     (core_alive_ahb),
     .ahb_hsel           (ahb_hsel),

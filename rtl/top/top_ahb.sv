@@ -6,6 +6,7 @@ module top_ahb (
   // hclk side
   input  logic                                   ahb_clk,
   input  logic                                   ahb_rst_n,
+  input  logic                                   bus_rst_n,
   input  logic                                   core_rst_n_ahb,
   input  logic                                   core_alive_ahb,
 
@@ -64,8 +65,13 @@ module top_ahb (
   // hclk side
   state_t             state;
   state_t             state_next;
+  logic               bus_phase;
   logic               address_phase;
   logic [9:0]         word;
+  logic               phase_write;
+  logic               early_valid;
+  logic [9:0]         early_word;
+  logic               early_write;
   logic               core_word;
   logic               scratch_write;
   logic [31:0]        scratch;
@@ -98,8 +104,31 @@ module top_ahb (
   // ----------------------------------------------------------------------------
 
   // every access is taken as a word, whatever ahb_hsize says
-  assign address_phase = ahb_hsel & ahb_hready & ahb_htrans[1];
-  assign word          = ahb_haddr[11:2];
+  assign bus_phase = ahb_hsel & ahb_hready & ahb_htrans[1];
+
+  // The bus may complete an address phase in the two cycles after hresetn
+  // rises, while the synchronized reset still holds the slave. That phase is
+  // kept here and replayed when the slave leaves reset, and its data phase
+  // waits meanwhile. The flag is cleared from the port, which the bus
+  // releases on an hclk edge.
+  always_ff @(posedge ahb_clk) begin
+    if (!bus_rst_n || ahb_rst_n) begin
+      early_valid <= 1'b0;
+    end else if (bus_phase) begin
+      early_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ahb_clk) begin
+    if (bus_phase && !ahb_rst_n) begin
+      early_word  <= ahb_haddr[11:2];
+      early_write <= ahb_hwrite;
+    end
+  end
+
+  assign address_phase = bus_phase | early_valid;
+  assign word          = early_valid ? early_word : ahb_haddr[11:2];
+  assign phase_write   = early_valid ? early_write : ahb_hwrite;
   assign core_word     = (word >= WORD_CORE_FIRST) && (word <= WORD_CORE_LAST);
 
   // ----------------------------------------------------------------------------
@@ -162,9 +191,9 @@ module top_ahb (
     end
   end
 
-  // The slave holds the bus while its synchronized reset is asserted, so that
-  // no address phase is taken before its registers are out of reset.
-  assign ahb_hreadyout = ready_state & ahb_rst_n;
+  // The ready output is high in reset as AHB requires, and low only while a
+  // kept address phase waits for its replay.
+  assign ahb_hreadyout = (ready_state | !ahb_rst_n) & !early_valid;
 
   // ----------------------------------------------------------------------------
   // hclk registers
@@ -186,7 +215,7 @@ module top_ahb (
       scratch_write <= 1'b0;
       scratch       <= 32'd0;
     end else begin
-      scratch_write <= address_phase && ahb_hwrite && (word == WORD_SCRATCH);
+      scratch_write <= address_phase && phase_write && (word == WORD_SCRATCH);
       if (scratch_write) begin
         scratch <= ahb_hwdata;
       end
@@ -197,7 +226,7 @@ module top_ahb (
     if (!ahb_rst_n) begin
       ahb_hrdata <= 32'd0;
     end else if (address_phase && !core_word) begin
-      ahb_hrdata <= ahb_hwrite ? 32'd0 : local_data;
+      ahb_hrdata <= phase_write ? 32'd0 : local_data;
     end else if (state == WAIT && answered) begin
       ahb_hrdata <= request_write ? 32'd0 : core_data;
     end
@@ -221,7 +250,7 @@ module top_ahb (
     end else begin
       if (state_next == ISSUE) begin
         request_word  <= word[3:0];
-        request_write <= ahb_hwrite;
+        request_write <= phase_write;
       end
       if (state == ISSUE && core_alive_ahb) begin
         request_data <= ahb_hwdata[2:0];
