@@ -107,8 +107,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -116,7 +116,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M5 straps over the SRAMs cross their M4 rails.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
   -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing 0.072 -pitch $macro_m5_pitch -offset $macro_m5_offset
+add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing 0.072 -pitch $macro_m5_pitch -offset $macro_m5_offset -starts_with POWER
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

@@ -2,7 +2,7 @@
 # brv_top.toml : sign-off configuration of the block top
 # ============================================================================
 
-include = "signoff/brv_top.limits.toml"
+include = ["signoff/brv_top.limits.toml", "signoff/brv_top.bumps.toml"]
 design  = "design.json"
 
 [files]
