@@ -201,6 +201,28 @@ $(OUT)/reports/5_cts.%.metrics: $(OUT)/reports/5_cts.key
 	$(call run,cts_report_$*,$(ENV) MODE=$* $(OPENROAD) flow/cts_report.tcl)
 
 # ---------------------------------------------------------------------------
+# Four-state simulation
+# ---------------------------------------------------------------------------
+
+.PHONY: fourstate
+
+FOURSTATE_CYCLES ?= 1000
+
+# The top's netlist holds the engine as a black box, so the engine's is linked.
+ifeq ($(LEVEL),brv_engine)
+FOURSTATE_DEPS := $(OUT)/1_synth.v
+else
+FOURSTATE_DEPS := $(OUT)/1_synth.v $(ENGINE)/1_synth.v
+$(ENGINE)/1_synth.v: FORCE
+	$(MAKE) --no-print-directory LEVEL=brv_engine synth
+endif
+
+fourstate: $(FOURSTATE_DEPS)
+	$(call run,fourstate,python3 scripts/fourstate_sim.py --level $(LEVEL) --build $(BUILD) \
+	  --cycles $(FOURSTATE_CYCLES))
+	@grep "^fourstate" $(OUT)/logs/fourstate.log
+
+# ---------------------------------------------------------------------------
 # Engine views for the top
 # ---------------------------------------------------------------------------
 
