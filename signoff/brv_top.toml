@@ -64,3 +64,14 @@ modes     = ["shift"]
 input_pct = [0.0, 40.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
+
+# unused state codes
+[[coverage.exclude]]
+module = "top_ahb"
+text   = ["default: begin"]
+reason = "the response state holds one of its five codes from reset on, so the arm for the three unused codes of its 3-bit register is never entered"
+
+[[coverage.exclude]]
+module = "top_bist"
+text   = ["default: begin"]
+reason = "the sequencer state holds one of its six codes from reset on, so the arm for the two unused codes of its 3-bit register is never entered"
