@@ -190,9 +190,10 @@ $(OUT)/5_cts.key: $(OUT)/4_scan.odb FORCE
 
 # The tree is built in the func pass; each later mode repairs its own hold.
 $(OUT)/5_cts.odb: $(OUT)/5_cts.key
-	$(call run,5_cts_func,$(ENV) MODE=func $(OPENROAD) flow/cts.tcl)
-	$(call run,5_cts_bist,$(ENV) MODE=bist $(OPENROAD) flow/cts.tcl)
-	$(call run,5_cts_shift,$(ENV) MODE=shift $(OPENROAD) flow/cts.tcl)
+	$(call run,5_cts_func,$(ENV) PASS=func $(OPENROAD) flow/cts.tcl)
+	$(call run,5_cts_bist,$(ENV) PASS=bist $(OPENROAD) flow/cts.tcl)
+	$(call run,5_cts_shift,$(ENV) PASS=shift $(OPENROAD) flow/cts.tcl)
+	$(call run,5_cts_setup,$(ENV) PASS=setup $(OPENROAD) flow/cts.tcl)
 
 $(OUT)/reports/5_cts.key: $(OUT)/5_cts.odb FORCE
 	$(call stamp,$(OUT)/5_cts.odb $(LEVEL_DEPS) flow/cts_report.tcl flow/load.tcl $(SDC) $(SETTINGS))
@@ -211,9 +212,10 @@ $(OUT)/6_groute.key: $(OUT)/5_cts.odb FORCE
 
 $(OUT)/6_groute.odb: $(OUT)/6_groute.key
 	@mkdir -p $(OUT)/reports
-	$(call run,6_groute_func,$(ENV) MODE=func $(OPENROAD) flow/groute.tcl)
-	$(call run,6_groute_bist,$(ENV) MODE=bist $(OPENROAD) flow/groute.tcl)
-	$(call run,6_groute_shift,$(ENV) MODE=shift $(OPENROAD) flow/groute.tcl)
+	$(call run,6_groute_func,$(ENV) PASS=func $(OPENROAD) flow/groute.tcl)
+	$(call run,6_groute_bist,$(ENV) PASS=bist $(OPENROAD) flow/groute.tcl)
+	$(call run,6_groute_shift,$(ENV) PASS=shift $(OPENROAD) flow/groute.tcl)
+	$(call run,6_groute_setup,$(ENV) PASS=setup $(OPENROAD) flow/groute.tcl)
 
 route: $(OUT)/6_route.odb
 

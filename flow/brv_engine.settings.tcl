@@ -76,10 +76,6 @@ set macro_m5_offset 0.528
 
 # Outputs of the clock muxes, kept as synthesized
 set clock_mux_nets  {}
-# Register trees delayed to the core tree's mean arrival (clock, root net)
-set delayed_trees   {}
-set delay_buffer    BUFx4f_ASAP7_75t_R
-
 set place_density   0.62
 set welltap_spacing 25
 

@@ -92,10 +92,6 @@ set bump_pad        16.0
 
 # Outputs of the clock muxes, kept as synthesized
 set clock_mux_nets  {core_clk ahb_clk}
-# Register trees delayed to the core tree's mean arrival (clock, root net)
-set delayed_trees   {tck tck hclk ahb_clk}
-set delay_buffer    BUFx4f_ASAP7_75t_R
-
 set place_density   0.55
 set welltap_spacing 25
 

@@ -4,14 +4,17 @@
 
 # The tree is built in the func pass. The bist and shift passes repair
 # their own hold misses (port and reset paths that func does not time) on
-# the database of the pass before.
+# the database of the pass before. Hold buffers of the shift ports can cost
+# func setup, so a last func pass repairs setup again.
 set passes {
-  func  {4_scan.odb     5_cts_func.odb}
-  bist  {5_cts_func.odb 5_cts_bist.odb}
-  shift {5_cts_bist.odb 5_cts.odb}
+  func  {func  4_scan.odb      5_cts_func.odb}
+  bist  {bist  5_cts_func.odb  5_cts_bist.odb}
+  shift {shift 5_cts_bist.odb  5_cts_shift.odb}
+  setup {func  5_cts_shift.odb 5_cts.odb}
 }
-lassign [dict get $passes $::env(MODE)] stage_input stage_output
-set build_tree [expr {$::env(MODE) eq "func"}]
+lassign [dict get $passes $::env(PASS)] ::env(MODE) stage_input stage_output
+set build_tree [expr {$::env(PASS) eq "func"}]
+set repair_setup [expr {$::env(PASS) in {func setup}}]
 
 set corners {SS FF}
 set ::clock_tree_built [expr {!$build_tree}]
@@ -182,54 +185,6 @@ if {$build_tree} {
     [$gate findITerm CLK] connect $best_net
     puts [format "clock gate %s on %s, %.1f ps from the target" $name [$best_net getName] $best_error]
   }
-
-  # In shift every register runs on tck, the TAP's directly and the rest
-  # through the muxes and the core tree, which is about 700 ps deeper at SS
-  # with the engines' own insertion. The TAP and AHB trees are delayed by a
-  # chain at their roots to the core registers' mean arrival, so that the
-  # crossings between them need no hold buffers in shift.
-  proc mean_register_arrival {clock_name} {
-    set arrivals {}
-    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  }
-  estimate_parasitics -placement
-  set target [mean_register_arrival clk]
-  foreach {clock_name root_net_name} $delayed_trees {
-    set root_net [$block findNet $root_net_name]
-    set roots {}
-    foreach load [$root_net getITerms] {
-      if {[[[$load getInst] getMaster] getName] eq $clock_buffer} {
-        lappend roots $load
-      }
-    }
-    if {![llength $roots]} {
-      error "no tree root on net $root_net_name"
-    }
-    set index 0
-    while {[mean_register_arrival $clock_name] < $target - 15.0} {
-      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] ${root_net_name}_delay_$index]
-      set delay_net [odb::dbNet_create $block ${root_net_name}_delayed_$index]
-      $delay_net setSigType CLOCK
-      [$delay findITerm A] connect $root_net
-      [$delay findITerm Y] connect $delay_net
-      foreach root $roots {
-        $root disconnect
-        $root connect $delay_net
-      }
-      lassign [[[lindex $roots 0] getInst] getLocation] x y
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
-      set root_net $delay_net
-      incr index
-      estimate_parasitics -placement
-    }
-    puts [format "%s tree: %d delay buffers, mean arrival %.1f ps against %.1f" \
-      $clock_name $index [mean_register_arrival $clock_name] $target]
-  }
-  detailed_placement
   global_connect
 }
 
@@ -253,7 +208,9 @@ report_tns
 # Timing repair
 # ---------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 0
+if {$repair_setup} {
+  repair_timing -setup -setup_margin 0
+}
 
 # Hold keeps a few ps in hand at every corner, because a placed engine reads
 # hold 4 to 6 ps worse in flat timing than alone.

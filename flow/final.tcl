@@ -9,7 +9,7 @@ source $::env(FLOW_DIR)/load.tcl
 
 # Fill cells carry only the rails, so they go in after routing.
 set fillers {}
-foreach flavour $vt_flavours {
+foreach flavour $repair_flavours {
   lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
 }
 filler_placement $fillers

@@ -3,14 +3,17 @@
 # ============================================================================
 
 # The func pass routes the design. The bist and shift passes repair their
-# own misses against the routed estimate and update the routes they touch.
+# own misses against the routed estimate and update the routes they touch,
+# and a last func pass repairs the setup that their buffers cost.
 set passes {
-  func  {5_cts.odb          6_groute_func.odb}
-  bist  {6_groute_func.odb  6_groute_bist.odb}
-  shift {6_groute_bist.odb  6_groute.odb}
+  func  {func  5_cts.odb           6_groute_func.odb}
+  bist  {bist  6_groute_func.odb   6_groute_bist.odb}
+  shift {shift 6_groute_bist.odb   6_groute_shift.odb}
+  setup {func  6_groute_shift.odb  6_groute.odb}
 }
-lassign [dict get $passes $::env(MODE)] stage_input stage_output
-set first_pass [expr {$::env(MODE) eq "func"}]
+lassign [dict get $passes $::env(PASS)] ::env(MODE) stage_input stage_output
+set first_pass   [expr {$::env(PASS) eq "func"}]
+set repair_setup [expr {$::env(PASS) in {func setup}}]
 
 set corners {SS FF}
 set ::clock_tree_built 1
@@ -37,16 +40,24 @@ report_tns
 # Timing repair
 # ---------------------------------------------------------------------------
 
-global_route -start_incremental
-if {$first_pass} {
-  repair_design
-  repair_timing -setup -setup_margin 0
-}
-# The same hold margin as after the tree
+# Rerouting the repaired nets moves their estimate, so repair runs a second
+# round on the new routes.
 set hold_margin 6
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/reports/6_groute.$::env(MODE).congestion.rpt
+foreach round {1 2} {
+  global_route -start_incremental
+  if {$first_pass && $round == 1} {
+    repair_design
+  }
+  if {$repair_setup} {
+    repair_timing -setup -setup_margin 0
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/reports/6_groute.$::env(PASS).congestion.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+}
 global_connect
 check_placement -verbose
 
