@@ -241,6 +241,61 @@ ci-flow:
 	done
 
 # ---------------------------------------------------------------------------
+# Own figures and flat timing
+# ---------------------------------------------------------------------------
+
+.PHONY: figures netlist flat-timing
+
+# Utilization, SLVT share and clock arrivals, one session for each corner.
+# A routed database needs FIGURES_SPEF, with CORNER standing for the corner.
+FIGURES_ODB     ?= $(OUT)/5_cts.odb
+FIGURES_SPEF    ?=
+FIGURES_CORNERS ?= SS FF
+FIGURES_LIMITS   = TARGET_UTIL_PCT=$(TARGET_UTIL_PCT) UTIL_TOLERANCE=$(UTIL_TOLERANCE) \
+                   MAX_SLVT_PCT=$(MAX_SLVT_PCT) MAX_SKEW_PCT=$(MAX_SKEW_PCT)
+
+figures:
+	@mkdir -p $(OUT)/reports $(OUT)/logs
+	@status=0; for corner in $(FIGURES_CORNERS); do \
+	  report=$(OUT)/reports/figures.$$corner.rpt; log=$(OUT)/logs/figures_$$corner.log; rm -f $$report; \
+	  echo "[$(LEVEL)] figures $$corner"; start=$$(date +%s); \
+	  $(ENV) $(FIGURES_LIMITS) CORNER=$$corner FIGURES_ODB=$(FIGURES_ODB) \
+	    FIGURES_SPEF=$$(echo "$(FIGURES_SPEF)" | sed "s/CORNER/$$corner/g") FIGURES_REPORT=$$report \
+	    $(OPENROAD) flow/figures.tcl > $$log 2>&1 || status=1; \
+	  echo "figures_$$corner $$(( $$(date +%s) - start )) s" >> $(OUT)/logs/times.txt; \
+	  if [ -f $$report ]; then cat $$report; else grep -E "^(Error|\[ERROR)" $$log || tail -5 $$log; fi; \
+	done; exit $$status
+
+# Netlist of a stage database, to link flat before the sign-off netlists exist
+NETLIST_ODB ?= $(OUT)/5_cts.odb
+
+netlist:
+	$(ENV) NETLIST_ODB=$(NETLIST_ODB) NETLIST_FILE=$(basename $(NETLIST_ODB)).v $(OPENROAD) flow/netlist.tcl
+
+# Flat timing of the top with its eight engines, one sta session for each
+# corner and mode. A SPEF given as none is left out, for ideal wires.
+FLAT_TOP_NETLIST    ?= $(BUILD)/signoff/brv_top/layout/final.v
+FLAT_ENGINE_NETLIST ?= $(BUILD)/signoff/brv_engine/layout/final.v
+FLAT_TOP_SPEF       ?= $(BUILD)/signoff/brv_top/parasitics/CORNER.spef
+FLAT_ENGINE_SPEF    ?= $(BUILD)/signoff/brv_engine/parasitics/CORNER.spef
+FLAT_CORNERS        ?= SS FF
+FLAT_MODES          ?= $(MODES)
+FLAT_OUT            ?= $(BUILD)/flat
+HIER_REPORT         ?=
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)/logs
+	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  log=$(FLAT_OUT)/logs/$$mode.$$corner.log; rm -f $(FLAT_OUT)/$$mode.$$corner.metrics; \
+	  echo "[flat] $$mode $$corner"; \
+	  FLOW_DIR=flow CORNER=$$corner MODE=$$mode TOP_NETLIST=$(FLAT_TOP_NETLIST) ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
+	    TOP_SPEF=$(FLAT_TOP_SPEF) ENGINE_SPEF=$(FLAT_ENGINE_SPEF) FLAT_OUT=$(FLAT_OUT) HIER_REPORT=$(HIER_REPORT) \
+	    sta -threads 2 -no_splash -exit flow/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  if [ -f $(FLAT_OUT)/$$mode.$$corner.metrics ]; then cat $(FLAT_OUT)/$$mode.$$corner.metrics; \
+	  else grep -E "^Error" $$log || tail -5 $$log; fi; \
+	done; done; exit $$status
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
