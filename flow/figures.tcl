@@ -278,11 +278,17 @@ proc engine_tree {} {
   set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
   set tree {}
   foreach side {min max} {
-    set start [string first "timing_type : ${side}_clock_tree_path" $text]
-    if {$start < 0 || ![regexp -start $start {cell_rise[^\{]*\{[^\}]*values\s*\(\s*"([-0-9.eE]+)} $text -> value]} {
+    if {![regexp -indices "timing_type\\s*:\\s*\"?${side}_clock_tree_path" $text where]
+        || ![regexp -start [lindex $where 1] {cell_rise[^\{]*\{[^\}]*values\s*\(([^\)]*)\)} $text -> table]} {
       error "no ${side}_clock_tree_path arc in $file, so the engine's insertion delay is unknown"
     }
-    lappend tree [expr {$value * $scale}]
+    set values [regexp -all -inline {[-0-9.eE+]+} [string map {\" " " , " " \\ " "} $table]]
+    lappend tree [expr {[tcl::mathfunc::$side {*}$values] * $scale}]
+  }
+
+  # A view written with ideal clocks carries no tree.
+  if {[lindex $tree 1] <= 0} {
+    error "$file gives the engine no insertion delay"
   }
   return $tree
 }

@@ -1,0 +1,6 @@
+# ============================================================================
+# netlist.tcl : Verilog netlist of a stage database
+# ============================================================================
+
+read_db $::env(NETLIST_ODB)
+write_verilog $::env(NETLIST_FILE)
