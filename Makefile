@@ -34,7 +34,7 @@ SDC      := $(sort $(wildcard constraints/$(LEVEL).*.sdc))
 ENV      := DESIGN=$(LEVEL) OUT_DIR=$(OUT) FLOW_DIR=flow ENGINE_DIR=$(ENGINE)
 
 .NOTPARALLEL:
-.PHONY: synth floorplan place groute route final final-reports bump-sources abstract abstract-corner reports floorplan-check ci-flow all clean FORCE
+.PHONY: signoff synth floorplan place groute route eco final final-reports bump-sources abstract abstract-corner reports floorplan-check ci-flow all clean FORCE
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -225,10 +225,18 @@ $(OUT)/6_route.key: $(OUT)/6_groute.odb FORCE
 $(OUT)/6_route.odb: $(OUT)/6_route.key
 	$(call run,6_route,$(ENV) $(OPENROAD) flow/droute.tcl)
 
+eco: $(OUT)/6_eco.odb
+
+$(OUT)/6_eco.key: $(OUT)/6_route.odb FORCE
+	$(call stamp,$(OUT)/6_route.odb $(LEVEL_DEPS) flow/eco.tcl flow/load.tcl $(SDC) $(SETTINGS))
+
+$(OUT)/6_eco.odb: $(OUT)/6_eco.key
+	$(call run,6_eco,$(ENV) $(OPENROAD) flow/eco.tcl)
+
 final: $(OUT)/6_final.gds
 
-$(OUT)/6_final.key: $(OUT)/6_route.odb FORCE
-	$(call stamp,$(OUT)/6_route.odb $(LEVEL_DEPS) flow/final.tcl flow/load.tcl $(SETTINGS))
+$(OUT)/6_final.key: $(OUT)/6_eco.odb FORCE
+	$(call stamp,$(OUT)/6_eco.odb $(LEVEL_DEPS) flow/final.tcl flow/load.tcl $(SETTINGS))
 
 $(OUT)/6_final.odb: $(OUT)/6_final.key
 	$(call run,6_final,$(ENV) $(OPENROAD) flow/final.tcl)
@@ -414,8 +422,26 @@ ci:
 	$(SIGNOFF_CI) signoff/brv_top.toml --early $(BUILD)/brv_top/1_synth.v --out $(BUILD)/signoff/ci_brv_top_early
 
 all:
-	$(MAKE) --no-print-directory LEVEL=brv_engine place abstract
-	$(MAKE) --no-print-directory LEVEL=brv_top place
+	$(MAKE) --no-print-directory LEVEL=brv_engine final final-reports abstract
+	$(MAKE) --no-print-directory LEVEL=brv_top final final-reports
+
+# Every level from the checkout to GDS, sign-off at each level, then the
+# project's own checks. A failing check does not stop the ones after it;
+# the last line says whether any failed.
+SIGNOFF_RUN := signoff run -j 8
+
+signoff: all
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/brv_engine.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/brv_top.toml || status=1; \
+	for level in brv_engine brv_top; do \
+	  $(MAKE) --no-print-directory LEVEL=$$level scan-sim SIM_STAGE=6_final || status=1; \
+	  $(MAKE) --no-print-directory LEVEL=$$level fourstate || status=1; \
+	  $(MAKE) --no-print-directory LEVEL=$$level figures FIGURES_ODB=$(BUILD)/$$level/6_final.odb \
+	    FIGURES_SPEF=$(BUILD)/signoff/$$level/parasitics/CORNER.spef || status=1; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing HIER_REPORT=$(BUILD)/signoff/brv_top/report.json || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: some checks failed"; exit 1; fi
 
 clean:
 	rm -rf $(OUT)

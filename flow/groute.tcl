@@ -41,15 +41,17 @@ report_tns
 # ---------------------------------------------------------------------------
 
 # Rerouting the repaired nets moves their estimate, so repair runs a second
-# round on the new routes.
-set hold_margin 6
+# round on the new routes. The routed engine read 44 ps worse after
+# extraction than at global route, which the setup margin covers.
+set hold_margin  6
+set setup_margin 40
 foreach round {1 2} {
   global_route -start_incremental
   if {$first_pass && $round == 1} {
     repair_design
   }
   if {$repair_setup} {
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $setup_margin
   }
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -10,6 +10,12 @@ synth = "build/brv_top/1_synth.v"
 odb   = "build/brv_top/6_final.odb"
 gds   = "build/brv_top/6_final.gds"
 
+# verdict bits that the format fixes
+[[allow]]
+what   = "constant_output"
+names  = ["vrd_data[0]", "vrd_data[1]", "vrd_data[7]"]
+reason = "bits 1:0 of a verdict are zero by its format, and bit 7 is the top bit of a status code whose largest value is 5"
+
 # timing modes
 [[mode]]
 name = "func"

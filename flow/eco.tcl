@@ -1,0 +1,56 @@
+# ============================================================================
+# eco.tcl : threshold-voltage swaps on the routed database
+# ============================================================================
+
+set stage_input 6_route.odb
+set corners     {SS FF}
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Parasitics of the routed nets
+# ---------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/6_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/6_route.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Only threshold-voltage swaps: the flavours of a cell share one layout, so
+# the routed wires stay as they are and no net is routed again.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation]]
+}
+
+# The global router watches every master swap once it holds routes.
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp
+global_route -end_incremental
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "eco: new instance $name"
+  }
+  if {[dict get $before $name] ne [list [[$inst getMaster] getWidth] [$inst getLocation]]} {
+    error "eco: $name changed its footprint or place"
+  }
+}
+check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $out_dir/6_eco.odb
