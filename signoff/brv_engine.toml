@@ -16,6 +16,14 @@ what   = "constant_output"
 names  = ["vrd_data[0]", "vrd_data[1]", "vrd_data[7]"]
 reason = "bits 1:0 of a verdict are zero by its format, and bit 7 is the top bit of a status code whose largest value is 5"
 
+# reset entry
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage1_reg", "u_reset_sync.stage2_reg"]
+modes  = ["func", "bist"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer"
+
 # timing modes
 [[mode]]
 name = "func"
