@@ -678,6 +678,22 @@ module eng_sched #(
   // ----------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Checks wait for a reset sampled low at a clock edge. Any register can
+  // start at any value in gate-level simulation, so a low reset writes a
+  // 32-bit mark that an all-ones, all-zeros or random start almost never holds.
+  localparam logic [31:0] RESET_MARK = 32'hA5C3_3C5A;
+
+  logic [31:0] reset_mark;
+  logic        checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= RESET_MARK;
+    end
+  end
+
+  assign checking = rst_n && reset_mark == RESET_MARK;
+
   logic                  mismatch_valid;
   logic [SLOT_BITS-1:0]  mismatch_slot;
   logic [1:0]            mismatch_alternative;
@@ -690,13 +706,13 @@ module eng_sched #(
   assign read_slot            = pick.slot;
   assign read_alternative     = pick.alternative;
 
-  cancel_gate : assert property (@(posedge clk) disable iff (!rst_n)
+  cancel_gate : assert property (@(posedge clk) disable iff (!checking)
     mismatch_valid |-> !(read_valid && read_slot == mismatch_slot && read_alternative == mismatch_alternative));
 
-  failed_read : assert property (@(posedge clk) disable iff (!rst_n)
+  failed_read : assert property (@(posedge clk) disable iff (!checking)
     read_valid && slot_epoch[read_slot] == pick.epoch |-> !slot_failed[read_slot][read_alternative]);
 
-  claim_free : assert property (@(posedge clk) disable iff (!rst_n)
+  claim_free : assert property (@(posedge clk) disable iff (!checking)
     bank_claim |=> !read_valid);
 `endif
 

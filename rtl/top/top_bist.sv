@@ -248,7 +248,25 @@ module top_bist (
   // Assertions
   // ----------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n) $stable(bist_sel) || &idle)
+`ifndef SYNTHESIS
+  // Checks wait for a reset sampled low at a clock edge. Any register can
+  // start at any value in gate-level simulation, so a low reset writes a
+  // 32-bit mark that an all-ones, all-zeros or random start almost never holds.
+  localparam logic [31:0] RESET_MARK = 32'hA5C3_3C5A;
+
+  logic [31:0] reset_mark;
+  logic        checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= RESET_MARK;
+    end
+  end
+
+  assign checking = rst_n && reset_mark == RESET_MARK;
+
+  assert property (@(posedge clk) disable iff (!checking) $stable(bist_sel) || &idle)
     else $error("BIST select changed while an engine was busy");
+`endif
 
 endmodule

@@ -155,12 +155,30 @@ module top_steer_port #(
   // Assertions
   // ----------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks wait for a reset sampled low at a clock edge. Any register can
+  // start at any value in gate-level simulation, so a low reset writes a
+  // 32-bit mark that an all-ones, all-zeros or random start almost never holds.
+  localparam logic [31:0] RESET_MARK = 32'hA5C3_3C5A;
+
+  logic [31:0] reset_mark;
+  logic        checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= RESET_MARK;
+    end
+  end
+
+  assign checking = rst_n && reset_mark == RESET_MARK;
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (!rst_n) credit[e] <= 3'(DEPTH))
+    assert property (@(posedge clk) disable iff (!checking) credit[e] <= 3'(DEPTH))
       else $error("credit counter of engine %0d above the queue depth", e);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !accept || count_after_pop != 2'd2)
+  assert property (@(posedge clk) disable iff (!checking) !accept || count_after_pop != 2'd2)
     else $error("west port register overrun");
+`endif
 
 endmodule

@@ -77,13 +77,31 @@ module top_verdict_queue (
   // Assertions
   // ----------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n) !push || count != 3'(DEPTH))
+`ifndef SYNTHESIS
+  // Checks wait for a reset sampled low at a clock edge. Any register can
+  // start at any value in gate-level simulation, so a low reset writes a
+  // 32-bit mark that an all-ones, all-zeros or random start almost never holds.
+  localparam logic [31:0] RESET_MARK = 32'hA5C3_3C5A;
+
+  logic [31:0] reset_mark;
+  logic        checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= RESET_MARK;
+    end
+  end
+
+  assign checking = rst_n && reset_mark == RESET_MARK;
+
+  assert property (@(posedge clk) disable iff (!checking) !push || count != 3'(DEPTH))
     else $error("verdict queue overrun");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid)
+  assert property (@(posedge clk) disable iff (!checking) !pop || head_valid)
     else $error("verdict queue underrun");
 
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid == (count != 3'd0))
+  assert property (@(posedge clk) disable iff (!checking) head_valid == (count != 3'd0))
     else $error("verdict queue head flag out of step");
+`endif
 
 endmodule
