@@ -76,6 +76,9 @@ set macro_m5_offset 0.528
 
 # Outputs of the clock muxes, kept as synthesized
 set clock_mux_nets  {}
+# Register branches delayed to the core tree's mean arrival (clock, net)
+set delayed_branches {}
+
 set place_density   0.62
 set welltap_spacing 25
 

@@ -92,6 +92,9 @@ set bump_pad        16.0
 
 # Outputs of the clock muxes, kept as synthesized
 set clock_mux_nets  {core_clk ahb_clk}
+# Register branches delayed to the core tree's mean arrival (clock, net)
+set delayed_branches {tck tck_regs}
+
 set place_density   0.55
 set welltap_spacing 25
 

@@ -185,6 +185,50 @@ if {$build_tree} {
     [$gate findITerm CLK] connect $best_net
     puts [format "clock gate %s on %s, %.1f ps from the target" $name [$best_net getName] $best_error]
   }
+
+  # In shift the TAP's registers run on tck directly and every other
+  # register on tck through the muxes and the core tree, about 700 ps later
+  # at SS. The shift budgets of the TAP's ports count from the mean arrival
+  # of all of them, so the TAP's branch gets a chain of buffers that brings
+  # its registers to the core registers' mean.
+  proc mean_register_arrival {clock_name} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  foreach {clock_name branch_name} $delayed_branches {
+    estimate_parasitics -placement
+    set target [mean_register_arrival clk]
+    set branch [$block findNet $branch_name]
+    if {$branch eq "NULL"} {
+      error "no clock branch $branch_name"
+    }
+    set loads [$branch getITerms]
+    set loads [lsearch -all -inline -not -exact $loads [$branch getFirstOutput]]
+    lassign [[[$branch getFirstOutput] getInst] getLocation] x y
+    set index 0
+    while {[mean_register_arrival $clock_name] < $target - 15.0} {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${branch_name}_delay_$index]
+      set delayed [odb::dbNet_create $block ${branch_name}_delayed_$index]
+      $delayed setSigType CLOCK
+      [$delay findITerm A] connect $branch
+      [$delay findITerm Y] connect $delayed
+      foreach load $loads {
+        $load disconnect
+        $load connect $delayed
+      }
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set branch $delayed
+      incr index
+      estimate_parasitics -placement
+    }
+    puts [format "%s branch: %d buffers, mean arrival %.1f ps against %.1f" \
+      $clock_name $index [mean_register_arrival $clock_name] $target]
+    detailed_placement
+  }
   global_connect
 }
 
