@@ -92,8 +92,9 @@ its severity, the fix and the test or run that covers it.
        waits for bytes during the drain resolves EVICTED, because the bench
        showed that the drain could otherwise wait for ever.
      - ``+test=bist`` with a start from AHB during traffic and a TAP start
-       during the run, and the assertion in ``top_bist`` that the select
-       changes only while every engine is idle.
+       during the run, a start from an idle block with one slot waiting for
+       bytes, and the assertion in ``top_bist`` that the select changes only
+       while every engine is idle.
    * - R6
      - ``rst_n`` is held low while the AHB reads a core register. The
        handshake never completes and ``ahb_hreadyout`` stays low. A pulse
@@ -159,6 +160,66 @@ its severity, the fix and the test or run that covers it.
        set from the first placed run.
      - The floorplan check script (utilization) on the placed and routed
        engine.
+   * - R12
+     - All four regions of an engine are held and the closed one has a
+       decided slot that retires behind a slot of an open stream waiting for
+       bytes. A first beat that takes the closed region and waits for that
+       slot to retire blocks the bytes that the waiting slot needs, which
+       follow it on the payload port, and every engine stops.
+     - serious
+     - A beat that takes a region waits only for reads in flight in that
+       region, never for retirement (section 2.5).
+     - ``+test=streams``, first-beat phase: the run must drain, and the
+       waiting slot must match once its bytes arrive.
+   * - R13
+     - A single stream sends a beat every cycle to one engine. The writes
+       hold every window bank, a candidate's reads do not issue, and the
+       stream overwrites its capture before the compare, so a capture that
+       was held at acceptance gives WINDOW or a false verdict.
+     - serious
+     - A beat waits rather than overwrite a line that an allocated slot has
+       still to read, and a capture held at allocation is compared
+       (section 2.5).
+     - ``+test=streams``, burst phase: 192 beats back to back with a
+       candidate accepted at offset 1,040 that must match.
+   * - R14
+     - A first beat waits in the engine for its region while a candidate of
+       the same stream arrives on the candidate port. The candidate is
+       looked up first and gives NOTHELD, or is compared with an older
+       stream of the same ID, and a first beat that takes a free region
+       leaves two regions with one ID.
+     - serious
+     - The wait of a first beat is bounded by reads in flight, so a
+       candidate accepted 32 cycles or more after the beat sees the new
+       stream. A first beat takes the region that holds its ID, open or
+       closed (section 2.5).
+     - ``+test=streams``, first-beat order phase: a candidate 40 cycles
+       after a first beat queued behind 256 reads, and an ID reused with
+       free regions and with a full table.
+   * - R15
+     - ``hresetn`` rises and the master's first access follows at once,
+       while ``ahb_hready`` is high from another slave. The address phase
+       completes while this slave still holds its synchronized reset, the
+       access is not taken and the data phase ends with OKAY, so a write is
+       lost. A bench that ties ``ahb_hready`` to ``ahb_hreadyout`` hides it.
+     - serious
+     - ``ahb_hreadyout`` is high in reset, and an address phase that
+       completes at any edge after ``hresetn`` rises is carried out, with
+       wait states until the slave is ready (sections 3 and 7.2).
+     - ``+test=resets``, last phase: a write and a read in each of the
+       first four ``hclk`` cycles after ``hresetn`` with ``ahb_hready``
+       held high by another slave.
+   * - R16
+     - A stream of 2,056 bytes ends with a beat of 8 bytes that wraps into
+       line 0. The whole line is written, so offsets 8 to 15 are lost, but a
+       held count that saturates at 2,048 still claims them and a capture
+       there is compared with stale bytes.
+     - serious
+     - ``HELD`` saturates at 2,032, one line short of the region, and the
+       window check has no band for a stream closed 32 cycles before the
+       candidate (section 2.5).
+     - ``+test=streams``, wrap phase: captures at offsets 8 and 23 give
+       WINDOW and one at 24 matches.
 
 3. Not reached
 ==============

@@ -198,11 +198,16 @@ stream's region may be decided or get EVICTED. Those outcomes are free.
 Outside those bands, and while no slot of the engine waits for bytes, the
 outcome is exact.
 
-The check of an alternative against the window is made when the alternative
-is first picked. A capture that starts within 64 bytes of ``W - HELD`` at
-that moment can be judged either way, because further beats of the stream
-may arrive first, so that band has no fixed outcome. Outside that band the
-outcome is exact.
+A beat is not written over a line that an allocated slot has still to read.
+It waits until that read has issued, and reads keep the banks in the cycles
+that it waits. A capture that lies within the held bytes when its slot is
+allocated is therefore compared, however fast later beats of its stream
+arrive. A capture that starts within 64 bytes of ``W - HELD`` at allocation
+can be judged either way, because beats accepted close to the candidate may
+be written before or after the check, so that band has no fixed outcome. The
+band does not apply to a stream that closed at least 32 cycles before the
+candidate was accepted, because none of its beats can still be queued.
+Outside the band the outcome is exact.
 
 2.6 Compare and cancel
 ----------------------
@@ -233,8 +238,9 @@ compares.
 The ports of the top are grouped by die edge. Transfers use valid and ready,
 and a transfer happens at a rising edge of ``clk`` where both are high. A
 source holds its valid and data until the transfer. Every ready output and
-``vrd_valid`` come from a register, gated low by the domain's synchronized
-reset.
+``vrd_valid`` come from a register. ``pay_ready``, ``cand_ready`` and
+``vrd_valid`` are gated low by the synchronized core reset. ``ahb_hreadyout``
+is high while the AHB-Lite slave is in reset, as AHB-Lite requires.
 
 ====================  =====  ===================  ==============================================
 Port                  Dir    Edge                 Function
@@ -405,7 +411,10 @@ rst_n    Clears the engines, steering, merge and BIST sequencer. Streams,
 hresetn  Clears the AHB slave, SCRATCH and the hclk side of the AHB
          handshakes, and the core side of those handshakes. Traffic is
          not affected. A BIST request that the core has already taken
-         runs on.
+         runs on. The AHB-Lite fabric releases it at an ``hclk`` edge,
+         and an access whose address phase completes at any later edge
+         is carried out, with wait states until the slave is out of
+         reset.
 trst_n   Puts the TAP in Test-Logic-Reset with IDCODE selected, and clears
          both sides of the TAP handshakes. Traffic is not affected.
 =======  =================================================================

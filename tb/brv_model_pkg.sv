@@ -407,6 +407,7 @@ package brv_model_pkg;
       bit     early_fail;
       int     low_min;
       int     low_max;
+      int     band;
       int     chunks;
       int     count;
       bit     match;
@@ -438,8 +439,12 @@ package brv_model_pkg;
         ready    = (stream.close_cycle > item.accept_cycle) ? stream.close_cycle : item.accept_cycle;
       end
 
+      // A stream that closed a table band before acceptance takes no more
+      // beats, so its window check has no band.
+      band = (!stream.open && stream.close_cycle + TABLE_BAND <= item.accept_cycle) ? 0 : WINDOW_BAND;
+
       // capture already behind the window
-      early_fail = start < stream.low_before(item.accept_cycle + 1) - WINDOW_BAND;
+      early_fail = start < stream.low_before(item.accept_cycle + 1) - band;
 
       if (ready < 0) begin
         if ((stream.taken_cycle >= 0 && stream.taken_cycle < verdict_cycle) ||
@@ -470,13 +475,24 @@ package brv_model_pkg;
       end
 
       // window check at the pick
+      // Beats wait rather than overwrite a line that a slot still has to read,
+      // so later beats cannot push a held capture out after allocation. A
+      // candidate that sits in a full engine queue is allocated late, which
+      // only the lenient table mode allows for.
       low_min = stream.low_before(ready + 1);
-      low_max = stream.low_before(verdict_cycle);
-      if (start < low_min - WINDOW_BAND) begin
+      if (lenient_table || verdict_cycle < item.accept_cycle + TABLE_BAND) begin
+        low_max = stream.low_before(verdict_cycle);
+      end else begin
+        low_max = stream.low_before(item.accept_cycle + TABLE_BAND);
+      end
+      if (low_max < low_min) begin
+        low_max = low_min;
+      end
+      if (start < low_min - band) begin
         explore(item, stream, pos, alternative + 1, 1'b1, compares, verdict_cycle, list);
         return;
       end
-      if (start < low_max + WINDOW_BAND) begin
+      if (start < low_max + band) begin
         // Inside the band the alternative may fail, or compare against whatever
         // the region held by then.
         explore(item, stream, pos, alternative + 1, 1'b1, compares, verdict_cycle, list);

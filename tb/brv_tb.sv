@@ -75,8 +75,9 @@ module brv_tb;
   logic [15:0]   scan_in       = '0;
   logic [15:0]   scan_out;
 
-  // single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // single slave on the bus, or another slave's data phase
+  bit ahb_hready_other = 1'b0;
+  assign ahb_hready = ahb_hready_other ? 1'b1 : ahb_hreadyout;
 
   brv_top dut (
     .clk           (clk),
@@ -1319,6 +1320,7 @@ module brv_tb;
   // ==========================================================================
 
   task automatic test_bist();
+    int          sid;
     int          old_sids[$];
     int          new_sids[$];
     int          waiting_sids[ENGINES];
@@ -1465,6 +1467,44 @@ module brv_tb;
     end
     pulse_core_reset(40.0);
     recover_core("after the BIST drain passes");
+
+    // request from an idle block with one slot waiting for bytes
+    // The slot's bytes can no longer enter once the ports close, so the
+    // request must resolve it before the select rises.
+    sid = sid_on_engine(5, 8);
+    content_clear(sid);
+    content_run(sid, 160, 16);
+    queue_bytes(sid, 100, 1'b1, 1'b0);
+    wait_drain(400, "stream before the idle request");
+    wait_cycles(40);
+    queue_candidate(make_record(sid, 96, 0, 8), STATUS_EVICTED, 0, 700);
+    wait_cycles(60);
+    model.drain_cycle = edge_count;
+    ahb_poke(REG_BIST_CTRL, 32'h1, "BIST_CTRL");
+    waited = 0;
+    while (model.pending() > 0 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.pending() > 0) begin
+      fail("BIST: slot waiting for bytes not resolved 500 cycles after a request from an idle block");
+      pulse_core_reset(40.0);
+      recover_core("BIST request with a waiting slot");
+      return;
+    end
+    bist_wait_done(1'b0, status);
+    model.drain_cycle = -1;
+    ahb_expect(REG_BIST_STATUS, 32'h2, "BIST_STATUS after the run with a waiting slot");
+    wait_ready(20, "BIST run with a waiting slot");
+    content_clear(sid);
+    content_run(sid, 160, 16);
+    queue_bytes(sid, 160, 1'b1, 1'b1);
+    wait_drain(400, "stream after the run with a waiting slot");
+    wait_cycles(40);
+    queue_candidate(make_record(sid, 96, 0, 8), STATUS_NOMATCH, 0, 701);
+    queue_candidate(make_record(sid, 96, 24, 8), STATUS_MATCH, 0, 702);
+    wait_drain(200, "candidates after the run with a waiting slot");
+    show_case("BIST with a waiting slot", 700, 702);
   endtask
 
   // ==========================================================================
@@ -1898,6 +1938,8 @@ module brv_tb;
     wait_cycles(40);
     victim_sweep();
     eviction_sweep();
+    end_case("review cases");
+    review_cases();
   endtask
 
   // ==========================================================================
@@ -1994,6 +2036,192 @@ module brv_tb;
       end
       wait_drain(800, "eviction sweep");
     end
+  endtask
+
+  // ==========================================================================
+  // Review cases on the stream table and the window
+  // ==========================================================================
+
+  // opens a stream of period-16 runs on an engine
+  task automatic open_stream(int sid, int length, int written, bit close);
+    content_clear(sid);
+    for (int j = 0; j < (length + 159) / 160; j++) begin
+      content_run(sid, 160, 16);
+    end
+    queue_bytes(sid, written, 1'b1, close);
+  endtask
+
+  // directed verdicts of a case, for the log
+  function automatic void show_case(string what, int first_tag, int last_tag);
+    foreach (model.results[i]) begin
+      if (model.results[i].tag >= first_tag && model.results[i].tag <= last_tag) begin
+        $display("%s: case %0d stream 0x%02h pos %0d gave %s/%0d at edge %0d, accepted at %0d", what,
+                 model.results[i].tag, model.results[i].sid, model.results[i].pos,
+                 brv_model::status_name(model.results[i].status), model.results[i].alternative,
+                 model.results[i].verdict_cycle, model.results[i].accept_cycle);
+      end
+    end
+  endfunction
+
+  task automatic end_case(string what);
+    pulse_core_reset(40.0);
+    recover_core(what);
+    wait_cycles(40);
+  endtask
+
+  // A first beat that takes a closed region must not wait for that region's
+  // decided slot to retire behind a slot that waits for bytes queued behind
+  // the beat itself. With a slot waiting, the decided slot may also get
+  // EVICTED.
+  task automatic case_first_beat_wait(int engine);
+    int waiting;
+    int closed;
+    int fresh;
+
+    waiting = sid_on_engine(engine, 0);
+    closed  = sid_on_engine(engine, 1);
+    fresh   = sid_on_engine(engine, 4);
+    open_stream(waiting, 320, 64, 1'b0);
+    open_stream(closed, 160, 64, 1'b1);
+    open_stream(sid_on_engine(engine, 2), 160, 32, 1'b0);
+    open_stream(sid_on_engine(engine, 3), 160, 32, 1'b0);
+    wait_drain(400, "first-beat case streams");
+    wait_cycles(40);
+
+    model.lenient_eviction = 1'b1;
+    queue_candidate(make_record(waiting, 100, 16, 16), STATUS_MATCH, 0, 800);
+    queue_candidate(make_record(closed, 40, 16, 16), -1, 0, 801);
+    wait_cycles(60);
+
+    open_stream(fresh, 160, 16, 1'b0);
+    queue_bytes(waiting, 64, 1'b0, 1'b0);
+    wait_drain(400, "first beat behind a waiting slot");
+    model.lenient_eviction = 1'b0;
+    show_case("first-beat case", 800, 801);
+    end_case("first-beat case");
+  endtask
+
+  // A run of beats to one engine must not overwrite a capture that an
+  // allocated slot has still to read.
+  task automatic case_burst_overwrite(int engine);
+    int     sid;
+    longint start;
+
+    sid = sid_on_engine(engine, 7);
+    content_clear(sid);
+    content_run(sid, 1104, 8);
+    content_run(sid, 1968, 16);
+    start = pay_accepted;
+    queue_bytes(sid, 3072, 1'b1, 1'b0);
+    while (pay_accepted < start + 65) begin
+      @(posedge clk);
+    end
+    queue_candidate(make_record(sid, 1024, 0, 8), STATUS_MATCH, 0, 810);
+    wait_drain(800, "burst on one engine");
+    queue_bytes(sid, 0, 1'b0, 1'b1);
+    wait_drain(200, "burst close");
+    show_case("burst case", 810, 810);
+    end_case("burst case");
+  endtask
+
+  // A candidate accepted well after its stream's first beat must see that
+  // stream, and a first beat takes the region that holds its ID.
+  task automatic case_first_beat_order(int engine);
+    int long_sid;
+    int closed;
+    int fresh;
+    int filler;
+    int reused;
+    longint start;
+
+    // first beat behind long reads of another region
+    long_sid = sid_on_engine(engine, 0);
+    closed   = sid_on_engine(engine, 1);
+    fresh    = sid_on_engine(engine, 4);
+    content_clear(long_sid);
+    content_run(long_sid, 600, 16);
+    content_run(long_sid, 200, 16);
+    queue_bytes(long_sid, 800, 1'b1, 1'b0);
+    open_stream(closed, 160, 64, 1'b1);
+    open_stream(sid_on_engine(engine, 2), 160, 32, 1'b0);
+    open_stream(sid_on_engine(engine, 3), 160, 32, 1'b0);
+    wait_drain(800, "first-beat order streams");
+    wait_cycles(40);
+    for (int i = 0; i < 4; i++) begin
+      queue_candidate(make_record(long_sid, 360, 1, 255, 255, 255, 255), STATUS_NOMATCH, 0, 820);
+    end
+    queue_candidate(make_record(closed, 40, 16, 16), -1, 0, 821);
+    while (cand_queue.size() > 0) begin
+      @(posedge clk);
+    end
+    content_clear(fresh);
+    content_run(fresh, 64, 4);
+    start = pay_accepted;
+    queue_bytes(fresh, 64, 1'b1, 1'b0);
+    while (pay_accepted == start) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    queue_candidate(make_record(fresh, 40, 0, 4), STATUS_MATCH, 0, 822);
+    wait_drain(800, "candidate after a waiting first beat");
+    end_case("first-beat order case");
+
+    // reused ID with free regions
+    reused = sid_on_engine(engine, 5);
+    open_stream(reused, 160, 64, 1'b1);
+    wait_drain(200, "old stream");
+    wait_cycles(40);
+    open_stream(reused, 320, 320, 1'b0);
+    wait_drain(400, "reused ID");
+    wait_cycles(40);
+    queue_candidate(make_record(reused, 200, 16, 16), STATUS_MATCH, 0, 823);
+    wait_drain(200, "reused ID candidate");
+    end_case("reused ID case");
+
+    // reused ID with every region taken
+    filler = sid_on_engine(engine, 6);
+    open_stream(filler, 160, 64, 1'b1);
+    open_stream(sid_on_engine(engine, 7), 160, 32, 1'b0);
+    open_stream(reused, 160, 64, 1'b1);
+    open_stream(sid_on_engine(engine, 8), 160, 32, 1'b0);
+    wait_drain(400, "full table");
+    wait_cycles(40);
+    open_stream(reused, 320, 320, 1'b0);
+    wait_drain(400, "reused ID in a full table");
+    wait_cycles(40);
+    queue_candidate(make_record(reused, 200, 16, 16), STATUS_MATCH, 0, 824);
+    queue_candidate(make_record(filler, 40, 16, 16), STATUS_MATCH, 0, 825);
+    wait_drain(200, "reused ID candidates in a full table");
+    show_case("first-beat order case", 820, 825);
+    end_case("reused ID in a full table");
+  endtask
+
+  // A last beat that wraps into a partial line rewrites the whole line, so
+  // the oldest bytes of that line are no longer held.
+  task automatic case_partial_wrap(int engine);
+    int sid;
+
+    sid = sid_on_engine(engine, 9);
+    content_clear(sid);
+    content_run(sid, 2056, 48);
+    queue_bytes(sid, 2056, 1'b1, 1'b1);
+    wait_drain(800, "wrapped stream");
+    wait_cycles(60);
+    queue_candidate(make_record(sid, 16, 0, 8), STATUS_WINDOW, 0, 830);
+    queue_candidate(make_record(sid, 56, 40, 8), STATUS_WINDOW, 0, 831);
+    queue_candidate(make_record(sid, 71, 40, 8), STATUS_WINDOW, 0, 832);
+    queue_candidate(make_record(sid, 72, 40, 8), STATUS_MATCH, 0, 833);
+    queue_candidate(make_record(sid, 2040, 32, 16), STATUS_MATCH, 0, 834);
+    wait_drain(400, "wrapped stream candidates");
+    show_case("partial wrap case", 830, 834);
+    end_case("partial wrap case");
+  endtask
+
+  task automatic review_cases();
+    case_first_beat_wait(3);
+    case_burst_overwrite(4);
+    case_first_beat_order(5);
+    case_partial_wrap(6);
   endtask
 
   // ==========================================================================
@@ -2573,6 +2801,88 @@ module brv_tb;
     wait_drain(3000, "traffic after all resets");
     if (model.verdict_count - verdicts_before < 50) begin
       fail("resets: too few verdicts after all resets");
+    end
+
+    // accesses in the first cycles after hresetn
+    ahb_after_reset();
+  endtask
+
+  // ==========================================================================
+  // AHB access right after hresetn
+  // ==========================================================================
+
+  // Another slave's data phase holds HREADY high, so an address phase in the
+  // first cycles after hresetn completes whatever this slave drives.
+  task automatic ahb_first_access(input int delay, input bit write, input logic [11:0] address,
+                                  input logic [31:0] write_data, output logic [31:0] read_data,
+                                  output int response, output int wait_states);
+    ahb_busy    = 1'b1;
+    response    = RESP_ABORTED;
+    read_data   = '0;
+    wait_states = 0;
+
+    @(posedge hclk);
+    #(0.2);
+    hresetn = 1'b0;
+    repeat (4) @(hclk_sample);
+    if (ahb_hreadyout !== 1'b1) begin
+      fail($sformatf("AHB: hreadyout %b while hresetn is low", ahb_hreadyout));
+    end
+    repeat (14) @(posedge hclk);
+    #(0.1);
+    hresetn = 1'b1;
+    repeat (delay) @(posedge hclk);
+    #(0.1);
+
+    // address phase
+    ahb_hready_other = 1'b1;
+    ahb_hsel        <= 1'b1;
+    ahb_haddr       <= address;
+    ahb_htrans      <= 2'b10;
+    ahb_hwrite      <= write;
+    ahb_hsize       <= 3'b010;
+    @(posedge hclk);
+    #(0.1);
+    ahb_hready_other = 1'b0;
+    ahb_hsel        <= 1'b0;
+    ahb_htrans      <= 2'b00;
+    ahb_hwdata      <= write ? write_data : 32'h0;
+
+    // data phase
+    forever begin
+      @(hclk_sample);
+      if (ahb_hreadyout === 1'b1) begin
+        response  = (ahb_hresp === 1'b1) ? RESP_ERROR : RESP_OKAY;
+        read_data = ahb_hrdata;
+        break;
+      end
+      wait_states++;
+      if (wait_states > 40) begin
+        break;
+      end
+    end
+    @(posedge hclk);
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic ahb_after_reset();
+    logic [31:0] data;
+    int          response;
+    int          wait_states;
+
+    for (int delay = 0; delay < 4; delay++) begin
+      ahb_first_access(delay, 1'b1, REG_SCRATCH, 32'hCA5E_0000 + delay, data, response, wait_states);
+      if (response != RESP_OKAY) begin
+        fail($sformatf("AHB: SCRATCH write %0d cycles after hresetn got response %0d after %0d wait states",
+                       delay, response, wait_states));
+      end
+      ahb_expect(REG_SCRATCH, 32'hCA5E_0000 + delay,
+                 $sformatf("SCRATCH written %0d cycles after hresetn", delay));
+      ahb_first_access(delay, 1'b0, REG_ID, 32'h0, data, response, wait_states);
+      if (response != RESP_OKAY || data !== AHB_ID) begin
+        fail($sformatf("AHB: ID read %0d cycles after hresetn got response %0d, data 0x%08h", delay,
+                       response, data));
+      end
     end
   endtask
 
