@@ -102,9 +102,10 @@ rising edge of ``clk`` at which both are high. The rules are the following:
 * A source raises valid without waiting for ready, and then holds valid and
   its data unchanged until the transfer. This binds the prefilter on the
   payload and candidate ports and the block on the verdict port.
-* Every ready output and ``vrd_valid`` is driven from a register, gated low
-  by the synchronized core reset. No input reaches them through logic alone,
-  so a ready can be high while its valid is low.
+* ``pay_ready``, ``cand_ready`` and ``vrd_valid`` are driven from registers,
+  gated low by the synchronized core reset. No input reaches them through
+  logic alone, so a ready can be high while its valid is low.
+  ``ahb_hreadyout`` is high while the AHB-Lite slave is in reset.
 * ``pay_ready`` and ``cand_ready`` are independent, and a beat and a
   candidate can transfer at the same edge.
 * A ready can stay low for many cycles. A beat or candidate waits while the

@@ -201,8 +201,12 @@ outcome is exact.
 The check of an alternative against the window is made when the alternative
 is first picked. A capture that starts within 64 bytes of ``W - HELD`` at
 that moment can be judged either way, because further beats of the stream
-may arrive first, so that band has no fixed outcome. Outside that band the
-outcome is exact.
+may arrive first, so that band has no fixed outcome. The band does not apply
+to a stream that closed at least 32 cycles before the candidate was
+accepted, because none of its beats can still be queued. Outside the band
+the outcome is exact. Note that beats are not held back for slots that have
+still to read, so a slot that waits long behind others in a busy engine can
+get WINDOW for a capture that was held when it was allocated.
 
 2.6 Compare and cancel
 ----------------------

@@ -407,6 +407,7 @@ package brv_model_pkg;
       bit     early_fail;
       int     low_min;
       int     low_max;
+      int     band;
       int     chunks;
       int     count;
       bit     match;
@@ -438,8 +439,12 @@ package brv_model_pkg;
         ready    = (stream.close_cycle > item.accept_cycle) ? stream.close_cycle : item.accept_cycle;
       end
 
+      // A stream that closed a table band before acceptance takes no more
+      // beats, so its window check has no band.
+      band = (!stream.open && stream.close_cycle + TABLE_BAND <= item.accept_cycle) ? 0 : WINDOW_BAND;
+
       // capture already behind the window
-      early_fail = start < stream.low_before(item.accept_cycle + 1) - WINDOW_BAND;
+      early_fail = start < stream.low_before(item.accept_cycle + 1) - band;
 
       if (ready < 0) begin
         if ((stream.taken_cycle >= 0 && stream.taken_cycle < verdict_cycle) ||
@@ -472,11 +477,11 @@ package brv_model_pkg;
       // window check at the pick
       low_min = stream.low_before(ready + 1);
       low_max = stream.low_before(verdict_cycle);
-      if (start < low_min - WINDOW_BAND) begin
+      if (start < low_min - band) begin
         explore(item, stream, pos, alternative + 1, 1'b1, compares, verdict_cycle, list);
         return;
       end
-      if (start < low_max + WINDOW_BAND) begin
+      if (start < low_max + band) begin
         // Inside the band the alternative may fail, or compare against whatever
         // the region held by then.
         explore(item, stream, pos, alternative + 1, 1'b1, compares, verdict_cycle, list);
