@@ -34,10 +34,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation]]
 }
 
-# The global router watches every master swap once it holds routes.
+# The global router watches every master swap once it holds routes, and
+# closing its incremental mode drops the wires of the swapped cells' nets,
+# so the detailed router connects them again.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp
 global_route -end_incremental
+detailed_route -output_drc $out_dir/reports/6_eco.drc.rpt -verbose 1
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
