@@ -228,10 +228,11 @@ $(OUT)/6_route.odb: $(OUT)/6_route.key
 eco: $(OUT)/6_eco.odb
 
 $(OUT)/6_eco.key: $(OUT)/6_route.odb FORCE
-	$(call stamp,$(OUT)/6_route.odb $(LEVEL_DEPS) flow/eco.tcl flow/load.tcl $(SDC) $(SETTINGS))
+	$(call stamp,$(OUT)/6_route.odb $(LEVEL_DEPS) flow/eco.tcl flow/eco_apply.tcl flow/load.tcl $(SDC) $(SETTINGS))
 
 $(OUT)/6_eco.odb: $(OUT)/6_eco.key
 	$(call run,6_eco,$(ENV) $(OPENROAD) flow/eco.tcl)
+	$(call run,6_eco_apply,$(ENV) $(OPENROAD) flow/eco_apply.tcl)
 
 final: $(OUT)/6_final.gds
 

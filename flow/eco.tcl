@@ -29,31 +29,39 @@ report_tns
 # Only threshold-voltage swaps: the flavours of a cell share one layout, so
 # the routed wires stay as they are and no net is routed again.
 set block [ord::get_db_block]
-set before [dict create]
+set before  [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation]]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # The global router watches every master swap once it holds routes, and
-# closing its incremental mode drops the wires of the swapped cells' nets,
-# so the detailed router connects them again.
+# closing its incremental mode drops the wires of the swapped cells' nets.
+# This session only finds the swaps and writes them out, and eco_apply.tcl
+# makes them on the routed database, where every wire stays.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp
-global_route -end_incremental
-detailed_route -output_drc $out_dir/reports/6_eco.drc.rpt -verbose 1
 
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set handle [open $out_dir/6_eco.swaps w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     error "eco: new instance $name"
   }
-  if {[dict get $before $name] ne [list [[$inst getMaster] getWidth] [$inst getLocation]]} {
+  lassign [dict get $before $name] width location
+  if {$width != [[$inst getMaster] getWidth] || $location ne [$inst getLocation]} {
     error "eco: $name changed its footprint or place"
   }
 }
-check_placement -verbose
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-write_db $out_dir/6_eco.odb
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters [$inst getName]]} {
+    puts $handle "[$inst getName] $master"
+  }
+}
+close $handle
