@@ -18,7 +18,16 @@ check_placement -verbose
 
 write_db      $out_dir/6_final.odb
 write_def     $out_dir/6_final.def
-write_verilog $out_dir/6_final.v
+# The functional netlist leaves out the cells with no signal pins
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out_dir/6_final.v
 write_verilog -include_pwr_gnd $out_dir/6_final.pg.v
 
 # Parasitics and constraints for the hand-off, after the database is written

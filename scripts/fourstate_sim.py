@@ -116,7 +116,7 @@ def top_ports(netlist, design):
     declaration = re.compile(r"^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?(\w+);")
     with open(netlist) as handle:
         for line in handle:
-            if line.startswith(f"module {design}("):
+            if re.match(rf"module {design}\s*\(", line):
                 inside = True
                 continue
             if not inside:

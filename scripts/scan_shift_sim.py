@@ -33,13 +33,13 @@ def run(command, log):
 # Netlist
 # ---------------------------------------------------------------------------
 
-# Tap cells have no pins and no model, so they are left out.
+# Tap and fill cells have no signal pins and no model, so they are left out.
 NETLIST_SCRIPT = """\
 read_db {odb}
 set taps {{}}
 foreach lib [[ord::get_db] getLibs] {{
   foreach master [$lib getMasters] {{
-    if {{[string match TAPCELL* [$master getName]]}} {{
+    if {{[regexp {{^(TAPCELL|FILLER|DECAP)}} [$master getName]]}} {{
       lappend taps [$master getName]
     }}
   }}

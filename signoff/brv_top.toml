@@ -10,11 +10,11 @@ synth = "build/brv_top/1_synth.v"
 odb   = "build/brv_top/6_final.odb"
 gds   = "build/brv_top/6_final.gds"
 
-# verdict bits that the format fixes
+# bus inputs that a word-only slave does not need
 [[allow]]
-what   = "constant_output"
-names  = ["vrd_data[0]", "vrd_data[1]", "vrd_data[7]"]
-reason = "bits 1:0 of a verdict are zero by its format, and bit 7 is the top bit of a status code whose largest value is 5"
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
+reason = "every access is taken as a 32-bit word at a word address, and only NONSEQ and SEQ (htrans[1] high) start one (Interface, section 4.1)"
 
 # timing modes
 [[mode]]
