@@ -8,8 +8,10 @@ Flow runs
 
 Each run is listed in the following table with the last stage it reached and
 its figures at the slow corner. WNS, TNS and hold are for func mode with
-ideal clocks unless the stage says otherwise. DRC is not counted before
-routing, and area is the placed cell area without macros.
+ideal clocks unless the stage says otherwise; from routing on they are
+extracted, with hold the worst of SS and FF. DRC counts the router's
+markers and is not counted before routing, and area is the cell area
+without macros and fill.
 
 ====  =====  ==========  ========  ========  =========  =========  ========  =====  ===========  ================
 Run   Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC       SLOTS  Area (um2)   Record
@@ -22,4 +24,7 @@ Run   Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC       SLO
 004   eng    clock tree  +1.1      0         +6.0 FF    n/a        n/a       32     4,618        004
 005   eng    placement   +15.8     0         n/a        0          n/a       32     n/a          005
 005   top    placement   +5.2      0         n/a        0          n/a       32     n/a          005
+006   eng    sign-off    -137.7    -2,897    +2.1       0          0         32     4,522        006
+007   eng    sign-off    +9.9      0         +1.6       0          0         32     4,525        007
+007   top    routed      +34.3     0         -106.1     0          0         32     2,599        007
 ====  =====  ==========  ========  ========  =========  =========  ========  =====  ===========  ================

@@ -16,6 +16,86 @@ what   = "unread_input"
 names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
 reason = "every access is taken as a 32-bit word at a word address, and only NONSEQ and SEQ (htrans[1] high) start one (Interface, section 4.1)"
 
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# request and acknowledge handshakes between hclk, tck and clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.acknowledge_reg", "u_ahb.request_reg", "u_tap.start_acknowledge_reg", "u_tap.start_request_reg", "u_tap.status_acknowledge_reg", "u_tap.status_request_reg"]
+reason = "each handshake level crosses through a two-stage synchronizer"
+
+# held words behind the handshakes
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.request_word[*]_reg", "u_ahb.request_write_reg", "u_ahb.request_data[*]_reg"]
+reason = "the request word, direction and data are held from before the request rises until its acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.core_data[*]_reg"]
+reason = "the core's answer is held from before the acknowledge rises until the next request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap.status_snapshot[*]_reg"]
+to     = ["u_tap.status_copy[*]_reg"]
+reason = "the status snapshot is held from before the status request's acknowledge until the next request"
+
+# resets, released through their own synchronizers
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_clkrst.u_tap_reset.stage1_reg", "u_clkrst.u_tap_reset.stage2_reg", "u_clkrst.u_tap_reset_core.stage1_reg", "u_clkrst.u_tap_reset_core.stage2_reg"]
+modes  = ["func", "bist"]
+reason = "trst_n asserts asynchronously and is released in tck and clk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clkrst.u_core_reset.stage1_reg", "u_clkrst.u_core_reset.stage2_reg", "u_clkrst.u_core_reset_ahb.stage1_reg", "u_clkrst.u_core_reset_ahb.stage2_reg", "u_clkrst.u_core_reset_tap.stage1_reg", "u_clkrst.u_core_reset_tap.stage2_reg"]
+modes  = ["func", "bist"]
+reason = "rst_n asserts asynchronously and is released in clk, hclk and tck through two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_clkrst.u_ahb_reset.stage1_reg", "u_clkrst.u_ahb_reset.stage2_reg", "u_clkrst.u_ahb_reset_core.stage1_reg", "u_clkrst.u_ahb_reset_core.stage2_reg"]
+modes  = ["func", "bist"]
+reason = "hresetn asserts asynchronously and is released in hclk and clk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clkrst.core_up_reg"]
+modes  = ["func", "bist"]
+reason = "the core-out-of-reset flag reaches hclk and tck only through their synchronizers"
+
+# taken on their reasons
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_eng_*.rst_n"]
+reason = "each engine releases rst_n through its own two-stage synchronizer, listed in the engine's sign-off"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb.early_valid_reg"]
+reason = "the AHB-Lite fabric releases hresetn at an hclk edge, so the flag that keeps an early address phase samples a signal of its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_eng_*.vrd_data"]
+to     = ["u_merge.g_queue[*].u_queue.entry[*][*]_reg"]
+reason = "the engines' clk pins and the verdict queues are on the same core tree, and the paths are timed as one clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ahb.early_word[0]_reg"]
+to     = ["u_eng_6.scan_in"]
+reason = "a scan path: scan_en is low in func and bist, so scan_in reaches only deselected SI pins"
+
 # timing modes
 [[mode]]
 name = "func"

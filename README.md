@@ -10,16 +10,22 @@ twice, capture tables and a slot tracker, eight SRAM macros each) and the top
 `brv_top` (steering, verdict merge, AHB-Lite registers, memory BIST, IEEE
 1149.1 TAP), 64 SRAM macros in all.
 
-![Placed top with its eight engines (run 005)](runs/brv_top_place.png)
+![Routed top with its eight engines (run 007)](runs/brv_top_final.png)
 
-![Placed engine partition (run 005)](runs/brv_engine_place.png)
+![Routed engine partition (run 007)](runs/brv_engine_final.png)
 
-**Status: not signed off.** Both levels are placed at 900 MHz and meet setup
-in every mode at the slow corner with ideal clocks. The engine's scan chains
-and clock tree are built (run 004); the top's clock tree, routing, GDS and the
-full sign-off runs have not been done yet. Figures below come from commit
-`2bd8996` (runs 005 and the CI run of that commit) unless a row says
-otherwise.
+**Status: not signed off.** Both levels have been taken to GDS at 900 MHz and
+through a full sign-off run (run 007). The engine meets setup and hold in
+every mode at SS and FF and passes 24 of the sign-off checks, and misses
+slew, clock slew and IR drop. The top misses hold on the paths from the
+engines into the verdict queues, because its tree was balanced against the
+engine's pre-route views. Every miss is listed in `signoff/pending` with its
+figure and cause. Figures below come from the databases built from RTL
+commit `87a701b` with the flow of commits `512974a` to `7e761b5` (run 007)
+unless a row says otherwise.
+
+**RTL freeze:** the RTL is frozen at commit `87a701b`. Later RTL changes need
+a reason from a report, a review or a failing test, and coverage runs in CI.
 
 ## Targets
 
@@ -28,29 +34,36 @@ the following table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with OCV, func and bist | slack >= 0 | engine +15.8 ps, top +5.2 ps after placement with ideal clocks; engine +1.1 ps after its clock tree (run 004, earlier RTL) | runs/005, runs/004 |
-| Setup at SS, shift | slack >= 0 | engine +5325 ps, top +516 ps, after placement | runs/005 |
-| Hold at SS and FF | slack >= 0 | engine after its clock tree: +17.6 ps at SS, +6.0 ps at FF in every mode (placement parasitics); top not yet | runs/004 |
-| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | not measured; grid note estimate 0.41% engine, 1.16% top at peak | doc/grid.rst |
+| Setup at SS with OCV, every mode | slack >= 0 | engine +9.9 ps (sign-off); top +34.3 ps func and bist, +557 ps shift (own report, extracted) | runs/007 |
+| Hold at SS and FF, every mode | slack >= 0 | engine +1.6 ps (sign-off); top -106.1 ps at SS, -92.6 ps at FF (miss, engine outputs into the verdict queues) | runs/007 |
+| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine at peak) | engine 1.24% VDD, 1.27% VSS at 48.3 mW (miss); top not yet judged | runs/007 |
 | Candidate to verdict, span up to 16 bytes | at most 12 cycles | 11 | bench `+test=latency` |
-| Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run (`cancel_gate` in `eng_sched`) | bench |
-| SLVT share | at most 32% | engine 0.5%, top 0.0% | runs/005 |
+| Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
+| SLVT share | at most 32% | engine 1.9%, top 2.9% | runs/007 |
 | Memory BIST, parallel march | under 50,000 cycles | 10,512 | bench `+test=bist` |
 | Sustained throughput | at least 6.0 compares a cycle | 6.264 | bench `+test=sustained` |
 | Peak workload compare rate | at least 7 a cycle | 6.978 (miss; 7.0 is the ceiling with a beat every cycle) | bench `+test=peak` |
-| Engine size | about 27,000 instances | 31,534 placed cells at SLOTS 32 (over plan at the low end of the range) | runs/001, runs/005 |
-| Top size | about 15,000 own instances | 13,272 placed cells | runs/005 |
+| Engine utilization | 52% (floorplan) | 53.6% routed | runs/007, `make figures` |
+| Engine size | about 27,000 instances | 33,391 routed cells at SLOTS 32 (over plan at the low end of the range) | runs/007 |
+| Top size | about 15,000 own instances | 15,967 routed cells | runs/007 |
 | Mutants caught (bench) | 26 of 30, 14 of 20 in control | engine 27 of 30, top 28 of 30 (19 of 20 in control) | CI |
+| Coverage | 90% of lines and branches | engine 100% and 100%, top 99.7% and 96.9% | sign-off coverage |
 
-Open items, each with its figure and cause, are listed in `signoff/pending`.
-Closed so far: the specification and its review, the RTL and its testbench
-(12 runs, mutant bars met at both levels), placement of both levels on their
-floorplans at 900 MHz, scan stitching with a passing shift simulation
-through every chain of both levels, and the engine's clock tree. Still open:
-the top's clock tree (the engine views do not yet carry the engine's
-insertion delay), routing, GDS and the hand-off views, the grid from the bump
-array and the IR runs, flat timing, the four-state simulation, coverage, the
-full sign-off runs of both levels, and RTL freeze.
+Closed: the specification and two reviews of the plan, the RTL and its
+testbench (12 runs with phases for every review case), both levels through
+scan, clock trees, routing, ECO and GDS, the engine's views from its routed
+database, the top's grid from the bump array with its feed points for
+sign-off (`signoff/brv_top.bumps.toml`), the scan shift simulation and the
+four-state simulation on the final netlists, the own figure scripts, and
+coverage in CI.
+
+Open: the engine's slew, port buffers, clock slew and IR drop; the top's
+hold after the engine's routed views, its structure and equivalence items
+for the engines' scan inputs, and its RTL comparison (registers whose names
+synthesis dropped); flat timing across both levels, which needs the top's
+sign-off netlists; and design review R13 (a slot waiting behind a deep
+backlog can see its capture overwritten). The measured figures of the top's
+sign-off run are in run 007.
 
 ## Layout of the repository
 
@@ -62,26 +75,30 @@ full sign-off runs of both levels, and RTL freeze.
 | `constraints/` | SDC of both levels by mode (func, bist, shift) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `scripts/` | grid budget calculation |
+| `scripts/` | grid budget, scan shift and four-state simulations |
 | `runs/` | run table, run records, layout pictures |
 
 ## Tools
 
 The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, KLayout,
-Verilator and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The
+Verilator, Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The
 machine's `signoff` command is the project's sign-off; only SIGNOFF PASS is
 signed off.
 
 ## Use
 
-    make all                              # both levels through placement, with reports and pictures
-    make place LEVEL=brv_engine           # one level
+    make all                              # both levels to GDS, with reports, pictures and engine views
+    make final LEVEL=brv_engine           # one level to GDS (route, ECO, fill, hand-off files)
+    make abstract                         # engine LEF and Liberty, one corner a session
+    make signoff                          # every level from the checkout, sign-off and own checks
     make floorplan-check LEVEL=brv_engine # floorplan targets on the placed database
     make scan scan-sim LEVEL=brv_engine   # scan stitching and the shift simulation
-    make cts LEVEL=brv_engine             # clock tree with hold repair
+    make fourstate LEVEL=brv_top          # four-state simulation after reset (Icarus)
+    make figures LEVEL=brv_engine FIGURES_ODB=build/brv_engine/6_final.odb   # utilization, SLVT, skew
+    make flat-timing                      # both levels flat in OpenSTA, after sign-off
     signoff run signoff/brv_top.toml      # sign-off of a level
 
-The test command is `make ci` (run by `.ci/run`): lock, design, bench and
+The test command is `make ci` (run by `.ci/run`): lock, design, bench, coverage and
 mutants at both levels, the engine through global placement with its
 constraint and supply checks, the floorplan check, and `signoff run --early`
 on both levels.
