@@ -100,3 +100,38 @@ clock-tree database, whose clock arcs used the platform's clock-wire
 estimate. The routed engine is faster, so the engine's outputs now arrive
 about 100 ps earlier against the top's registers. The top must be rebuilt
 from its tree against the routed engine's views.
+
+The top's full sign-off run (6 jobs) had not printed its verdict when this
+record was written; the checks that had finished after 56 minutes are given
+in the following table.
+
+===========  ===========================================================
+Check        Result
+===========  ===========================================================
+slack        hold -106.1 ps at SS, -92.6 ps at FF (374 to 515 endpoints);
+             removal of trst_n in shift -16.5 ps; setup met in every mode
+electrical   141 pins over the slew limit at SS, worst 2.0 ns; one 128 fF
+             load against 46 fF
+clocks       24 of 2,468 clock pins over 60 ps at TT, worst 133.5 ps
+ir           VDD 3.18%, VSS 3.14% against 1.6%, worst over u_eng_0 and
+             u_eng_4
+crossings    411 crossings not listed; listed since from the drafts, and a
+             run of ``--only crossings`` on the same database passes
+structure    six unread bus inputs and three constant-output entries that
+             match nothing at the top; mended, and ``--only structure``
+             passes
+equiv        the engines' scan inputs, rewired by the stitch
+rtl          295 registers unmatched, because synthesis left 540 registers
+             of the steering ports, verdict queues and AHB slave unnamed
+macros       the engine LEF of the placed top differs from the routed one
+constrained  scan paths from tck registers to SI pins without a bound
+exceptions   2 of 21 exceptions match no path
+passed       lock, size, design, bench, gatesim, coverage, grid, lvs,
+             placement, power, parasitics, corners, mutants, sdc, routing
+===========  ===========================================================
+
+The four-state simulation of the top's final netlist, with the routed
+engines linked, found no control output unknown after reset. Flat timing did
+not run to a result: the script stops when a driver has no parasitics, and
+262 drivers on nets that cross the engine boundary or drive nothing have
+none, because each level's SPEF stops at the engine's pins.

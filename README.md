@@ -35,8 +35,8 @@ the following table.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup at SS with OCV, every mode | slack >= 0 | engine +9.9 ps (sign-off); top +34.3 ps func and bist, +557 ps shift (own report, extracted) | runs/007 |
-| Hold at SS and FF, every mode | slack >= 0 | engine +1.6 ps (sign-off); top -106.1 ps at SS, -92.6 ps at FF (miss, engine outputs into the verdict queues) | runs/007 |
-| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine at peak) | engine 1.24% VDD, 1.27% VSS at 48.3 mW (miss); top not yet judged | runs/007 |
+| Hold at SS and FF, every mode | slack >= 0 | engine +1.6 ps (sign-off); top -106.1 ps at SS, -92.6 ps at FF (sign-off; miss, engine outputs into the top's registers) | runs/007 |
+| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | engine 1.24% VDD, 1.27% VSS at 48.3 mW (miss); top 3.18% VDD, 3.14% VSS (miss) | runs/007 |
 | Candidate to verdict, span up to 16 bytes | at most 12 cycles | 11 | bench `+test=latency` |
 | Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
 | SLVT share | at most 32% | engine 1.9%, top 2.9% | runs/007 |
@@ -58,10 +58,11 @@ four-state simulation on the final netlists, the own figure scripts, and
 coverage in CI.
 
 Open: the engine's slew, port buffers, clock slew and IR drop; the top's
-hold after the engine's routed views, its structure and equivalence items
-for the engines' scan inputs, and its RTL comparison (registers whose names
-synthesis dropped); flat timing across both levels, which needs the top's
-sign-off netlists; and design review R13 (a slot waiting behind a deep
+hold after the engine's routed views, slew, clock slew, IR drop, the
+equivalence item for the engines' scan inputs, the RTL comparison (registers
+whose names synthesis dropped), unbounded scan paths and two unused
+exceptions; flat timing across both levels, which stops on the nets that
+cross the engine boundary; and design review R13 (a slot waiting behind a deep
 backlog can see its capture overwritten). The measured figures of the top's
 sign-off run are in run 007.
 
