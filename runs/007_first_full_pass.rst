@@ -131,7 +131,9 @@ passed       lock, size, design, bench, gatesim, coverage, grid, lvs,
 ===========  ===========================================================
 
 The four-state simulation of the top's final netlist, with the routed
-engines linked, found no control output unknown after reset. Flat timing did
+engines linked, found no control output unknown after reset, and the scan
+shift simulation flushed all 16 chains (2,371 to 2,372 flops, each through
+the top's segment and one engine chain) on the final netlists. Flat timing did
 not run to a result: the script stops when a driver has no parasitics, and
 262 drivers on nets that cross the engine boundary or drive nothing have
 none, because each level's SPEF stops at the engine's pins.
