@@ -26,24 +26,24 @@ module top_steer_port #(
   localparam int ENGINES = brv_pkg::ENGINES;
   localparam int DEPTH   = brv_pkg::QUEUE_DEPTH;
 
-  logic                ready;
-  logic [1:0]          held_count;
-  logic [WIDTH-1:0]    held_data   [2];
-  logic [2:0]          held_engine [2];
-  logic [2:0]          credit      [ENGINES];
-  logic [ENGINES-1:0]  credit_return;
+  logic                    ready;
+  logic [1:0]              held_count;
+  logic [1:0][WIDTH-1:0]   held_data;
+  logic [1:0][2:0]         held_engine;
+  logic [ENGINES-1:0][2:0] credit;
+  logic [ENGINES-1:0]      credit_return;
 
-  logic                accept;
-  logic                next_valid;
-  logic [WIDTH-1:0]    next_data;
-  logic [ENGINES-1:0]  has_credit;
-  logic [ENGINES-1:0]  credit_home;
-  logic [ENGINES-1:0]  spend;
-  logic                head_launch;
-  logic                input_launch;
-  logic [1:0]          count_after_pop;
-  logic [1:0]          held_count_next;
-  logic                full_next;
+  logic                    accept;
+  logic                    next_valid;
+  logic [WIDTH-1:0]        next_data;
+  logic [ENGINES-1:0]      has_credit;
+  logic [ENGINES-1:0]      credit_home;
+  logic [ENGINES-1:0]      spend;
+  logic                    head_launch;
+  logic                    input_launch;
+  logic [1:0]              count_after_pop;
+  logic [1:0]              held_count_next;
+  logic                    full_next;
 
   // ----------------------------------------------------------------------------
   // Port handshake
