@@ -62,7 +62,7 @@ set tap_clock       {}
 
 set rail_width      0.018
 set m5_width        0.120
-set m5_pitch        10.560
+set m5_pitch        5.280
 set m5_offset       2.592
 set m6_width        0.288
 set m6_pitch        5.760
@@ -79,6 +79,10 @@ set clock_mux_nets  {}
 # Register branches delayed to the core tree's mean arrival (clock, net)
 set delayed_branches {}
 
+# Ports held by case analysis that repair still sizes for
+set repair_free_ports {scan_mode bist_sel}
+# Each data port gets a buffer of its own before placement
+set port_buffers    1
 set place_density   0.62
 set welltap_spacing 25
 

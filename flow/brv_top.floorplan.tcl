@@ -137,7 +137,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M7 straps land on the engines' M6 supply pins.
 define_pdn_grid -name engine -voltage_domains CORE -macro -cells brv_engine -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid engine -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset -starts_with POWER
+add_pdn_stripe -grid engine -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_engine_pitch -offset $m7_offset -starts_with POWER
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid engine -layers {M7 M8}
 

@@ -75,6 +75,9 @@ set m7_width        0.544
 set m7_spacing      0.160
 set m7_pitch        10.240
 set m7_offset       2.560
+# Sign-off applies an engine's whole current at one node of its M6 pins, so
+# the straps over the engines are twice as dense as over the spine.
+set m7_engine_pitch 5.120
 set mesh_width      1.000
 set mesh_spacing    1.000
 set mesh_pitch      4.000
@@ -95,6 +98,10 @@ set clock_mux_nets  {core_clk ahb_clk}
 # Register branches delayed to the core tree's mean arrival (clock, net)
 set delayed_branches {tck tck_regs}
 
+# Ports held by case analysis that repair still sizes for
+set repair_free_ports {}
+# Each data port gets a buffer of its own before placement
+set port_buffers    0
 set place_density   0.55
 set welltap_spacing 25
 

@@ -74,10 +74,10 @@ if {$build_tree} {
     }
   }
 
-  # Clusters of up to 20 sinks over 50 um left 62 ps of slew at typical on
-  # some leaves, over the 60 ps that sign-off allows, so they are smaller.
+  # Clusters of up to 16 sinks over 40 um still left up to 89 ps of slew at
+  # typical on routed leaves, against the 60 ps that sign-off allows.
   clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
     -repair_clock_nets
 
   # Leaf buffers are those that drive register clock pins.
@@ -259,7 +259,9 @@ if {$repair_setup} {
 # Hold keeps a few ps in hand at every corner, because a placed engine reads
 # hold 4 to 6 ps worse in flat timing than alone.
 set hold_margin 6
+set_port_buffers_touchable 1
 repair_timing -hold -hold_margin $hold_margin
+set_port_buffers_touchable 0
 global_connect
 
 detailed_placement

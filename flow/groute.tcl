@@ -21,6 +21,15 @@ source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
+# Every net held by case analysis is also freed for slew repair, since
+# sign-off judges slew on constant nets too (the top's BIST select).
+if {[llength $repair_free_ports]} {
+  unset_case_analysis [get_ports $repair_free_ports]
+}
+if {[info exists ::select_output]} {
+  unset_case_analysis $::select_output
+}
+
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
@@ -43,17 +52,23 @@ report_tns
 # Rerouting the repaired nets moves their estimate, so repair runs a second
 # round on the new routes. The routed engine read 44 ps worse after
 # extraction than at global route, which the setup margin covers.
-set hold_margin  6
+# Hold inside an engine reads a few ps worse in flat timing than alone, and
+# the routed engine's slew exceeded the global-route estimate by up to half
+# on long nets, hence the hold and slew margins.
+set hold_margin  12
 set setup_margin 40
+set slew_margin  25
 foreach round {1 2} {
   global_route -start_incremental
-  if {$first_pass && $round == 1} {
-    repair_design
+  if {$repair_setup && $round == 1} {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   }
   if {$repair_setup} {
     repair_timing -setup -setup_margin $setup_margin
   }
+  set_port_buffers_touchable 1
   repair_timing -hold -hold_margin $hold_margin
+  set_port_buffers_touchable 0
   detailed_placement
   global_route -end_incremental -congestion_report_file $out_dir/reports/6_groute.$::env(PASS).congestion.rpt
   estimate_parasitics -global_routing

@@ -16,3 +16,27 @@ source $platform_dir/setRC.tcl
 
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+
+# Port buffers are dont_touch so that setup repair keeps them. Hold repair
+# cannot buffer a port whose only load is dont_touch (RSZ-3009), so they are
+# released around it.
+proc set_port_buffers_touchable {touchable} {
+  if {!$::port_buffers} return
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      $buffer setDoNotTouch [expr {!$touchable}]
+    }
+  }
+}

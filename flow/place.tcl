@@ -10,6 +10,15 @@ source $::env(FLOW_DIR)/load.tcl
 # from repair. It is freed here so that its net is buffered for shift.
 unset_case_analysis [get_ports scan_en]
 
+# Every net held by case analysis is also freed for slew repair, since
+# sign-off judges slew on constant nets too (the top's BIST select).
+if {[llength $repair_free_ports]} {
+  unset_case_analysis [get_ports $repair_free_ports]
+}
+if {[info exists ::select_output]} {
+  unset_case_analysis $::select_output
+}
+
 # A clock mux is a plain gate after synthesis. Repair would clone it onto a
 # new clock net, on which the tree builder stops (cloneClockGaters).
 foreach name $clock_mux_nets {

@@ -6,6 +6,50 @@ set stage_input 2_scan.odb
 set corners     {SS FF}
 source $::env(FLOW_DIR)/load.tcl
 
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# buffer_ports skips inputs under case analysis, so those get insert_buffer.
+# Port buffers are dont_touch, because setup repair removes buffers it
+# finds on critical paths.
+if {$port_buffers} {
+  set port_buffer BUFx4f_ASAP7_75t_[lindex $vt_flavours 1]
+  set block [ord::get_db_block]
+  set before [llength [$block getInsts]]
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+  puts "buffer_ports: [expr {[llength [$block getInsts]] - $before}] buffers"
+
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in $clock_ports || [$bterm getIoType] ne "INPUT"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {[llength $loads] == 0} continue
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer_[$bterm getName]
+    puts "insert_buffer: [$bterm getName]"
+  }
+
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set cells [lsort -unique [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]
+    if {[llength [$net getITerms]] == 1 && [string match BUF* $cells]} {
+      [[lindex [$net getITerms] 0] getInst] setDoNotTouch 1
+    } elseif {[llength [$net getITerms]] > 0} {
+      puts "port without buffer: [$bterm getName] ($cells)"
+    }
+  }
+}
+
 global_placement -timing_driven -density $place_density
 global_connect
 

@@ -108,6 +108,19 @@ proc port_net {block name} {
   return $net
 }
 
+# Net behind a port's own buffer, or the port's net where it has none
+proc buffered_net {block name} {
+  set net [port_net $block $name]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[$buffer isDoNotTouch] && [string match BUF* [[$buffer getMaster] getName]]} {
+      return [[$buffer findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 proc new_net {block name} {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
@@ -218,7 +231,7 @@ if {$design eq "brv_engine"} {
   # scan_out stays low outside scan mode, so each chain ends on an AND with
   # scan_mode placed at its output pin.
   set and_master [$db findMaster AND2x2_ASAP7_75t_$primary]
-  set mode_net   [port_net $block scan_mode]
+  set mode_net   [buffered_net $block scan_mode]
 
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members {}
@@ -227,8 +240,44 @@ if {$design eq "brv_engine"} {
     }
 
     set source   [port_net $block scan_in\[$chain\]]
+    if {$port_buffers} {
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_[lindex $vt_flavours 1]] port_buffer_scan_in_$chain]
+      [$buffer findITerm A] connect $source
+      set source [new_net $block scan_in_buffered_$chain]
+      [$buffer findITerm Y] connect $source
+      place_at $buffer [bterm_centre [$block findBTerm scan_in\[$chain\]]]
+      $buffer setDoNotTouch 1
+    }
     set out_term [$block findBTerm scan_out\[$chain\]]
     set out_net  [$out_term getNet]
+
+    # A port buffer stays, and the gate drives its input on a net of its own.
+    # The constant that fed the buffer goes once nothing else reads it.
+    foreach iterm [$out_net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$driver isDoNotTouch] && [string match BUF* [[$driver getMaster] getName]]} {
+        set buffer_input [$driver findITerm A]
+        set constant_net [$buffer_input getNet]
+        $driver setDoNotTouch 0
+        $buffer_input disconnect
+        set out_net [new_net $block scan_out_gated_$chain]
+        $buffer_input connect $out_net
+        $driver setDoNotTouch 1
+        set readers 0
+        foreach load [$constant_net getITerms] {
+          if {![$load isOutputSignal]} {
+            incr readers
+          }
+        }
+        if {$readers == 0} {
+          foreach load [$constant_net getITerms] {
+            odb::dbInst_destroy [$load getInst]
+          }
+          odb::dbNet_destroy $constant_net
+        }
+        break
+      }
+    }
 
     # Drop the constant driver that synthesis gave the port.
     foreach iterm [$out_net getITerms] {
@@ -255,9 +304,11 @@ if {$design eq "brv_engine"} {
 } else {
 
   # -------------------------------------------------------------------------
-  # Top: sixteen segments ahead of the engine chains
+  # Top: sixteen segments behind the engine chains
   # -------------------------------------------------------------------------
 
+  # Each segment runs from an engine's scan_out to the top's scan_out gate,
+  # so that the engines' scan_in pins stay on the top's ports as in the RTL.
   set chain_count 16
   set engine_chains [dict create]
   set handle [open $::env(ENGINE_DIR)/4_scan.chains]
@@ -268,8 +319,8 @@ if {$design eq "brv_engine"} {
   }
   close $handle
 
-  # Segment j feeds chain j % 2 of engine j / 2. Segments are cut from one
-  # serpentine along the spine, in the x order of the engine pins they feed.
+  # Segment j follows chain j % 2 of engine j / 2. Segments are cut from one
+  # serpentine along the spine, in the x order of the engine pins they leave.
   set targets {}
   for {set j 0} {$j < $chain_count} {incr j} {
     set engine u_eng_[expr {$j / 2}]
@@ -277,7 +328,7 @@ if {$design eq "brv_engine"} {
     if {$inst eq "NULL"} {
       error "no engine $engine"
     }
-    set iterm [$inst findITerm scan_in\[[expr {$j % 2}]\]]
+    set iterm [$inst findITerm scan_out\[[expr {$j % 2}]\]]
     lappend targets [list [lindex [iterm_centre $iterm] 0] $j $iterm]
   }
   set targets [lsort -integer -index 0 $targets]
@@ -293,9 +344,22 @@ if {$design eq "brv_engine"} {
     set members [lrange $order $start [expr {$start + $count - 1}]]
     incr start $count
 
-    # The port now feeds the segment instead of the engine pin.
-    set source [port_net $block scan_in\[$j\]]
-    set wire   [stitch $block scan_segment_$j $source $members $iterm]
+    # The engine pin now feeds the segment, and the segment the gate.
+    set engine_net [$iterm getNet]
+    set sinks {}
+    foreach load [$engine_net getITerms] {
+      if {$load ne $iterm} {
+        lappend sinks $load
+      }
+    }
+    if {[llength $sinks] != 1 || [llength [$engine_net getBTerms]]} {
+      error "[$engine_net getName] should drive one scan_out gate, not [llength $sinks] pins"
+    }
+    set source [new_net $block scan_engine_out_$j]
+    $iterm disconnect
+    $iterm connect $source
+    set wire [stitch $block scan_segment_$j $source $members [lindex $sinks 0]]
+    odb::dbNet_destroy $engine_net
     set engine_length [dict get $engine_chains [expr {$j % 2}]]
     lappend chains [dict create chain $j in scan_in\[$j\] out scan_out\[$j\] \
       flops $members wire $wire length [llength $members] total [expr {[llength $members] + $engine_length}]]
