@@ -93,9 +93,10 @@ set_input_delay {*}$tap_outside -min 0 [get_ports {tms tdi scan_in*}]
 set_output_delay {*}$tap_outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$tap_outside -min 0 [get_ports scan_out*]
 
-# scan_en is held low in func and bist, so the scan inputs reach only
-# deselected SI pins of the clk domain and have no setup requirement.
-set_false_path -setup -from [get_ports scan_in*]
+# scan_en is held low in func and bist, so the scan inputs reach only the
+# deselected scan inputs of the engines. The crossing to clk is bounded at
+# the TAP input budget plus one core period rather than cut.
+set_max_delay 5111 -ignore_clock_latency -from [get_ports scan_in*]
 
 # tdo and tdo_en are launched on the falling edge of tck.
 set_output_delay {*}$tap_outside -clock_fall -max 4000 [get_ports {tdo tdo_en}]
@@ -121,14 +122,6 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks 
 # The two domains are asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-
-# hclk and tck meet where both read the synchronized core flag.
-set_max_delay 2222 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks tck]
-set_max_delay 2222 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks hclk]
-
-# The two domains are asynchronous, so no hold relation exists.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks hclk]
 
 # ---------------------------------------------------------------------------
 # Asynchronous resets
