@@ -90,12 +90,6 @@ from   = ["u_eng_*.vrd_data"]
 to     = ["u_merge.g_queue[*].u_queue.entry[*][*]_reg"]
 reason = "the engines' clk pins and the verdict queues are on the same core tree, and the paths are timed as one clock"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_ahb.early_word[0]_reg"]
-to     = ["u_eng_6.scan_in"]
-reason = "a scan path: scan_en is low in func and bist, so scan_in reaches only deselected SI pins"
-
 # timing modes
 [[mode]]
 name = "func"
