@@ -63,6 +63,9 @@ module top_ahb (
   } state_t;
 
   // hclk side
+  // Kept in its own encoding, so that the netlist's state register keeps
+  // the RTL's name and width for equivalence.
+  (* fsm_encoding = "none" *)
   state_t             state;
   state_t             state_next;
   logic               bus_phase;

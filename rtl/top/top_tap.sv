@@ -48,6 +48,8 @@ module top_tap (
   localparam logic [3:0] EXIT2_IR         = 4'h8;
   localparam logic [3:0] UPDATE_IR        = 4'hD;
 
+  // TAP state in its standard encoding, which synthesis must not recode
+  (* fsm_encoding = "none" *)
   logic [3:0]               state;
   logic [3:0]               state_next;
   logic [3:0]               instruction;

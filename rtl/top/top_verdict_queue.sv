@@ -17,12 +17,14 @@ module top_verdict_queue (
 
   localparam int DEPTH = brv_pkg::QUEUE_DEPTH;
 
-  logic [31:0] entry [DEPTH];
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
-  logic [2:0]  count;
-  logic [2:0]  pending;
-  logic        send;
+  // A packed array, so that synthesis keeps read_pointer as a register of
+  // its own instead of folding it into a memory read port.
+  logic [DEPTH-1:0][31:0] entry;
+  logic [1:0]             write_pointer;
+  logic [1:0]             read_pointer;
+  logic [2:0]             count;
+  logic [2:0]             pending;
+  logic                   send;
 
   // ----------------------------------------------------------------------------
   // Queue
