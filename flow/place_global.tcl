@@ -10,7 +10,7 @@ source $::env(FLOW_DIR)/load.tcl
 # Port buffers
 # ---------------------------------------------------------------------------
 
-# buffer_ports skips inputs under case analysis, so those get insert_buffer.
+# buffer_ports skips ports under case analysis, so those get insert_buffer.
 # Port buffers are dont_touch, because setup repair removes buffers it
 # finds on critical paths.
 if {$port_buffers} {
@@ -29,7 +29,7 @@ if {$port_buffers} {
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$bterm getName] in $clock_ports || [$bterm getIoType] ne "INPUT"} continue
+    if {[$bterm getName] in $clock_ports} continue
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     if {[llength $loads] == 0} continue
