@@ -384,6 +384,8 @@ netlist:
 
 # Flat timing of the top with its eight engines, one sta session for each
 # corner and mode. A SPEF given as none is left out, for ideal wires.
+# HIER_REPORT and ENGINE_REPORT give each level's own slack for comparison,
+# as a sign-off report.json or the timing folder of a sign-off run.
 FLAT_TOP_NETLIST    ?= $(BUILD)/signoff/brv_top/layout/final.v
 FLAT_ENGINE_NETLIST ?= $(BUILD)/signoff/brv_engine/layout/final.v
 FLAT_TOP_SPEF       ?= $(BUILD)/signoff/brv_top/parasitics/CORNER.spef
@@ -392,6 +394,7 @@ FLAT_CORNERS        ?= SS FF
 FLAT_MODES          ?= $(MODES)
 FLAT_OUT            ?= $(BUILD)/flat
 HIER_REPORT         ?=
+ENGINE_REPORT       ?=
 
 flat-timing:
 	@mkdir -p $(FLAT_OUT)/logs
@@ -399,7 +402,7 @@ flat-timing:
 	  log=$(FLAT_OUT)/logs/$$mode.$$corner.log; rm -f $(FLAT_OUT)/$$mode.$$corner.metrics; \
 	  echo "[flat] $$mode $$corner"; \
 	  FLOW_DIR=flow CORNER=$$corner MODE=$$mode TOP_NETLIST=$(FLAT_TOP_NETLIST) ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
-	    TOP_SPEF=$(FLAT_TOP_SPEF) ENGINE_SPEF=$(FLAT_ENGINE_SPEF) FLAT_OUT=$(FLAT_OUT) HIER_REPORT=$(HIER_REPORT) \
+	    TOP_SPEF=$(FLAT_TOP_SPEF) ENGINE_SPEF=$(FLAT_ENGINE_SPEF) FLAT_OUT=$(FLAT_OUT) HIER_REPORT=$(HIER_REPORT) ENGINE_REPORT=$(ENGINE_REPORT) \
 	    sta -threads 2 -no_splash -exit flow/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  if [ -f $(FLAT_OUT)/$$mode.$$corner.metrics ]; then cat $(FLAT_OUT)/$$mode.$$corner.metrics; \
 	  else grep -E "^Error" $$log || tail -5 $$log; fi; \
@@ -441,7 +444,8 @@ signoff: all
 	  $(MAKE) --no-print-directory LEVEL=$$level figures FIGURES_ODB=$(BUILD)/$$level/6_final.odb \
 	    FIGURES_SPEF=$(BUILD)/signoff/$$level/parasitics/CORNER.spef || status=1; \
 	done; \
-	$(MAKE) --no-print-directory flat-timing HIER_REPORT=$(BUILD)/signoff/brv_top/report.json || status=1; \
+	$(MAKE) --no-print-directory flat-timing HIER_REPORT=$(BUILD)/signoff/brv_top/report.json \
+	  ENGINE_REPORT=$(BUILD)/signoff/brv_engine/report.json || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: some checks failed"; exit 1; fi
 
 clean:

@@ -10,6 +10,7 @@ set top_spef       [string map [list CORNER $corner] $::env(TOP_SPEF)]
 set engine_spef    [string map [list CORNER $corner] $::env(ENGINE_SPEF)]
 set prefix         $::env(FLAT_OUT)/$mode.$corner
 set hier_report    [expr {[info exists ::env(HIER_REPORT)] ? $::env(HIER_REPORT) : ""}]
+set engine_report  [expr {[info exists ::env(ENGINE_REPORT)] ? $::env(ENGINE_REPORT) : ""}]
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/brv_top.settings.tcl
 
@@ -79,27 +80,119 @@ stage "linked"
 # Parasitics
 # ---------------------------------------------------------------------------
 
+# The top goes first. A net that enters an engine belongs to the top's net,
+# and read_spef at the top level replaces the whole parasitic network of a
+# net, so an engine piece read before the top would be dropped. Read with
+# -path, each engine's pieces are added to the network the top left.
+if {$top_spef ne "none"} {
+  read_spef $top_spef
+}
 if {$engine_spef ne "none"} {
   foreach engine $engines {
     read_spef -path $engine $engine_spef
   }
 }
-if {$top_spef ne "none"} {
-  read_spef $top_spef
-}
 set parasitics [expr {$top_spef eq "none" && $engine_spef eq "none" ? "none, ideal wires" : "top $top_spef, engines $engine_spef"}]
 
-# A net that no SPEF covers would be timed as an ideal wire.
+# Annotation report
+proc parse_annotation {text} {
+  set unannotated {}
+  set partial {}
+  set counts {}
+  set section ""
+  foreach line [split [string trimright $text \n] \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count] && $section eq ""} {
+      set section unannotated
+      lappend counts $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count] && $section eq "unannotated"} {
+      set section partial
+      lappend counts $count
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "unannotated"} {
+      lappend unannotated $name
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "partial"} {
+      dict set partial $name {}
+    } elseif {[regexp {^  (\S+)$} $line -> name] && $section eq "partial" && [dict size $partial]} {
+      dict lappend partial [lindex [dict keys $partial] end] $name
+    } else {
+      error "unparsed line in report_parasitic_annotation: \"$line\""
+    }
+  }
+  if {[llength $counts] != 2} {
+    error "report_parasitic_annotation gave [llength $counts] of its 2 counts"
+  }
+  lassign $counts unannotated_count partial_count
+  if {$unannotated_count != [llength $unannotated] || $partial_count != [dict size $partial]} {
+    error "report_parasitic_annotation counts $unannotated_count and $partial_count drivers but lists [llength $unannotated] and [dict size $partial]"
+  }
+  return [list $unannotated $partial]
+}
+
+# A driver has no wire to annotate when its pin has no net, as the outputs
+# of the clock tree's dummy loads, or when nothing on its net is a load.
+proc driver_class {name} {
+  set pin [sta::get_port_pin_error pin $name]
+  if {[$pin is_top_level_port]} {
+    set net [[$pin term] net]
+  } else {
+    set net [$pin net]
+  }
+  if {$net eq "NULL"} {
+    return "no_net"
+  }
+  set loads 0
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    if {[[$iterator next] is_load]} {
+      incr loads
+    }
+  }
+  $iterator finish
+  return [expr {$loads == 0 ? "no_load" : "unexplained"}]
+}
+
+# Every driver without parasitics is written out by class. One in neither
+# class with no wire, or one partially annotated, stops the run.
+set annotation_rows {}
 if {$top_spef ne "none" && $engine_spef ne "none"} {
   sta::redirect_string_begin
-  report_parasitic_annotation
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found\s+(\d+)\s+unannotated drivers} $annotation -> unannotated]} {
-    error "no annotation summary from report_parasitic_annotation"
+  report_parasitic_annotation -report_unannotated
+  lassign [parse_annotation [sta::redirect_string_end]] unannotated partial
+
+  set classes [dict create no_net {} no_load {} unexplained {}]
+  foreach name $unannotated {
+    dict lappend classes [driver_class $name] $name
   }
-  if {$unannotated > 0} {
-    report_parasitic_annotation -report_unannotated
-    error "$unannotated drivers have no parasitics"
+  set titles {
+    no_net      "output pins with no net"
+    no_load     "nets with no load"
+    unexplained "drivers with loads and no parasitics"
+  }
+
+  set listing {}
+  lappend annotation_rows "drivers without parasitics (names in $prefix.annotation.rpt)"
+  dict for {class names} $classes {
+    lappend annotation_rows [format "  %-38s %5d" [dict get $titles $class] [llength $names]]
+    lappend listing "[dict get $titles $class]: [llength $names]"
+    foreach name $names {
+      lappend listing "  $name"
+    }
+  }
+  lappend annotation_rows [format "  %-38s %5d" "partially annotated drivers" [dict size $partial]]
+  lappend listing "partially annotated drivers, with the loads outside their network: [dict size $partial]"
+  dict for {name loads} $partial {
+    lappend listing "  $name"
+    foreach load $loads {
+      lappend listing "    $load"
+    }
+  }
+  set handle [open $prefix.annotation.rpt w]
+  puts $handle [join $listing \n]
+  close $handle
+  puts [join $annotation_rows \n]
+
+  set stray [llength [dict get $classes unexplained]]
+  if {$stray > 0 || [dict size $partial] > 0} {
+    error "$stray drivers with loads have no parasitics and [dict size $partial] are partially annotated, see $prefix.annotation.rpt"
   }
 }
 
@@ -141,14 +234,20 @@ sta::redirect_file_begin $prefix.check.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 sta::redirect_file_end
 
+set setup_failing [sta::endpoint_violation_count max]
+set hold_failing   [sta::endpoint_violation_count min]
+
 set lines {}
 lappend lines "flat timing, $mode mode at $corner"
 lappend lines "netlists      top $top_netlist, engines $engine_netlist"
 lappend lines "parasitics    $parasitics"
-lappend lines [format "setup_wns_ps  %.1f" $setup_wns]
-lappend lines [format "setup_tns_ps  %.1f" $setup_tns]
-lappend lines [format "hold_wns_ps   %.1f" $hold_wns]
-lappend lines [format "hold_tns_ps   %.1f" $hold_tns]
+lappend lines {*}$annotation_rows
+lappend lines [format "setup_wns_ps             %.1f" $setup_wns]
+lappend lines [format "setup_tns_ps             %.1f" $setup_tns]
+lappend lines [format "setup_failing_endpoints  %d" $setup_failing]
+lappend lines [format "hold_wns_ps              %.1f" $hold_wns]
+lappend lines [format "hold_tns_ps              %.1f" $hold_tns]
+lappend lines [format "hold_failing_endpoints   %d" $hold_failing]
 
 foreach side {max min} check {setup hold} {
   lappend lines "worst $check paths"
@@ -159,50 +258,112 @@ foreach side {max min} check {setup hold} {
   }
 }
 
-# Worst slack of the paths that end inside each engine
-lappend lines "engine endpoints, setup and hold"
+# Worst slack of the paths that end inside each engine, and of those that
+# also start inside it
+lappend lines "engine endpoints, of paths ending inside and of paths also starting inside"
+lappend lines [format "  %-8s %10s %8s %10s %8s" engine setup hold setup hold]
+set engine_worst {max {} min {}}
+set engine_worst_path {}
 foreach engine $engines {
   set cells [get_cells $engine/*]
   set slacks {}
-  foreach side {max min} {
-    set end [lindex [find_timing_paths -path_delay $side -to $cells -group_path_count 1 -sort_by_slack] 0]
-    if {$end eq ""} {
-      error "no $side path ends inside $engine"
+  foreach from [list {} [list -from $cells]] {
+    foreach side {max min} {
+      set end [lindex [find_timing_paths -path_delay $side {*}$from -to $cells -group_path_count 1 -sort_by_slack] 0]
+      if {$end eq ""} {
+        error "no $side path ends inside $engine"
+      }
+      set slack [get_property $end slack]
+      lappend slacks $slack
+      if {$from ne "" && ([dict get $engine_worst $side] eq "" || $slack < [dict get $engine_worst $side])} {
+        dict set engine_worst $side $slack
+        dict set engine_worst_path $side [format "%8.1f  %s -> %s" $slack \
+          [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+      }
     }
-    lappend slacks [get_property $end slack]
   }
-  lappend lines [format "  %-8s %8.1f %8.1f" $engine {*}$slacks]
+  lappend lines [format "  %-8s %10.1f %8.1f %10.1f %8.1f" $engine {*}$slacks]
+}
+foreach side {max min} check {setup hold} {
+  lappend lines "worst $check path inside an engine"
+  lappend lines "  [dict get $engine_worst_path $side]"
 }
 
 # ---------------------------------------------------------------------------
-# Against the top's own timing
+# Against each level's own timing
 # ---------------------------------------------------------------------------
 
-# The top's sign-off report gives its slack in ns, timed with the engine
-# views in place of the engines.
-set failed 0
-if {$hier_report eq ""} {
-  lappend lines "hierarchical  not given"
-} else {
-  set handle [open $hier_report]
-  set text [read $handle]
-  close $handle
-  foreach check {setup hold} flat [list $setup_wns $hold_wns] {
-    set found ""
-    foreach name [list $corner [string tolower $corner]] {
-      set key ${check}_slack_${mode}_${name}_ns
-      if {[regexp "\"$key\"\\s*:\\s*(\[-0-9.eE+\]+)" $text -> value]} {
-        set found [expr {$value * 1000.0}]
-        break
+# A level's own slack comes from its sign-off report.json, or from the
+# timing folder of its sign-off run (MODE/CORNER/setup.rpt and hold.rpt).
+# Both are in ns, which the folder's clock periods must confirm.
+proc own_slack {source check} {
+  global mode corner
+  if {[file isdirectory $source]} {
+    set folder $source/$mode/$corner
+    set handle [open $folder/effective.sdc]
+    set sdc [read $handle]
+    close $handle
+    set periods [regexp -all -inline {create_clock -name \S+ -period ([0-9.]+)} $sdc]
+    if {![llength $periods]} {
+      error "no clock in $folder/effective.sdc"
+    }
+    foreach {-> period} $periods {
+      set found 0
+      foreach clock [all_clocks] {
+        if {abs([get_property $clock period] - $period * 1000.0) < 0.01} {
+          set found 1
+        }
+      }
+      if {!$found} {
+        error "no clock here has the period $period ns of $folder/effective.sdc, so the folder is not in ns"
       }
     }
-    if {$found eq ""} {
-      lappend lines "FAIL no ${check}_slack_${mode}_${corner}_ns in $hier_report"
+    set handle [open $folder/$check.rpt]
+    set text [read $handle]
+    close $handle
+    set slacks [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)$} $text]
+    if {![llength $slacks]} {
+      error "no slack in $folder/$check.rpt"
+    }
+    set worst ""
+    foreach {-> slack} $slacks {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return [expr {$worst * 1000.0}]
+  }
+  set handle [open $source]
+  set text [read $handle]
+  close $handle
+  foreach name [list $corner [string tolower $corner]] {
+    set key ${check}_slack_${mode}_${name}_ns
+    if {[regexp "\"$key\"\\s*:\\s*(\[-0-9.eE+\]+)" $text -> value]} {
+      return [expr {$value * 1000.0}]
+    }
+  }
+  return ""
+}
+
+# The top's own timing has the engine views in place of the engines. The
+# engine's own timing is set against the flat paths that start and end
+# inside an engine, since its port paths are timed to budgets alone.
+set failed 0
+foreach level {top engine} source [list $hier_report $engine_report] \
+    flat [list [list $setup_wns $hold_wns] [list [dict get $engine_worst max] [dict get $engine_worst min]]] {
+  if {$source eq ""} {
+    lappend lines "$level alone  not given"
+    continue
+  }
+  foreach check {setup hold} slack $flat {
+    set own [own_slack $source $check]
+    if {$own eq ""} {
+      lappend lines "FAIL no ${check}_slack_${mode}_${corner}_ns in $source"
       set failed 1
       continue
     }
-    lappend lines [format "%-13s flat %.1f ps, hierarchical %.1f ps, flat minus hierarchical %+.1f ps" \
-      $check $flat $found [expr {$flat - $found}]]
+    lappend lines [format "%-6s %-5s  flat %7.1f ps, alone %7.1f ps, flat minus alone %+7.1f ps" \
+      $level $check $slack $own [expr {$slack - $own}]]
   }
 }
 
