@@ -44,8 +44,10 @@ SDC          brv_top, brv_engine     one file for each of the modes func, bist, 
 
 The top's Liberty model is timed with the engines' own models, so it does
 not see paths inside an engine. Flat timing reads the netlists of both levels
-and the SPEF of each engine under its instance path. The modes are defined in
-the Singleton-BRV block specification, section 7.3.
+and the SPEF of each engine under its instance path. The top's SPEF must be
+read first, because reading it replaces the whole parasitic network of each
+of its nets, including the engine side of a net that crosses the boundary.
+The modes are defined in the Singleton-BRV block specification, section 7.3.
 
 3. Clocks and resets
 ====================

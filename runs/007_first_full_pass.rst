@@ -133,7 +133,95 @@ passed       lock, size, design, bench, gatesim, coverage, grid, lvs,
 The four-state simulation of the top's final netlist, with the routed
 engines linked, found no control output unknown after reset, and the scan
 shift simulation flushed all 16 chains (2,371 to 2,372 flops, each through
-the top's segment and one engine chain) on the final netlists. Flat timing did
-not run to a result: the script stops when a driver has no parasitics, and
-262 drivers on nets that cross the engine boundary or drive nothing have
-none, because each level's SPEF stops at the engine's pins.
+the top's segment and one engine chain) on the final netlists. Flat timing
+is given in the next section.
+
+Flat timing
+===========
+
+Flat timing links both final netlists in OpenSTA, reads the top's SPEF and
+each engine's SPEF under its instance path, and times every mode at SS and
+FF with the top's constraints. Its first version stopped on 262 drivers
+without parasitics. None of them is on a net that crosses the engine
+boundary, and none has a wire. They fall into the two classes in the
+following table.
+
+=========================  =====  =====================================================
+Class                      Count  Drivers
+=========================  =====  =====================================================
+output pin with no net     240    the clock trees' dummy loads (``clkload*/Y``), 32 in
+                                  the top and 26 in each engine
+net with no load           22     the six unread bus inputs (``ahb_haddr[1:0]``,
+                                  ``ahb_hsize[2:0]``, ``ahb_htrans[0]``) and 16 of the
+                                  top's wire buffers (``wire2603`` to ``wire2638``,
+                                  ``wire6212``, ``wire6213``), one on each ``scan_in``
+                                  input, whose outputs are left open
+=========================  =====  =====================================================
+
+The nets that do cross the boundary were counted on the report's second
+line, as 1,473 partially annotated drivers, which the first version did not
+read. The engines' SPEFs were read before the top's, and ``read_spef`` at
+the top level replaces the whole parasitic network of a net, so the engine
+side of every boundary net was dropped. The top's SPEF is now read first,
+and each engine's SPEF adds its side to the network of the top's net. The
+net ``scan_mode`` then carries 177.75 fF of wire, which is the top's
+139.58 fF and 4.77 fF in each engine. No driver is partially annotated, and
+the run stops on any driver without parasitics outside the two classes.
+An engine SPEF without ``scan_mode`` and one internal net
+(``tests/cases/flat_timing_missing_net.py``) stops it on the eight copies of
+the internal net's driver and on ``scan_mode`` with 40 engine loads outside
+its network.
+
+The flat results are compared with the top's own sign-off timing in the
+following table, in ps, with the number of failing endpoints in
+parentheses. Bist gives the same figures as func.
+
+==========  ==============  ==============  ===========  ===========
+Mode        Flat setup      Flat hold       Top setup    Top hold
+==========  ==============  ==============  ===========  ===========
+func, SS    -59.1 (14)      -24.4 (22)      +34.3        -106.1
+func, FF    +197.6 (0)      -33.4 (275)     +211.2       -92.6
+shift, SS   +597.8 (0)      -43.3 (32)      +582.0       -106.1
+shift, FF   +726.9 (0)      -34.4 (292)     +723.8       -92.6
+==========  ==============  ==============  ===========  ===========
+
+The top's own worst hold, on the engines' outputs, is 59 to 82 ps better
+flat. On the worst path at SS, from ``u_eng_1/idle_reg`` to
+``u_bist.idle[1]_reg``, the capture side is the same in both (606.8 ps
+required), while the data arrives at 582.3 ps flat and at 500.6 ps in the
+top's own timing::
+
+    flat        470.1  u_eng_1/idle_reg/CLK
+                549.1  u_eng_1/_48497_/Y (idle)
+    top alone   291.4  u_eng_1/clk (brv_engine)
+                469.2  u_eng_1/idle (brv_engine)
+
+The engine view's arc from ``clk`` to ``idle`` is 177.8 ps, about the
+engine's tree alone, while flat the tree, the flop and the output inverter
+take about 258 ps. Most of the top's hold miss of about 100 ps therefore
+comes from the view, and the real miss on these paths is 24 to 34 ps. The
+view's arcs were not examined in this run.
+
+Setup at SS misses flat on the payload from ``u_steer.u_beat_port`` into
+the engines' ingress queues, worst ``out_data[30]_reg`` to
+``u_eng_7/u_ingress.queue_data[30]_reg``. The top's own timing ends this
+path at ``u_eng_7/pay_data[30]`` with a slew of 352 ps, over the 320 ps
+limit. Flat, the engine's input hold buffer ``hold6790`` then takes 274.0 ps
+with the wire before it, and the top's buffers see the engines' side of the
+net (43.0 fF at ``place7314/Y`` against 34.2 fF).
+
+In shift the worst hold is on ``scan_in[6]`` at a verdict queue's SI pin.
+The port budgets count from the mean register arrival, and flat that mean
+includes the engines' registers, so the reference moves to an engine flop
+(``u_eng_0/u_slots.slot_pos[487]_reg``). The same path is -28.0 ps in the
+top's own timing. The removal of ``trst_n`` at ``u_clkrst.u_tap_reset_core``
+misses by 31.8 ps at SS (16.5 ps in the top's own timing), and a removal
+path of ``rst_n`` into ``u_eng_0``'s reset synchronizer misses by 0.2 ps at
+FF, both against budgets that count from engine flops.
+
+On the paths that start and end inside an engine, flat timing and the
+engine's own timing agree to 0.1 ps in func and bist (setup +9.8 against
++9.9 ps at SS, hold +23.0 ps at SS and +1.6 ps at FF in func). In shift at
+FF the flat hold inside is +3.4 ps against +1.6 ps, which was not looked
+into. The engine's own worst setup at FF and in shift is a port path timed
+to its budgets, which has no flat counterpart.

@@ -61,10 +61,11 @@ Open: the engine's slew, port buffers, clock slew and IR drop; the top's
 hold after the engine's routed views, slew, clock slew, IR drop, the
 equivalence item for the engines' scan inputs, the RTL comparison (registers
 whose names synthesis dropped), unbounded scan paths and two unused
-exceptions; flat timing across both levels, which stops on the nets that
-cross the engine boundary; and design review R13 (a slot waiting behind a deep
-backlog can see its capture overwritten). The measured figures of the top's
-sign-off run are in run 007.
+exceptions; flat timing across both levels, which misses setup by 59.1 ps
+at SS on a payload path into u_eng_7 and hold by up to 43.3 ps; and design
+review R13 (a slot waiting behind a deep backlog can see its capture
+overwritten). The measured figures of the top's sign-off run and of flat
+timing are in run 007.
 
 ## Layout of the repository
 
