@@ -21,15 +21,6 @@ source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
-# Every net held by case analysis is also freed for slew repair, since
-# sign-off judges slew on constant nets too (the top's BIST select).
-if {[llength $repair_free_ports]} {
-  unset_case_analysis [get_ports $repair_free_ports]
-}
-if {[info exists ::select_output]} {
-  unset_case_analysis $::select_output
-}
-
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
@@ -61,7 +52,7 @@ set slew_margin  25
 foreach round {1 2} {
   global_route -start_incremental
   if {$repair_setup && $round == 1} {
-    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_design_free -slew_margin $slew_margin -cap_margin $slew_margin
   }
   if {$repair_setup} {
     repair_timing -setup -setup_margin $setup_margin

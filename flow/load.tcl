@@ -40,3 +40,23 @@ proc set_port_buffers_touchable {touchable} {
     }
   }
 }
+
+# Sign-off judges slew on nets held constant by case analysis too (the top's
+# BIST select), so repair_design runs with them freed. The SDC is then read
+# again, because freed selects would expose paths of the other modes to
+# timing repair.
+proc repair_design_free {args} {
+  if {[llength $::repair_free_ports]} {
+    unset_case_analysis [get_ports $::repair_free_ports]
+  }
+  if {[info exists ::select_output]} {
+    unset_case_analysis $::select_output
+  }
+  repair_design {*}$args
+
+  read_sdc constraints/$::design.$::mode.sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  unset_case_analysis [get_ports scan_en]
+}

@@ -10,15 +10,6 @@ source $::env(FLOW_DIR)/load.tcl
 # from repair. It is freed here so that its net is buffered for shift.
 unset_case_analysis [get_ports scan_en]
 
-# Every net held by case analysis is also freed for slew repair, since
-# sign-off judges slew on constant nets too (the top's BIST select).
-if {[llength $repair_free_ports]} {
-  unset_case_analysis [get_ports $repair_free_ports]
-}
-if {[info exists ::select_output]} {
-  unset_case_analysis $::select_output
-}
-
 # A clock mux is a plain gate after synthesis. Repair would clone it onto a
 # new clock net, on which the tree builder stops (cloneClockGaters).
 foreach name $clock_mux_nets {
@@ -30,7 +21,7 @@ foreach name $clock_mux_nets {
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 estimate_parasitics -placement
-repair_design
+repair_design_free
 
 unset_dont_use $slvt_cells
 set_dont_use $dont_use
