@@ -210,24 +210,28 @@ resistance is that of one rail along its straps. The track share is the part
 of the layer's signal tracks that the straps take, counted with the spacing of
 wide metal and the worst alignment.
 
-=====  =====  ==========  =====  ======  ======  ======  =======  ========  ========
-Grid   Layer  Direction   Width  Pitch   Offset  Ohm/sq  Metal %  Tracks %  On track
-=====  =====  ==========  =====  ======  ======  ======  =======  ========  ========
-core   M2     horizontal  0.018  0.540   0.000   24.96   6.7                yes
-core   M5     vertical    0.120  10.560  2.592   40.76   2.3      4.5       yes
-sram   M5     vertical    0.120  2.160   0.528   8.34    11.1     22.2      yes
-core   M6     horizontal  0.288  5.760   1.280   7.60    10.0     15.6      yes
-spine  M5     vertical    0.120  10.560  2.592   40.76   2.3      4.5       yes
-spine  M6     horizontal  0.288  11.520  2.560   15.21   5.0      7.8       yes
-top    M7     vertical    0.544  10.240  2.560   7.55    10.6     14.4      yes
-top    M8     horizontal  1.000  4.000   1.000   1.60    50.0               yes
-top    M9     vertical    1.000  4.000   4.000   1.60    50.0               yes
-=====  =====  ==========  =====  ======  ======  ======  =======  ========  ========
+======  =====  ==========  =====  ======  ======  ======  =======  ========  ========
+Grid    Layer  Direction   Width  Pitch   Offset  Ohm/sq  Metal %  Tracks %  On track
+======  =====  ==========  =====  ======  ======  ======  =======  ========  ========
+core    M2     horizontal  0.018  0.540   0.000   24.96   6.7                yes
+core    M5     vertical    0.120  5.280   2.592   20.38   4.5      9.1       yes
+sram    M5     vertical    0.120  2.160   0.528   8.34    11.1     22.2      yes
+core    M6     horizontal  0.288  5.760   1.280   7.60    10.0     15.6      yes
+spine   M5     vertical    0.120  10.560  2.592   40.76   2.3      4.5       yes
+spine   M6     horizontal  0.288  11.520  2.560   15.21   5.0      7.8       yes
+top     M7     vertical    0.544  10.240  2.560   7.55    10.6     14.4      yes
+engine  M7     vertical    0.544  5.120   2.560   3.77    21.3     28.7      yes
+top     M8     horizontal  1.000  4.000   1.000   1.60    50.0               yes
+top     M9     vertical    1.000  4.000   4.000   1.60    50.0               yes
+======  =====  ==========  =====  ======  ======  ======  =======  ========  ========
 
 The engine's rails are the cells' rail width on M1 and M2. They are fed
 from the M5 straps by stacks of single V2, V3 and V4 cuts, as the 18 nm rail
-holds no more. The M5 pitch of 10.56 um leaves over 95% of the M5 tracks for
-the engine's pins and signals. The M6 pitch of 5.76 um is set by the logic hot
+holds no more. The M5 pitch of 5.28 um leaves over 90% of the M5 tracks for
+the engine's pins and signals. It was halved from 10.56 um after the first
+routed engines, because a rail that ends at a window bank's halo is fed from
+one strap only, up to a pitch away, and the drop peaked there (section 10).
+The M6 pitch of 5.76 um is set by the logic hot
 spot, which would read 0.96% at 1.25 times peak with twice that pitch. The SRAM grid puts an M5
 strap pair across the 110 VDD rails of each ``fakeram_256x128`` (M4, 0.096 um
 wide at 0.768 um pitch) every 2.16 um, where the macro leaves M5 free.
@@ -246,16 +250,16 @@ The choice of M8 and M9 follows in section 7.1.
 
 The engine's drop at its worst logic spot is given in the following table.
 
-==============================  ============  ===========  ==========  =========
-Component                       mV at 1.25 x  % at 1.25 x  mV at peak  % at peak
-==============================  ============  ===========  ==========  =========
-M1, M2 rails between M5 straps  0.68          0.097        0.54        0.078
-V2 to V4 stack at a rail        0.85          0.122        0.68        0.098
-M5 between M6 straps            0.55          0.078        0.44        0.063
-V5 at an M6 strap               1.16          0.166        0.93        0.133
-M6 between M7 straps            0.32          0.046        0.26        0.037
-total                           3.57          0.509        2.85        0.408
-==============================  ============  ===========  ==========  =========
+===================================  ============  ===========  ==========  =========
+Component                            mV at 1.25 x  % at 1.25 x  mV at peak  % at peak
+===================================  ============  ===========  ==========  =========
+M1, M2 rails from the last M5 strap  0.68          0.097        0.54        0.078
+V2 to V4 stack at a rail             0.43          0.061        0.34        0.049
+M5 between M6 straps                 0.27          0.039        0.22        0.031
+V5 at an M6 strap                    0.58          0.083        0.46        0.066
+M6 between M7 straps                 0.08          0.012        0.06        0.009
+total                                2.04          0.292        1.63        0.233
+===================================  ============  ===========  ==========  =========
 
 The drop over a window bank is given in the following table. Its current is
 taken as drawn evenly from the macro's M4 rails.
@@ -267,12 +271,12 @@ M4 macro rails between M5 straps  0.02          0.003        0.02        0.002
 V4 at a macro rail                0.19          0.027        0.15        0.021
 M5 between M6 straps              0.33          0.047        0.27        0.038
 V5 at an M6 strap                 0.70          0.101        0.56        0.081
-M6 between M7 straps              0.96          0.137        0.77        0.109
-total                             2.20          0.315        1.76        0.252
+M6 between M7 straps              0.24          0.034        0.19        0.027
+total                             1.49          0.212        1.19        0.170
 ================================  ============  ===========  ==========  =========
 
 The engine's sign-off run feeds its M6 pins along their whole length, so
-it does not see the M6 part and should read about 0.37% at peak. That part is
+it does not see the M6 part and should read about 0.22% at peak. That part is
 still counted in the engine's share, because it lies inside the engine.
 
 6.2 Aligner channels
@@ -289,11 +293,11 @@ following table.
 =====  =====================  ======  ===========  ============  ===========
 Layer  Across                 Tracks  Strap pairs  Tracks taken  Tracks left
 =====  =====================  ======  ===========  ============  ===========
-M5     channel width 23.9 um  497     3            30            467
+M5     channel width 23.9 um  497     5            50            447
 M6     read-pin band 36.9 um  576     7            98            478
 =====  =====================  ======  ===========  ============  ===========
 
-Both layers keep more than 450 tracks free for the 256 read bits that cross
+Both layers keep more than 440 tracks free for the 256 read bits that cross
 into each channel.
 
 7. Top drop
@@ -375,12 +379,12 @@ the following table, with the worst mesh figure of the aligned maps.
 ========================  ============  ===========  ==========  =========
 Component                 mV at 1.25 x  % at 1.25 x  mV at peak  % at peak
 ========================  ============  ===========  ==========  =========
-V6 at an M6 strap         0.58          0.083        0.46        0.066
-M7 between M8 straps      0.14          0.021        0.12        0.017
-V7 at an M8 strap         0.04          0.005        0.03        0.004
+V6 at an M6 strap         0.29          0.041        0.23        0.033
+M7 between M8 straps      0.07          0.010        0.06        0.008
+V7 at an M8 strap         0.02          0.003        0.01        0.002
 M8 and M9 from the bumps  8.12          1.160        6.49        0.928
 V8 under a pad            0.05          0.008        0.04        0.006
-total                     8.93          1.276        7.15        1.021
+total                     8.55          1.222        6.84        0.977
 ========================  ============  ===========  ==========  =========
 
 The drop to a cell of the top is given in the following table. The spine's
@@ -388,21 +392,21 @@ logic is taken at twice its average density, and the mesh figure is the worst
 node outside the engines, which lies in an edge band at a corner. Between the
 engine rows the mesh reads at most 4.4 mV.
 
-==============================  ============  ===========  ==========  =========
-Component                       mV at 1.25 x  % at 1.25 x  mV at peak  % at peak
-==============================  ============  ===========  ==========  =========
-M1, M2 rails between M5 straps  0.20          0.028        0.16        0.022
-V2 to V4 stack at a rail        0.25          0.035        0.20        0.028
-M5 between M6 straps            0.63          0.090        0.50        0.072
-V5 at an M6 strap               0.67          0.096        0.53        0.076
-M6 between M7 straps            0.19          0.027        0.15        0.021
-V6 at an M6 strap               0.11          0.016        0.09        0.013
-M7 between M8 straps            0.01          0.002        0.01        0.002
-V7 at an M8 strap               0.00          0.000        0.00        0.000
-M8 and M9 from the bumps        8.09          1.156        6.47        0.924
-V8 under a pad                  0.01          0.001        0.00        0.001
-total                           10.15         1.450        8.12        1.160
-==============================  ============  ===========  ==========  =========
+===================================  ============  ===========  ==========  =========
+Component                            mV at 1.25 x  % at 1.25 x  mV at peak  % at peak
+===================================  ============  ===========  ==========  =========
+M1, M2 rails from the last M5 strap  0.78          0.112        0.63        0.089
+V2 to V4 stack at a rail             0.25          0.035        0.20        0.028
+M5 between M6 straps                 0.63          0.090        0.50        0.072
+V5 at an M6 strap                    0.67          0.096        0.53        0.076
+M6 between M7 straps                 0.19          0.027        0.15        0.021
+V6 at an M6 strap                    0.11          0.016        0.09        0.013
+M7 between M8 straps                 0.01          0.002        0.01        0.002
+V7 at an M8 strap                    0.00          0.000        0.00        0.000
+M8 and M9 from the bumps             8.09          1.156        6.47        0.924
+V8 under a pad                       0.01          0.001        0.00        0.001
+total                                10.74         1.534        8.59        1.227
+===================================  ============  ===========  ==========  =========
 
 8. Predicted drop
 =================
@@ -414,15 +418,15 @@ sign-off run should show, without the M6 part (section 6.1).
 =============  ============  ===========  =========  ========
 Level          mV at 1.25 x  % at 1.25 x  % at peak  Margin %
 =============  ============  ===========  =========  ========
-engine         3.57          0.509        0.408      49
-engine, alone  3.24          0.463        0.371      54
-top            10.15         1.450        1.160      27
+engine         2.04          0.292        0.233      71
+engine, alone  1.96          0.280        0.224      72
+top            10.74         1.534        1.227      23
 =============  ============  ===========  =========  ========
 
-Both levels meet their targets of section 4.1. Together they predict 1.96% of
-the 3% budget at 1.25 times peak. The top reaches its limit at about 1.38
-times the estimated load (about 560 mW at peak) and the engine at about twice
-its estimate.
+Both levels meet their targets of section 4.1. Together they predict 1.83% of
+the 3% budget at 1.25 times peak. The top reaches its limit at about 1.30
+times the estimated load (about 530 mW at peak) and the engine at about three
+times its estimate.
 
 9. Values for the grid scripts
 ==============================
@@ -436,20 +440,21 @@ core area and the SRAM grid at the corner of each macro. M7 to M9 start at the
 corner of the top's die, because M8 and M9 are placed against the bump map.
 The start is the net of the first strap (``-starts_with``).
 
-=====  =====  =====  =======  ======  ======  ==========
-Grid   Layer  Width  Spacing  Pitch   Offset  Start
-=====  =====  =====  =======  ======  ======  ==========
-core   M1     0.018           0.540   0.000   followpins
-core   M2     0.018           0.540   0.000   followpins
-core   M5     0.120  0.072    10.560  2.592   POWER
-core   M6     0.288  0.096    5.760   1.280   POWER
-sram   M5     0.120  0.072    2.160   0.528   POWER
-spine  M5     0.120  0.072    10.560  2.592   POWER
-spine  M6     0.288  0.096    11.520  2.560   POWER
-top    M7     0.544  0.160    10.240  2.560   POWER
-top    M8     1.000  1.000    4.000   1.000   POWER
-top    M9     1.000  1.000    4.000   4.000   POWER
-=====  =====  =====  =======  ======  ======  ==========
+======  =====  =====  =======  ======  ======  ==========
+Grid    Layer  Width  Spacing  Pitch   Offset  Start
+======  =====  =====  =======  ======  ======  ==========
+core    M1     0.018           0.540   0.000   followpins
+core    M2     0.018           0.540   0.000   followpins
+core    M5     0.120  0.072    5.280   2.592   POWER
+core    M6     0.288  0.096    5.760   1.280   POWER
+sram    M5     0.120  0.072    2.160   0.528   POWER
+spine   M5     0.120  0.072    10.560  2.592   POWER
+spine   M6     0.288  0.096    11.520  2.560   POWER
+top     M7     0.544  0.160    10.240  2.560   POWER
+engine  M7     0.544  0.160    5.120   2.560   POWER
+top     M8     1.000  1.000    4.000   1.000   POWER
+top     M9     1.000  1.000    4.000   4.000   POWER
+======  =====  =====  =======  ======  ======  ==========
 
 The connections and the cuts that the drop figures assume at one crossing are
 given in the following table. Without the cut pitch of M6 to M7 the deck's V6
@@ -469,10 +474,25 @@ M8 to M9    V8          -cut_pitch 0.114        81
 10. Status of the figures
 =========================
 
-Every figure in this note is an estimate until the sign-off IR runs of the
-engine and the top at the peak workload. The IR maps of both levels at 1.25
-times peak will be added from those runs. The figures rest on the estimates in
-the following table.
+The first sign-off IR runs at the peak workload (run 007, engine at
+48.3 mW, close to the estimate of section 2) read more than this note
+predicts, as given in the following table.
+
+======  ===============  =========  ===========================================
+Level   Measured, VDD    Predicted  Where the drop peaked
+======  ===============  =========  ===========================================
+engine  1.24% (8.7 mV)   0.37%      rails between the last M5 strap and a
+                                    window bank's halo, 8.9 to 10.4 um long
+top     3.18% (22.3 mV)  1.16%      the node at each engine's centre, where
+                                    sign-off applies the engine's whole current
+======  ===============  =========  ===========================================
+
+The engine's measured figure is over three times the prediction even with
+the one-sided rails counted, so the local load at the worst spot is well
+above twice the average, which the model takes. The top's own cells read at
+most 8.5 mV there (1.2%), close to the prediction. The engine's M5 pitch was
+halved and the M7 straps over the engines doubled for the next runs. The
+figures rest on the estimates in the following table.
 
 ===================================  =================  =================================================
 Estimate                             Value              Effect

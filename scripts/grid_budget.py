@@ -181,12 +181,13 @@ class Strap:
 
 RAIL = Strap("core", "M2", "horizontal", 0.018, 2 * ROW_HEIGHT, 0.0, 0.0, "GROUND")
 RAIL_M1 = Strap("core", "M1", "horizontal", 0.018, 2 * ROW_HEIGHT, 0.0, 0.0, "GROUND")
-M5_CORE = Strap("core", "M5", "vertical", 0.120, 10.560, 0.072, 2.592, "POWER")
+M5_CORE = Strap("core", "M5", "vertical", 0.120, 5.280, 0.072, 2.592, "POWER")
 M5_MACRO = Strap("sram", "M5", "vertical", 0.120, 2.160, 0.072, 0.528, "POWER")
 M6_CORE = Strap("core", "M6", "horizontal", 0.288, 5.760, 0.096, 1.280, "POWER")
 M5_SPINE = Strap("spine", "M5", "vertical", 0.120, 10.560, 0.072, 2.592, "POWER")
 M6_SPINE = Strap("spine", "M6", "horizontal", 0.288, 11.520, 0.096, 2.560, "POWER")
 M7_TOP = Strap("top", "M7", "vertical", 0.544, 10.240, 0.160, 2.560, "POWER")
+M7_ENGINE = Strap("engine", "M7", "vertical", 0.544, 5.120, 0.160, 2.560, "POWER")
 
 # VDD straps of M8 and M9 pass 1 um beside the bump centres, so that four
 # straps of each rail cross every pad of that rail.
@@ -219,6 +220,11 @@ def line_drop(amps_per_um, ohm_per_um, span):
     return amps_per_um * ohm_per_um * span * span / 8.0
 
 
+def line_end_drop(amps_per_um, ohm_per_um, span):
+    """Strap fed at one end only, uniform load along it."""
+    return amps_per_um * ohm_per_um * span * span / 2.0
+
+
 def rail_ohm_per_um():
     return 1.0 / (1.0 / RAIL.ohm_per_um() + 1.0 / RAIL_M1.ohm_per_um())
 
@@ -245,8 +251,10 @@ def mesh_drop(density, m8, m9):
 
 
 def engine_logic_path(j, m5, m6, m7):
+    """Worst spot: a rail that ends at a macro halo up to a pitch beyond its
+    last M5 strap, so that it is fed from one side only."""
     return [
-        ("M1, M2 rails between M5 straps", line_drop(j * RAIL.pitch, rail_ohm_per_um(), m5.pitch)),
+        ("M1, M2 rails from the last M5 strap", line_end_drop(j * RAIL.pitch, rail_ohm_per_um(), m5.pitch)),
         ("V2 to V4 stack at a rail", j * RAIL.pitch * m5.pitch * STACK_OHM),
         ("M5 between M6 straps", line_drop(j * m5.pitch, m5.ohm_per_um(), m6.pitch)),
         ("V5 at an M6 strap", j * m5.pitch * m6.pitch * VIA["V5"] / V5_CUTS),
@@ -265,13 +273,13 @@ def engine_macro_path(j, m5, m6, m7):
     ]
 
 
-def top_path(j_local, j_mesh, m6, mesh_value):
+def top_path(j_local, j_mesh, m6, m7, mesh_value):
     bump_current = j_mesh * bump_area()
     crossings = max(1, round(PAD / M9_TOP.pitch)) * max(1, round(PAD / M8_TOP.pitch))
     return [
-        ("V6 at an M6 strap", j_local * m6.pitch * M7_TOP.pitch * VIA["V6"] / V6_CUTS),
-        ("M7 between M8 straps", line_drop(j_local * M7_TOP.pitch, M7_TOP.ohm_per_um(), M8_TOP.pitch)),
-        ("V7 at an M8 strap", j_local * M7_TOP.pitch * M8_TOP.pitch * VIA["V7"] / V7_CUTS),
+        ("V6 at an M6 strap", j_local * m6.pitch * m7.pitch * VIA["V6"] / V6_CUTS),
+        ("M7 between M8 straps", line_drop(j_local * m7.pitch, m7.ohm_per_um(), M8_TOP.pitch)),
+        ("V7 at an M8 strap", j_local * m7.pitch * M8_TOP.pitch * VIA["V7"] / V7_CUTS),
         ("M8 and M9 from the bumps", mesh_value),
         ("V8 under a pad", bump_current / 2 / crossings * VIA["V8"] / V8_CUTS),
     ]
@@ -475,7 +483,7 @@ def report_straps():
     table("Straps (width, pitch and offset in um, pitch per rail)",
           ["Grid", "Layer", "Direction", "Width", "Pitch", "Offset", "Ohm/sq", "Metal %", "Tracks %",
            "On track"],
-          strap_rows([RAIL, M5_CORE, M5_MACRO, M6_CORE, M5_SPINE, M6_SPINE, M7_TOP, M8_TOP, M9_TOP]))
+          strap_rows([RAIL, M5_CORE, M5_MACRO, M6_CORE, M5_SPINE, M6_SPINE, M7_TOP, M7_ENGINE, M8_TOP, M9_TOP]))
 
 
 def drop_rows(parts, scale):
@@ -491,10 +499,10 @@ def drop_rows(parts, scale):
 def report_engine():
     j = densities(OVERLOAD)
     header = ["Component", "mV at 1.25 x", "% at 1.25 x", "mV at peak", "% at peak"]
-    logic_parts = engine_logic_path(j["hot"], M5_CORE, M6_CORE, M7_TOP)
+    logic_parts = engine_logic_path(j["hot"], M5_CORE, M6_CORE, M7_ENGINE)
     rows, logic = drop_rows(logic_parts, OVERLOAD)
     table("Engine drop, logic at the hot spot", header, rows)
-    macro_parts = engine_macro_path(j["window"], M5_MACRO, M6_CORE, M7_TOP)
+    macro_parts = engine_macro_path(j["window"], M5_MACRO, M6_CORE, M7_ENGINE)
     rows, macro = drop_rows(macro_parts, OVERLOAD)
     table("Engine drop, over a fakeram_256x128", header, rows)
 
@@ -568,11 +576,11 @@ def report_mesh(solve):
 def report_top(worst):
     j = densities(OVERLOAD)
     header = ["Component", "mV at 1.25 x", "% at 1.25 x", "mV at peak", "% at peak"]
-    rows, over_engine = drop_rows(top_path(j["window"], j["engine"], M6_CORE, worst["engine"]), OVERLOAD)
+    rows, over_engine = drop_rows(top_path(j["window"], j["engine"], M6_CORE, M7_ENGINE, worst["engine"]), OVERLOAD)
     table("Top drop, to an engine pin over a fakeram_256x128", header, rows)
 
     spine = engine_logic_path(j["spine_hot"], M5_SPINE, M6_SPINE, M7_TOP)
-    spine += top_path(j["spine_hot"], j["spine"], M6_SPINE, worst["spine"])
+    spine += top_path(j["spine_hot"], j["spine"], M6_SPINE, M7_TOP, worst["spine"])
     rows, in_spine = drop_rows(spine, OVERLOAD)
     table("Top drop, to a spine cell", header, rows)
     return max(over_engine, in_spine)
@@ -590,7 +598,7 @@ def report_summary(engine, alone, top):
 
 def report_script_values():
     rows = []
-    for strap in (RAIL_M1, RAIL, M5_CORE, M6_CORE, M5_MACRO, M5_SPINE, M6_SPINE, M7_TOP, M8_TOP, M9_TOP):
+    for strap in (RAIL_M1, RAIL, M5_CORE, M6_CORE, M5_MACRO, M5_SPINE, M6_SPINE, M7_TOP, M7_ENGINE, M8_TOP, M9_TOP):
         follow = strap.layer in ("M1", "M2")
         rows.append([strap.grid, strap.layer, f"{strap.width:.3f}", "" if follow else f"{strap.spacing:.3f}",
                      f"{strap.pitch:.3f}", f"{strap.offset:.3f}", "followpins" if follow else strap.start])
