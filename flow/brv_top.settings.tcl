@@ -101,7 +101,7 @@ set delayed_branches {tck tck_regs}
 # Ports held by case analysis that repair still sizes for
 set repair_free_ports {}
 # Each data port gets a buffer of its own before placement
-set port_buffers    1
+set port_buffers    0
 set place_density   0.55
 set welltap_spacing 25
 
