@@ -13,7 +13,21 @@ foreach flavour $repair_flavours {
   lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
 }
 filler_placement $fillers
+
+# global_connect leaves a dont_touch cell off the supplies, and the hold
+# buffers that repair put ahead of a port buffer took its dont_touch, so the
+# flag is lifted while the supplies are connected.
+set untouchable {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 
 write_db      $out_dir/6_final.odb
