@@ -94,9 +94,11 @@ set_output_delay {*}$tap_outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$tap_outside -min 0 [get_ports scan_out*]
 
 # scan_en is held low in func and bist, so the scan inputs reach only the
-# deselected scan inputs of the engines. The crossing to clk is bounded at
-# the TAP input budget plus one core period rather than cut.
-set_max_delay 5111 -ignore_clock_latency -from [get_ports scan_in*]
+# deselected scan inputs of the engines. The crossing to clk is bounded
+# rather than cut, at the TAP input budget plus one core period. The budget
+# counts from the mean arrival of tck at its registers.
+set scan_in_bound [expr {4000 + [mean_clock_arrival tck] + 1111}]
+set_max_delay $scan_in_bound -ignore_clock_latency -from [get_ports scan_in*]
 
 # tdo and tdo_en are launched on the falling edge of tck.
 set_output_delay {*}$tap_outside -clock_fall -max 4000 [get_ports {tdo tdo_en}]
