@@ -97,7 +97,11 @@ set_output_delay {*}$tap_outside -min 0 [get_ports scan_out*]
 # deselected scan inputs of the engines. The crossing to clk is bounded
 # rather than cut, at the TAP input budget plus one core period. The budget
 # counts from the mean arrival of tck at its registers.
-set scan_in_bound [expr {4000 + [mean_clock_arrival tck] + 1111}]
+if {[catch {mean_clock_arrival tck} tck_mean]} {
+  # several corners loaded (the flow): the slow one gives the widest bound
+  set tck_mean [mean_clock_arrival tck SS]
+}
+set scan_in_bound [expr {4000 + $tck_mean + 1111}]
 set_max_delay $scan_in_bound -ignore_clock_latency -from [get_ports scan_in*]
 
 # tdo and tdo_en are launched on the falling edge of tck.
