@@ -22,6 +22,9 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 # released around it.
 proc set_port_buffers_touchable {touchable} {
   if {!$::port_buffers} return
+  if {!$touchable} {
+    global_connect
+  }
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {

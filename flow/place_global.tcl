@@ -37,6 +37,8 @@ if {$port_buffers} {
     puts "insert_buffer: [$bterm getName]"
   }
 
+  # global_connect leaves a dont_touch cell off the supplies
+  global_connect
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
