@@ -27,4 +27,7 @@ Run   Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC       SLO
 006   eng    sign-off    -137.7    -2,897    +2.1       0          0         32     4,522        006
 007   eng    sign-off    +9.9      0         +1.6       0          0         32     4,525        007
 007   top    routed      +34.3     0         -106.1     0          0         32     2,599        007
+008   eng    sign-off    +29.5     0         +5.1       0          0         32     4,678        008
+008   top    sign-off    +41.1     0         -8.3       0          0         32     n/a          008 (run 007 flow, routed views)
+008   top    routed      +28.7     0         -8.2 shift 0          0         32     n/a          008
 ====  =====  ==========  ========  ========  =========  =========  ========  =====  ===========  ================

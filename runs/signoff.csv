@@ -6,16 +6,16 @@ brv_engine,bench_peak_compares_per_cycle,6.978
 brv_engine,bench_peak_end_ns,6735.2
 brv_engine,bench_peak_start_ns,3402.2
 brv_engine,bench_random_compares_per_cycle,2.741
-brv_engine,cell_area_um2,4525.22
+brv_engine,cell_area_um2,4677.91
 brv_engine,core_area_um2,19788.5
 brv_engine,die_area_um2,21047.3
 brv_engine,excepted_endpoints,16
 brv_engine,exceptions,12
-brv_engine,hold_slack_ns,0.001554
+brv_engine,hold_slack_ns,0.005145
 brv_engine,max_delays_ns,0.5
 brv_engine,period_ns,1.111
-brv_engine,power_mw,48.3226
-brv_engine,setup_slack_ns,0.00988
+brv_engine,power_mw,49.1871
+brv_engine,setup_slack_ns,0.029537
 brv_engine,synth_cells,31960
 brv_engine,timed_endpoints,28808
-brv_engine,wire_length_um,285923
+brv_engine,wire_length_um,289806

@@ -87,8 +87,14 @@ reason = "the AHB-Lite fabric releases hresetn at an hclk edge, so the flag that
 [[crossing]]
 scheme = "other"
 from   = ["u_eng_*.vrd_data"]
-to     = ["u_merge.g_queue[*].u_queue.entry[*][*]_reg"]
+to     = ["u_merge.g_queue[*].u_queue.entry[*]_reg"]
 reason = "the engines' clk pins and the verdict queues are on the same core tree, and the paths are timed as one clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in*"]
+to     = ["u_eng_*.scan_in"]
+reason = "scan_en is low in func and bist, so the scan inputs reach only the engines' deselected SI pins; the paths are bounded by set_max_delay"
 
 # timing modes
 [[mode]]

@@ -10,22 +10,27 @@ twice, capture tables and a slot tracker, eight SRAM macros each) and the top
 `brv_top` (steering, verdict merge, AHB-Lite registers, memory BIST, IEEE
 1149.1 TAP), 64 SRAM macros in all.
 
-![Routed top with its eight engines (run 007)](runs/brv_top_final.png)
+![Routed top with its eight engines (run 008)](runs/brv_top_final.png)
 
-![Routed engine partition (run 007)](runs/brv_engine_final.png)
+![Routed engine partition (run 008)](runs/brv_engine_final.png)
 
-**Status: not signed off.** Both levels have been taken to GDS at 900 MHz and
-through a full sign-off run (run 007). The engine meets setup and hold in
-every mode at SS and FF and passes 24 of the sign-off checks, and misses
-slew, clock slew and IR drop. The top misses hold on the paths from the
-engines into the verdict queues, because its tree was balanced against the
-engine's pre-route views. Every miss is listed in `signoff/pending` with its
-figure and cause. Figures below come from the databases built from RTL
-commit `87a701b` with the flow of commits `512974a` to `7e761b5` (run 007)
-unless a row says otherwise.
+**Status: not signed off.** Both levels have been taken to GDS at 900 MHz
+(run 008). The engine's full sign-off run ends in SIGNOFF OPEN: 26 checks
+pass, among them slack, slew, port buffers, IR drop, DRC and LVS, and one
+clock pin's slew and the peak compare rate are open. The top of run 007's
+flow, rebuilt on the routed engine views, was signed off in full and ended in
+SIGNOFF FAIL (hold -8.3 ps, slew, clock slew and the items since fixed); the
+top of run 008 has passed equivalence, the RTL comparison and crossings, and
+its full sign-off run is still to be made. Every miss is listed in
+`signoff/pending` with its figure and cause. Figures below come from run 008
+(engine flow commits `ef428e5` to `19d0a11`, top RTL `61299ac` and flow
+`12c506a`) unless a row says otherwise.
 
-**RTL freeze:** the RTL is frozen at commit `87a701b`. Later RTL changes need
+**RTL freeze:** the RTL was frozen at commit `87a701b`. Later RTL changes need
 a reason from a report, a review or a failing test, and coverage runs in CI.
+Since the freeze the top's steering ports, verdict queues and state
+registers were changed in form only (commits `3b83899` and `61299ac`), for
+sign-off's RTL comparison.
 
 ## Targets
 
@@ -34,17 +39,17 @@ the following table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | slack >= 0 | engine +9.9 ps (sign-off); top +34.3 ps func and bist, +557 ps shift (own report, extracted) | runs/007 |
-| Hold at SS and FF, every mode | slack >= 0 | engine +1.6 ps (sign-off); top -106.1 ps at SS, -92.6 ps at FF (sign-off; miss, engine outputs into the top's registers) | runs/007 |
-| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | engine 1.24% VDD, 1.27% VSS at 48.3 mW (miss); top 3.18% VDD, 3.14% VSS (miss) | runs/007 |
+| Setup at SS with OCV, every mode | slack >= 0 | engine +29.5 ps (sign-off); top +28.7 ps func and bist, +433.3 ps shift (own final report) | runs/008 |
+| Hold at SS and FF, every mode | slack >= 0 | engine +5.1 ps (sign-off); top +2.1 ps at FF in func, -8.2 ps at FF in shift (own final report; miss); run 007 flow on routed views -8.3 ps (sign-off) | runs/008 |
+| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | engine 0.45% VDD, 0.71% VSS at 49.2 mW (run 008); top 3.18% VDD, 3.14% VSS (run 007, miss; not yet run on run 008) | runs/007, 008 |
 | Candidate to verdict, span up to 16 bytes | at most 12 cycles | 11 | bench `+test=latency` |
 | Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
-| SLVT share | at most 32% | engine 1.9%, top 2.9% | runs/007 |
+| SLVT share | at most 32% | engine 1.96% (run 008), top 2.9% (run 007) | runs/007, 008 |
 | Memory BIST, parallel march | under 50,000 cycles | 10,512 | bench `+test=bist` |
 | Sustained throughput | at least 6.0 compares a cycle | 6.264 | bench `+test=sustained` |
 | Peak workload compare rate | at least 7 a cycle | 6.978 (miss; 7.0 is the ceiling with a beat every cycle) | bench `+test=peak` |
-| Engine utilization | 52% (floorplan) | 53.6% routed | runs/007, `make figures` |
-| Engine size | about 27,000 instances | 33,391 routed cells at SLOTS 32 (over plan at the low end of the range) | runs/007 |
+| Engine utilization | 52% (floorplan) | 54.4% routed | runs/008, `make figures` |
+| Engine size | about 27,000 instances | 34,765 routed cells with taps at SLOTS 32 (over plan at the low end of the range) | runs/008 |
 | Top size | about 15,000 own instances | 15,967 routed cells | runs/007 |
 | Mutants caught (bench) | 26 of 30, 14 of 20 in control | engine 27 of 30, top 28 of 30 (19 of 20 in control) | CI |
 | Coverage | 90% of lines and branches | engine 100% and 100%, top 99.7% and 96.9% | sign-off coverage |
@@ -52,20 +57,19 @@ the following table.
 Closed: the specification and two reviews of the plan, the RTL and its
 testbench (12 runs with phases for every review case), both levels through
 scan, clock trees, routing, ECO and GDS, the engine's views from its routed
-database, the top's grid from the bump array with its feed points for
-sign-off (`signoff/brv_top.bumps.toml`), the scan shift simulation and the
-four-state simulation on the final netlists, the own figure scripts, and
-coverage in CI.
+database, the engine's slew, port buffers and IR drop (run 008), the top's
+grid from the bump array with its feed points for sign-off
+(`signoff/brv_top.bumps.toml`), the top's equivalence, RTL comparison and
+crossings (run 008), the scan shift simulation and the four-state simulation
+on the final netlists, flat timing to a result (run 007), the own figure
+scripts, and coverage in CI.
 
-Open: the engine's slew, port buffers, clock slew and IR drop; the top's
-hold after the engine's routed views, slew, clock slew, IR drop, the
-equivalence item for the engines' scan inputs, the RTL comparison (registers
-whose names synthesis dropped), unbounded scan paths and two unused
-exceptions; flat timing across both levels, which misses setup by 59.1 ps
-at SS on a payload path into u_eng_7 and hold by up to 43.3 ps; and design
-review R13 (a slot waiting behind a deep backlog can see its capture
-overwritten). The measured figures of the top's sign-off run and of flat
-timing are in run 007.
+Open: the engine's clock slew on one leaf that crosses a window bank and its
+clock skew (197.4 ps against 111.1 ps); the top of run 008's full sign-off
+run (slack, slew, clock slew, IR drop, constrained paths, exceptions, drc);
+the top's hold in shift (-8.2 ps); flat timing on run 008; and design review
+R13 (a slot waiting behind a deep backlog can see its capture overwritten).
+The peak compare rate of 6.978 stays below 7.0, its ceiling.
 
 ## Layout of the repository
 
