@@ -30,4 +30,5 @@ Run   Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC       SLO
 008   eng    sign-off    +29.5     0         +5.1       0          0         32     4,678        008
 008   top    sign-off    +41.1     0         -8.3       0          0         32     n/a          008 (run 007 flow, routed views)
 008   top    routed      +28.7     0         -8.2 shift 0          0         32     n/a          008
+009   top    sign-off    +20.5     0         -7.7 shift 0          0         32     2,322        009
 ====  =====  ==========  ========  ========  =========  =========  ========  =====  ===========  ================

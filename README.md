@@ -15,16 +15,19 @@ twice, capture tables and a slot tracker, eight SRAM macros each) and the top
 ![Routed engine partition (run 008)](runs/brv_engine_final.png)
 
 **Status: not signed off.** Both levels have been taken to GDS at 900 MHz
-(run 008). The engine's full sign-off run ends in SIGNOFF OPEN: 26 checks
-pass, among them slack, slew, port buffers, IR drop, DRC and LVS, and one
-clock pin's slew and the peak compare rate are open. The top of run 007's
-flow, rebuilt on the routed engine views, was signed off in full and ended in
-SIGNOFF FAIL (hold -8.3 ps, slew, clock slew and the items since fixed); the
-top of run 008 has passed equivalence, the RTL comparison and crossings, and
-its full sign-off run is still to be made. Every miss is listed in
-`signoff/pending` with its figure and cause. Figures below come from run 008
-(engine flow commits `ef428e5` to `19d0a11`, top RTL `61299ac` and flow
-`12c506a`) unless a row says otherwise.
+(run 008) and signed off in full in every mode. The engine's run ends in
+SIGNOFF OPEN: 26 checks pass, among them slack, slew, port buffers, IR drop,
+DRC and LVS, and one clock pin's slew and the peak compare rate are open.
+The top's run (run 009) ends in SIGNOFF FAIL on three pending rows that
+nothing failed under any more (since removed), with 20 checks passed,
+among them LVS, equivalence and crossings, drc clean on its windows, and
+open on hold in shift (-7.7 ps),
+slew on the `scan_mode` net, port buffers, clock slew, IR drop and the
+engine's open item. Flat timing misses setup and hold between the levels
+(run 009). Every miss is listed in `signoff/pending` with its figure and
+cause. Figures below come from runs 008 and 009 (engine flow commits
+`ef428e5` to `19d0a11`, top RTL `61299ac` and flow `12c506a`; sign-off and
+flat timing from commit `926e1e5`) unless a row says otherwise.
 
 **RTL freeze:** the RTL was frozen at commit `87a701b`. Later RTL changes need
 a reason from a report, a review or a failing test, and coverage runs in CI.
@@ -39,9 +42,9 @@ the following table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | slack >= 0 | engine +29.5 ps (sign-off); top +28.7 ps func and bist, +433.3 ps shift (own final report) | runs/008 |
-| Hold at SS and FF, every mode | slack >= 0 | engine +5.1 ps (sign-off); top +2.1 ps at FF in func, -8.2 ps at FF in shift (own final report; miss); run 007 flow on routed views -8.3 ps (sign-off) | runs/008 |
-| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | engine 0.45% VDD, 0.71% VSS at 49.2 mW (run 008); top 3.18% VDD, 3.14% VSS (run 007, miss; not yet run on run 008) | runs/007, 008 |
+| Setup at SS with OCV, every mode | slack >= 0 | engine +29.5 ps, top +20.5 ps (sign-off); flat -56.0 ps at SS in func and bist (miss) | runs/008, 009 |
+| Hold at SS and FF, every mode | slack >= 0 | engine +5.1 ps, top -7.7 ps at FF in shift, 1 endpoint (sign-off; miss); flat -39.6 ps at FF in func, -47.0 ps in shift (miss) | runs/008, 009 |
+| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | engine 0.45% VDD, 0.71% VSS at 49.2 mW (run 008); top 2.42% VDD, 2.57% VSS at 403.5 mW (run 009, miss) | runs/008, 009 |
 | Candidate to verdict, span up to 16 bytes | at most 12 cycles | 11 | bench `+test=latency` |
 | Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
 | SLVT share | at most 32% | engine 1.96% (run 008), top 2.9% (run 007) | runs/007, 008 |
@@ -57,19 +60,24 @@ the following table.
 Closed: the specification and two reviews of the plan, the RTL and its
 testbench (12 runs with phases for every review case), both levels through
 scan, clock trees, routing, ECO and GDS, the engine's views from its routed
-database, the engine's slew, port buffers and IR drop (run 008), the top's
-grid from the bump array with its feed points for sign-off
-(`signoff/brv_top.bumps.toml`), the top's equivalence, RTL comparison and
-crossings (run 008), the scan shift simulation and the four-state simulation
-on the final netlists, flat timing to a result (run 007), the own figure
-scripts, and coverage in CI.
+database, full sign-off runs of both levels in every mode (runs 008 and
+009), the engine's slew, port buffers and IR drop, the top's drc, LVS,
+equivalence, RTL comparison, crossings, constrained paths and exceptions,
+the top's grid from the bump array with its feed points for sign-off
+(`signoff/brv_top.bumps.toml`), the scan shift simulation and the
+four-state simulation on the final netlists, flat timing on the final
+netlists (run 009), the own figure scripts, and coverage in CI.
 
-Open: the engine's clock slew on one leaf that crosses a window bank and its
-clock skew (197.4 ps against 111.1 ps); the top of run 008's full sign-off
-run (slack, slew, clock slew, IR drop, constrained paths, exceptions, drc);
-the top's hold in shift (-8.2 ps); flat timing on run 008; and design review
-R13 (a slot waiting behind a deep backlog can see its capture overwritten).
-The peak compare rate of 6.978 stays below 7.0, its ceiling.
+Open: the top's hold in shift (-7.7 ps), slew on the `scan_mode` net (7
+pins, worst 1.423 ns), port buffers (37 ports), clock slew (5 pins, 85.1 ps)
+and IR drop (2.42% and 2.57% against 1.6%); flat timing between the levels,
+where the engine's root clock buffer sees a slower edge than its view
+assumes (setup -56.0 ps, hold -47.0 ps); the engine's clock slew on one leaf
+that crosses a window bank and its clock skew (197.4 ps against 111.1 ps),
+for which a routed repair stage was tried twice and did not route (run
+009); and design review R13 (a slot waiting behind a deep backlog can see
+its capture overwritten). The peak compare rate of 6.978 stays below 7.0,
+its ceiling.
 
 ## Layout of the repository
 
