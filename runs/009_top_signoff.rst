@@ -76,8 +76,10 @@ hold +5.1 and +26.2 ps). The misses are between the levels, and the worst paths 
 show one cause. Flat, the engine's root buffer ``u_eng_0/clkbuf_0_clk`` takes
 65.7 ps at FF behind the top's 48.9 ps wire buffer ``wire7132``, because the
 top's wire gives the engine's clock pin a slow edge, while the engine's view
-is written with an ideal edge at ``clk``. The engines' registers are then
-clocked later than the views say. At FF a top register clocked at 296.4 ps
+is written with an ideal edge at ``clk``, and its arcs are tables of the
+output load alone (``total_output_net_capacitance``), so the edge at ``clk``
+never enters them. The engines' registers are then clocked later than the
+views say. At FF a top register clocked at 296.4 ps
 feeds ``u_eng_0/u_slots.queue_count[0]_reg``, clocked at 462.2 ps, and hold
 misses by 39.6 ps. At SS the input budgets count from an engine register's
 arrival (622.9 ps flat), so the top's input paths lose setup. The top's
