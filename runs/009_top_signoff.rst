@@ -104,9 +104,14 @@ alone, and broken connectivity::
     Error: checkConnectivity break, net scan_in[0]
 
 The first try started the incremental global route on the loaded database,
-the second after a full global route. The stage is not in the flow, and
-the engine's clock slew and the top's slew, clock slew and shift hold stay
-open.
+the second after a full global route. A third try routed every signal net
+again on the new guides, and detailed routing then ended with 0 violations
+in 42 minutes. By the stage's own extraction the engine's func mode then had
+setup +11.5 ps and hold -2.1 ps, against +29.5 ps and +5.1 ps before, with
+no slew or load violation at SS or FF. Its bist and shift passes and a
+sign-off run of the result were not made, so the stage is not in the flow,
+and the engine's clock slew and the top's slew, clock slew and shift hold
+stay open.
 
 Not run
 =======
