@@ -34,7 +34,7 @@ SDC      := $(sort $(wildcard constraints/$(LEVEL).*.sdc))
 ENV      := DESIGN=$(LEVEL) OUT_DIR=$(OUT) FLOW_DIR=flow ENGINE_DIR=$(ENGINE)
 
 .NOTPARALLEL:
-.PHONY: signoff synth floorplan place groute route eco final final-reports bump-sources abstract abstract-corner reports floorplan-check ci-flow all clean FORCE
+.PHONY: signoff synth floorplan place groute route eco fix final final-reports bump-sources abstract abstract-corner reports floorplan-check ci-flow all clean FORCE
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -186,7 +186,7 @@ cts-reports: $(CTS_REPORTS)
 	@for mode in $(MODES); do echo "-- $$mode"; cat $(OUT)/reports/5_cts.$$mode.metrics; done
 
 $(OUT)/5_cts.key: $(OUT)/4_scan.odb FORCE
-	$(call stamp,$(OUT)/4_scan.odb $(LEVEL_DEPS) flow/cts.tcl flow/load.tcl $(SDC) $(SETTINGS))
+	$(call stamp,$(OUT)/4_scan.odb $(LEVEL_DEPS) flow/cts.tcl flow/cts_regions.tcl flow/load.tcl $(SDC) $(SETTINGS))
 
 # The tree is built in the func pass; each later mode repairs its own hold.
 $(OUT)/5_cts.odb: $(OUT)/5_cts.key
@@ -234,10 +234,23 @@ $(OUT)/6_eco.odb: $(OUT)/6_eco.key
 	$(call run,6_eco,$(ENV) $(OPENROAD) flow/eco.tcl)
 	$(call run,6_eco_apply,$(ENV) $(OPENROAD) flow/eco_apply.tcl)
 
+fix: $(OUT)/6_fix.odb
+
+$(OUT)/6_fix.key: $(OUT)/6_eco.odb FORCE
+	$(call stamp,$(OUT)/6_eco.odb $(LEVEL_DEPS) flow/fix.tcl flow/load.tcl $(SDC) $(SETTINGS))
+
+# Slew and hold repair by mode on the extracted database, then a full
+# reroute if any cell changed.
+$(OUT)/6_fix.odb: $(OUT)/6_fix.key
+	$(call run,6_fix_func,$(ENV) PASS=func $(OPENROAD) flow/fix.tcl)
+	$(call run,6_fix_bist,$(ENV) PASS=bist $(OPENROAD) flow/fix.tcl)
+	$(call run,6_fix_shift,$(ENV) PASS=shift $(OPENROAD) flow/fix.tcl)
+	$(call run,6_fix_route,$(ENV) PASS=route $(OPENROAD) flow/fix.tcl)
+
 final: $(OUT)/6_final.gds
 
-$(OUT)/6_final.key: $(OUT)/6_eco.odb FORCE
-	$(call stamp,$(OUT)/6_eco.odb $(LEVEL_DEPS) flow/final.tcl flow/load.tcl $(SETTINGS))
+$(OUT)/6_final.key: $(OUT)/6_fix.odb FORCE
+	$(call stamp,$(OUT)/6_fix.odb $(LEVEL_DEPS) flow/final.tcl flow/load.tcl $(SETTINGS))
 
 $(OUT)/6_final.odb: $(OUT)/6_final.key
 	$(call run,6_final,$(ENV) $(OPENROAD) flow/final.tcl)

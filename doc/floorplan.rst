@@ -170,9 +170,61 @@ direction if placed timing needs it.
 selects ``tck`` while ``scan_mode`` is high. The multiplexers sit in the
 centre of the spine with the clock and reset logic. The core clock tree of
 the top drives its own flops and the eight engine clock pins from the spine.
-Each engine has its own tree behind its clock pin, and the top's tree drives
-that pin earlier by the engine's insertion delay, as given in the engine's
-Liberty model. Skew across the engine boundary is measured by flat timing.
+
+5.1 Engine tree
+---------------
+
+The window banks stand from the south edge of the engine up to a common top
+edge, and the capture banks form one row above them. A leaf whose sinks lie
+on both sides of a bank routes round it, and the tree builder, which sees
+only distance, leaves such a branch about 40 ps late. The engine's flops are
+therefore split into the regions that the banks bound, and each region gets
+a subtree of its own. The regions are listed in the following table.
+
+==============  =================================================  ===============
+Region          Extent                                             Tap
+==============  =================================================  ===============
+``south_0..4``  between the window banks and the core edges,       at the region's
+                up to the banks' top edge                          north mouth
+``north_west``  west of the capture row, above the window banks    sinks' centre
+``north_east``  east of the capture row, above the window banks    sinks' centre
+``north_low``   under the capture row, above the window banks      sinks' centre
+``north_high``  above the capture row                              sinks' centre
+==============  =================================================  ===============
+
+A root buffer in the gap of the capture row nearest the ``clk`` pin drives
+three trunk buffers along the band between the window banks and the capture
+row, and each tap hangs on the nearest of them (``north_high`` on the root).
+The tree builder then builds each region's subtree from its tap. Subtrees
+differ in depth with their sink counts, so each region whose mean flop
+arrival is more than 8 ps ahead of the latest region's gets buffers at its
+tap. The SRAM clock gates then move along their branches, as before, to the
+net from which their SRAM clock arrives nearest the flops' mean. The
+regions and taps are derived from the placed macros, so an outline change
+needs no new figures (``flow/cts_regions.tcl``).
+
+5.2 Engine clock pin
+--------------------
+
+The engine's timing views are written from its routed database with
+propagated clocks and an input transition of 25 ps at ``clk``, the edge that
+the top delivers, so that the view's arcs and its insertion delay
+(``max_clock_tree_path``) hold the root buffer's delay at that edge. The top
+places a clock buffer beside each engine's ``clk`` pin, which delivers that
+edge with a load of a few um of wire and one buffer input.
+
+5.3 Top tree and balance
+------------------------
+
+The top's tree is built by the tree builder. Each engine pin's buffer then
+moves along its branch, within 50 um of the pin, to the net from which the
+engine's flops (the pin's arrival plus the view's insertion delay) arrive
+nearest the mean arrival of the top's own flops. Engines far along the spine
+cannot come that early, so the top's register branches are first delayed by
+what the latest engine still misses, and engines that are then early get
+delay buffers at their pin buffer. The TAP's register branch is delayed to
+the core flops' mean afterwards, for shift. Skew across the engine boundary
+is measured by flat timing.
 
 Every SRAM clock passes a clock gate (``brv_clkgate`` in the ``brv_sram``
 wrappers) that is closed while the macro's chip enable is low. The gate's

@@ -24,7 +24,10 @@ unset_case_analysis [get_ports {scan_mode scan_en bist_sel}]
 sta::set_recovery_removal_checks_enabled 1
 
 # The mode SDC sets no driving cell on clk, which would otherwise be counted
-# into every arc of the model.
+# into every arc of the model. The edge that the top's buffer beside the pin
+# delivers is set instead, so that the root buffer's delay in the arcs is
+# the one seen in the block.
+set_input_transition $clk_pin_transition_ps [get_ports clk]
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

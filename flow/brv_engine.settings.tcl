@@ -25,8 +25,8 @@ set blackboxes      {}
 set site            asap7sc7p5t
 set row_height      0.270
 set core_margin     2.160
-set core_width      172.044
-set core_height     115.020
+set core_width      178.524
+set core_height     117.450
 set target_util_pct 52
 set util_tolerance  5
 
@@ -44,10 +44,10 @@ set pin_rules {
 
 # Window copy A stands in the west and copy B in the east. The two banks of a
 # copy are mirrored so that their pin edges face the aligner channel.
-set window_copies   {a 6.048 b 108.432}
+set window_copies   {a 6.048 b 114.912}
 set aligner_channel 23.888
-set capture_row_y   95.040
-set capture_row_x   {44.712 66.744 88.776 110.808}
+set capture_row_y   97.200
+set capture_row_x   {48.168 70.200 92.232 114.264}
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -74,6 +74,12 @@ set macro_m5_offset 0.528
 # Placement
 # ---------------------------------------------------------------------------
 
+# Clock trunk over the macro regions, a subtree in each
+set clock_regions   1
+set window_master   fakeram_256x128
+set capture_master  fakeram7_64x28
+# Hardened blocks whose clk pin gets a clock buffer beside it
+set clock_pin_masters {}
 # Outputs of the clock muxes, kept as synthesized
 set clock_mux_nets  {}
 # Register branches delayed to the core tree's mean arrival (clock, net)
@@ -100,3 +106,10 @@ set min_clock_layer M4
 
 set abstract_libs   {}
 set abstract_lefs   {}
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Clock edge at clk that the level above delivers, at SS
+set clk_pin_transition_ps 25

@@ -93,15 +93,19 @@ set bump_pad        16.0
 # Placement
 # ---------------------------------------------------------------------------
 
+# The tree builder's own topology
+set clock_regions   0
+# Hardened blocks whose clk pin gets a clock buffer beside it
+set clock_pin_masters {brv_engine}
 # Outputs of the clock muxes, kept as synthesized
 set clock_mux_nets  {core_clk ahb_clk}
 # Register branches delayed to the core tree's mean arrival (clock, net)
 set delayed_branches {tck tck_regs}
 
 # Ports held by case analysis that repair still sizes for
-set repair_free_ports {}
+set repair_free_ports {scan_mode}
 # Each data port gets a buffer of its own before placement
-set port_buffers    0
+set port_buffers    1
 set place_density   0.55
 set welltap_spacing 25
 
@@ -120,3 +124,10 @@ set min_clock_layer M4
 set engine_dir      [expr {[info exists ::env(ENGINE_DIR)] ? $::env(ENGINE_DIR) : "build/brv_engine"}]
 set abstract_libs   [list $engine_dir/views/brv_engine_CORNER.lib]
 set abstract_lefs   [list $engine_dir/views/brv_engine.lef]
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Clock edge at clk that the level above delivers, at SS
+set clk_pin_transition_ps 25

@@ -76,9 +76,14 @@ if {$build_tree} {
 
   # Clusters of up to 16 sinks over 40 um still left up to 89 ps of slew at
   # typical on routed leaves, against the 60 ps that sign-off allows.
-  clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+  set cts_options [list -buf_list $clock_buffer -root_buf $clock_buffer \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
-    -repair_clock_nets
+    -repair_clock_nets]
+  if {$clock_regions} {
+    source $::env(FLOW_DIR)/cts_regions.tcl
+  } else {
+    clock_tree_synthesis {*}$cts_options
+  }
 
   # Leaf buffers are those that drive register clock pins.
   set leaves {}
@@ -184,6 +189,226 @@ if {$build_tree} {
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect $best_net
     puts [format "clock gate %s on %s, %.1f ps from the target" $name [$best_net getName] $best_error]
+  }
+
+  # Flops that the tree builder left on a net that also drives tree buffers
+  # get a leaf buffer of their own, so that every flop hangs on a leaf and
+  # none on a long upper net. Clock gates stay where they were put.
+  set buffer_master [[ord::get_db] findMaster $clock_buffer]
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] eq $clock_buffer} {
+        lappend buffers $iterm
+      } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $buffers] || ![llength $registers]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set leaf [odb::dbInst_create $block $buffer_master clock_leaf_split_$index]
+    set leaf_net [odb::dbNet_create $block clock_leaf_split_${index}_net]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $leaf setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $leaf setPlacementStatus PLACED
+    puts "clock leaf split: [llength $registers] registers of [$net getName] on [$leaf_net getName]"
+    incr index
+  }
+
+  # Each hardened block's clk pin gets a clock buffer beside it, so that its
+  # root buffer sees the edge that its views assume. The block's registers
+  # then arrive at the pin's arrival plus the insertion delay of its view,
+  # and each buffer moves along its branch to the net from which they arrive
+  # nearest the top's own registers. Blocks far along the spine cannot come
+  # early enough, so the top's register branches are delayed first by what
+  # the latest block still misses.
+  if {[llength $clock_pin_masters]} {
+    proc register_mean {masters} {
+      set arrivals {}
+      foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $masters} {
+          lappend arrivals [get_property $pin arrival_max_rise]
+        }
+      }
+      return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    proc arrival {name} {
+      return [get_property [get_pins $name] arrival_max_rise]
+    }
+    proc chain_delay {block master input x y name} {
+      set delay [odb::dbInst_create $block $master $name]
+      set delayed [odb::dbNet_create $block ${name}_net]
+      $delayed setSigType CLOCK
+      [$delay findITerm A] connect [$input getNet]
+      [$delay findITerm Y] connect $delayed
+      $input disconnect
+      $input connect $delayed
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+    }
+    # Nets up the branch from a net, with the pin whose arrival each gives.
+    # The walk stays within reach of the pin, because the arrival of an
+    # upper net leaves out the wire that would run from it to the pin.
+    proc branch_nets {net {x ""} {y ""} {reach 0}} {
+      set branch [list [list $net ""]]
+      while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        if {$x ne "" && abs($driver_x - $x) + abs($driver_y - $y) > $reach} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend branch [list $net [[$driver getInst] getName]/A]
+      }
+      return $branch
+    }
+    # Whether a net's subtree holds a block pin, and whether it holds flops
+    proc subtree_kinds {net masters} {
+      set kinds [dict create block 0 flop 0]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {$name in $masters} {
+          dict set kinds block 1
+        } elseif {[string match BUF* $name] && [[$inst findITerm Y] getNet] ne "NULL"} {
+          dict for {kind present} [subtree_kinds [[$inst findITerm Y] getNet] $masters] {
+            if {$present} { dict set kinds $kind 1 }
+          }
+        } elseif {[regexp {^(SDF|DFF|ICG)} $name]} {
+          dict set kinds flop 1
+        }
+      }
+      return $kinds
+    }
+    # Buffers below a net whose subtrees hold flops and no block pin
+    proc register_branches {net masters} {
+      set branches {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set kinds [subtree_kinds $output $masters]
+        if {[dict get $kinds block] && [dict get $kinds flop]} {
+          lappend branches {*}[register_branches $output $masters]
+        } elseif {[dict get $kinds flop]} {
+          lappend branches $iterm
+        }
+      }
+      return $branches
+    }
+
+    set_propagated_clock [all_clocks]
+    set reach [expr {50 * [$block getDbUnitsPerMicron]}]
+    set blocks {}
+    foreach inst [$block getInsts] {
+      set master_name [[$inst getMaster] getName]
+      if {$master_name ni $clock_pin_masters} continue
+      set view [string map {CORNER SS} [lsearch -inline $abstract_libs *$master_name*]]
+      set text [read [set channel [open $view]]]
+      close $channel
+      if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+        error "no max_clock_tree_path in $view"
+      }
+      set pin [$inst findITerm clk]
+      set parent [$pin getNet]
+      set index [llength $blocks]
+      set buffer [odb::dbInst_create $block $buffer_master clock_pin_buffer_$index]
+      set buffered [odb::dbNet_create $block clock_pin_buffer_${index}_net]
+      $buffered setSigType CLOCK
+      $pin disconnect
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $buffered
+      $pin connect $buffered
+      set box [$pin getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      lappend blocks [list $inst $buffer $insertion [$box xMin] [$box yMin]]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+
+    # Register branches first, by the latest block's shortfall
+    set root_net [[[lindex $blocks 0 1] findITerm A] getNet]
+    foreach entry [branch_nets $root_net] {
+      set root_net [lindex $entry 0]
+    }
+    set shortfall 0.0
+    foreach entry $blocks {
+      lassign $entry inst buffer insertion
+      set name [$inst getName]
+      set buffer_delay [expr {[arrival $name/clk] - [arrival [$buffer getName]/A]}]
+      set earliest [expr {[arrival $name/clk] + $insertion}]
+      lassign [$buffer getLocation] x y
+      foreach candidate [lrange [branch_nets [[$buffer findITerm A] getNet] $x $y $reach] 1 end] {
+        set earliest [expr {min($earliest, [arrival [lindex $candidate 1]] + $buffer_delay + $insertion)}]
+      }
+      set shortfall [expr {max($shortfall, $earliest - [register_mean $clock_pin_masters])}]
+    }
+    set branches [register_branches $root_net $clock_pin_masters]
+    set target [expr {[register_mean $clock_pin_masters] + $shortfall}]
+    set count 0
+    while {[register_mean $clock_pin_masters] < $target - 5.0 && $count < 16} {
+      foreach iterm $branches {
+        lassign [[$iterm getInst] getLocation] x y
+        chain_delay $block $buffer_master $iterm $x $y clock_register_delay_${count}_[llength [$block getInsts]]
+      }
+      incr count
+      estimate_parasitics -placement
+    }
+    set register_mean [register_mean $clock_pin_masters]
+    puts [format "clock register branches: %d, %d delay buffers each, mean %.1f ps against %.1f" \
+      [llength $branches] $count $register_mean $target]
+
+    # Then each block's buffer along its branch
+    foreach entry $blocks {
+      lassign $entry inst buffer insertion x y
+      set name [$inst getName]
+      set input [$buffer findITerm A]
+      set target [expr {$register_mean - $insertion}]
+      set buffer_delay [expr {[arrival $name/clk] - [arrival [$buffer getName]/A]}]
+      set best_net [$input getNet]
+      set best_error [expr {[arrival $name/clk] - $target}]
+      foreach candidate [lrange [branch_nets [$input getNet] $x $y $reach] 1 end] {
+        lassign $candidate net driver_pin
+        set error [expr {[arrival $driver_pin] + $buffer_delay - $target}]
+        if {abs($error) < abs($best_error)} {
+          set best_net $net
+          set best_error $error
+        }
+      }
+      $input disconnect
+      $input connect $best_net
+      estimate_parasitics -placement
+      set count 0
+      while {[arrival $name/clk] + $insertion < $register_mean - 8.0 && $count < 16} {
+        chain_delay $block $buffer_master $input $x $y [$buffer getName]_delay_$count
+        incr count
+        estimate_parasitics -placement
+      }
+      $buffer setDoNotTouch 1
+      puts [format "clock pin buffer of %s on %s, %d delay buffers, registers at %.1f ps against %.1f" \
+        $name [$best_net getName] $count [expr {[arrival $name/clk] + $insertion}] $register_mean]
+    }
+    detailed_placement
   }
 
   # In shift the TAP's registers run on tck directly and every other

@@ -2,7 +2,7 @@
 # final.tcl : fill, checks and hand-off files
 # ============================================================================
 
-set stage_input 6_eco.odb
+set stage_input 6_fix.odb
 set corners     {SS}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl

@@ -55,7 +55,11 @@ proc repair_design_free {args} {
   if {[info exists ::select_output]} {
     unset_case_analysis $::select_output
   }
+  # Repair buffers ahead of a dont_touch port buffer (RSZ-3006), and it
+  # resizes but never removes one, so the port buffers are freed for it.
+  set_port_buffers_touchable 1
   repair_design {*}$args
+  set_port_buffers_touchable 0
 
   read_sdc constraints/$::design.$::mode.sdc
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -11,8 +11,6 @@ source $::env(FLOW_DIR)/load.tcl
 # ---------------------------------------------------------------------------
 
 # buffer_ports skips ports under case analysis, so those get insert_buffer.
-# Port buffers are dont_touch, because setup repair removes buffers it
-# finds on critical paths.
 if {$port_buffers} {
   set port_buffer BUFx4f_ASAP7_75t_[lindex $vt_flavours 1]
   set block [ord::get_db_block]
@@ -36,7 +34,15 @@ if {$port_buffers} {
     insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer_[$bterm getName]
     puts "insert_buffer: [$bterm getName]"
   }
+}
 
+global_placement -timing_driven -density $place_density
+global_connect
+
+# Port buffers are dont_touch, because setup repair removes buffers it
+# finds on critical paths. They become so only after placement, since
+# timing-driven placement stops on a dont_touch buffer (RSZ-3006).
+if {$port_buffers} {
   # global_connect leaves a dont_touch cell off the supplies
   global_connect
   foreach bterm [$block getBTerms] {
@@ -51,9 +57,6 @@ if {$port_buffers} {
     }
   }
 }
-
-global_placement -timing_driven -density $place_density
-global_connect
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,0 +1,115 @@
+# ============================================================================
+# fix.tcl : routed repair of slew and hold, then a full reroute
+# ============================================================================
+
+# Each mode repairs on the extracted database of the pass before it, and
+# the route pass routes the result. Routing only the touched nets left
+# thousands of untouched nets with unvisited pins, so every signal net is
+# routed again on new guides once a pass has changed the netlist.
+set passes {
+  func  {func  6_eco.odb       6_fix_func.odb}
+  bist  {bist  6_fix_func.odb  6_fix_bist.odb}
+  shift {shift 6_fix_bist.odb  6_fix_shift.odb}
+  route {func  6_fix_shift.odb 6_fix.odb}
+}
+lassign [dict get $passes $::env(PASS)] ::env(MODE) stage_input stage_output
+set routing [expr {$::env(PASS) eq "route"}]
+
+set corners [expr {$routing ? {SS} : {SS FF}}]
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Repair by mode
+# ---------------------------------------------------------------------------
+
+if {!$routing} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/$::env(PASS).fix.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/$::env(PASS).fix.spef
+  }
+  unset_case_analysis [get_ports scan_en]
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+
+  set footprints [dict create]
+  foreach inst [$block getInsts] {
+    dict set footprints [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # Unchanged cells are locked so that only new and resized cells move.
+  repair_design_free
+  set_port_buffers_touchable 1
+  repair_timing -hold -hold_margin 4
+  set_port_buffers_touchable 0
+
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $footprints $name] || [lindex [dict get $footprints $name] 0] ne [[$inst getMaster] getName]} {
+      incr changed
+    } elseif {[$inst getPlacementStatus] ne "FIRM" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  incr changed [expr {[dict size $footprints] - [llength [$block getInsts]] > 0 ? [dict size $footprints] - [llength [$block getInsts]] : 0}]
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  check_placement -verbose
+
+  set previous 0
+  if {[file exists $out_dir/[file rootname $stage_input].changes]} {
+    set previous [string trim [read [set channel [open $out_dir/[file rootname $stage_input].changes]]]]
+    close $channel
+  }
+  set channel [open $out_dir/[file rootname $stage_output].changes w]
+  puts $channel [expr {$previous + $changed}]
+  close $channel
+  puts "fix $::env(PASS): $changed cells added or resized"
+  report_worst_slack -max
+  report_worst_slack -min
+  write_db $out_dir/$stage_output
+  return
+}
+
+# ---------------------------------------------------------------------------
+# Route
+# ---------------------------------------------------------------------------
+
+set channel [open $out_dir/6_fix_shift.changes]
+set changed [string trim [read $channel]]
+close $channel
+if {$changed == 0} {
+  puts "fix: no cell changed, the routed database stands"
+  write_db $out_dir/$stage_output
+  return
+}
+
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $out_dir/reports/6_fix.congestion.rpt
+
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "fix: $changed cells changed, $destroyed nets routed again"
+
+detailed_route -output_drc $out_dir/reports/6_fix.drc.rpt -verbose 1
+check_antennas
+write_db $out_dir/$stage_output
