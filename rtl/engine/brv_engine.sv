@@ -68,6 +68,7 @@ module brv_engine #(
   logic                          take_valid;
   logic [1:0]                    take_region;
   logic [3:0]                    region_reading;
+  logic [3:0]                    region_hold;
   logic                          bank_claim;
   logic                          ingress_idle;
 
@@ -203,6 +204,7 @@ module brv_engine #(
     .take_valid        (take_valid),
     .take_region       (take_region),
     .region_reading    (region_reading),
+    .region_hold       (region_hold),
     .bank_claim        (bank_claim),
     .write_valid       (write_valid),
     .write_even        (write_even),
@@ -295,6 +297,7 @@ module brv_engine #(
     .take_valid        (take_valid),
     .take_region       (take_region),
     .drain             (drain),
+    .region_hold       (region_hold),
     .alloc_valid       (alloc_valid),
     .alloc_live        (alloc_live),
     .alloc_slot        (alloc_slot),

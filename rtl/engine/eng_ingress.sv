@@ -24,6 +24,7 @@ module eng_ingress (
   output logic              take_valid,
   output logic [1:0]        take_region,
   input  logic [3:0]        region_reading,
+  input  logic [3:0]        region_hold,
 
   output logic              bank_claim,
   output logic              write_valid,
@@ -186,8 +187,10 @@ module eng_ingress (
 
   // A take waits for the merge step to drain, so that the old stream's
   // last write reaches the banks before the take pulse.
+  // A beat of a held region stays at the head, and the bank cycles it leaves
+  // free go to the reads that release it.
   assign take   = head_valid && !take_hold && head_first && !merge_valid;
-  assign accept = head_valid && !take_hold && !head_first && (|open_hit);
+  assign accept = head_valid && !take_hold && !head_first && (|(open_hit & ~region_hold));
   assign drop   = head_valid && !take_hold && !head_first && !(|open_hit);
 
   // The taking beat leaves no earlier than the cycle after the pulse, when

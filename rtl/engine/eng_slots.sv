@@ -22,6 +22,7 @@ module eng_slots #(
   input  logic                               take_valid,
   input  logic [1:0]                         take_region,
   input  logic                               drain,
+  output logic [3:0]                         region_hold,
 
   // allocation
   output logic                               alloc_valid,
@@ -87,6 +88,15 @@ module eng_slots #(
 
   localparam int COUNT_BITS = $clog2(SLOTS + 1);
 
+  function automatic logic [7:0] longest(logic [3:0][7:0] length);
+    logic [7:0] low;
+    logic [7:0] high;
+
+    low     = length[0] > length[1] ? length[0] : length[1];
+    high    = length[2] > length[3] ? length[2] : length[3];
+    longest = low > high ? low : high;
+  endfunction
+
   logic [3:0][63:0]             queue;
   logic [2:0]                   queue_count;
   logic [2:0]                   credit_pending;
@@ -108,6 +118,15 @@ module eng_slots #(
   logic [3:0][15:0]             write_before;
   logic [3:0]                   open_before;
   logic [3:0]                   region_moved;
+
+  logic [7:0]                   alloc_longest;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]                  alloc_oldest;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0]                  alloc_guard;
+  logic [SLOTS-1:0][11:0]       slot_guard;
+  logic [SLOTS-1:0]             threat;
+  logic [3:0]                   hold_next;
 
   logic [SLOTS-1:0][7:0]        slot_sid;
   logic [SLOTS-1:0][2:0]        slot_status;
@@ -222,6 +241,11 @@ module eng_slots #(
 
   assign alloc_live = alloc_valid && region_held && !alloc_evicted && alloc_present != 4'd0;
 
+  // oldest byte that the slot reads, four lines back
+  assign alloc_longest = longest(alloc_length);
+  assign alloc_oldest  = alloc_pos - 16'(alloc_gap) - 16'(alloc_longest);
+  assign alloc_guard   = alloc_oldest[15:4] - 12'd4;
+
   // full is registered, because it enables every queue entry
   assign count_next = count + COUNT_BITS'(alloc_valid) - COUNT_BITS'(retire);
 
@@ -276,6 +300,9 @@ module eng_slots #(
     logic [3:0]  failed_next;
     logic        window_next;
     logic        all_failed;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [11:0] distance;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign alloc_here  = alloc_valid && alloc_slot == SLOT_BITS'(s);
     assign issued_here = issued_valid && issued_slot == SLOT_BITS'(s);
@@ -379,6 +406,7 @@ module eng_slots #(
           slot_status[s] <= brv_pkg::STATUS_NOMATCH[2:0];
         end
         slot_next[s]    <= alloc_first;
+        slot_guard[s]   <= alloc_guard;
       end else begin
         slot_failed[s] <= failed_next;
         slot_window[s] <= window_next;
@@ -391,6 +419,37 @@ module eng_slots #(
     end
 
     assign ready[s] = slot_busy[s] && !slot_done[s] && slot_sched[s] == SCHED_READY;
+
+    // W is 128 to 191 lines past the guard
+    assign distance  = region_write[slot_region[s]][15:4] - slot_guard[s];
+    assign threat[s] = slot_busy[s] && !slot_done[s]
+                    && (slot_sched[s] == SCHED_READY || slot_sched[s] == SCHED_ACTIVE)
+                    && distance[11:6] == 6'd2;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Beat hold
+  // ----------------------------------------------------------------------------
+
+  // A beat waits while a slot of its region has still to read a line that the
+  // beat could rewrite. The hold acts on a beat decided a cycle after the table
+  // it was formed from, and up to three beats (48 bytes) lie between, so it
+  // engages once W is 124 lines past the line of a slot's oldest byte. A slot
+  // that waits for bytes lies less than 766 bytes behind W and never holds a
+  // beat, and the 64-line window keeps a slot ahead of W out of range.
+  always_comb begin
+    hold_next = 4'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      hold_next = hold_next | ({3'd0, threat[s]} << slot_region[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      region_hold <= 4'd0;
+    end else begin
+      region_hold <= hold_next;
+    end
   end
 
   // ----------------------------------------------------------------------------
