@@ -177,15 +177,15 @@ its severity, the fix and the test or run that covers it.
        stream overwrites its capture before the compare, so a capture that
        was held at acceptance gives WINDOW or a false verdict.
      - serious
-     - Open. Credits limit a stream to four beats in five cycles, so a lone
-       slot reads at once, but a slot that waits behind a deep backlog in one
-       engine can still see its capture overwritten and give WINDOW. The fix
-       (a beat waits for slots that have still to read a line it would
-       overwrite) needs per-slot line state and is not built. The
-       specification states the present behaviour (section 2.5).
+     - A beat waits while a slot of its region has still to read a line
+       that the beat would overwrite. Each slot keeps the line of its oldest
+       capture start until its last read has issued, and the compare against
+       ``W`` is registered. A slot that waits for bytes never holds a beat, so
+       the wait is bounded, and only a capture more than 1,984 bytes behind
+       ``W`` at allocation is free (section 2.5).
      - ``+test=streams``, burst phase: 192 beats with a candidate accepted at
        offset 1,040 that must match. It passes without a backlog, so it does
-       not show the open case.
+       not show the hold.
    * - R14
      - A first beat waits in the engine for its region while a candidate of
        the same stream arrives on the candidate port. The candidate is

@@ -110,8 +110,9 @@ rising edge of ``clk`` at which both are high. The rules are the following:
   candidate can transfer at the same edge.
 * A ready can stay low for many cycles. A beat or candidate waits while the
   engine of its stream has no free queue entry, a beat that takes a region
-  waits until no read of that region is in flight, and both readies stay low
-  during a BIST run (section 6).
+  waits until no read of that region is in flight, a beat waits while a
+  candidate of its stream has still to read a line that the beat would
+  overwrite, and both readies stay low during a BIST run (section 6).
 * The prefilter must keep presenting beats while ``cand_ready`` is low,
   because a candidate can wait for the later bytes of its open stream.
 
@@ -470,8 +471,8 @@ either form.
    * - first beat and a candidate of its stream
      - free within 32 cycles of each other (the candidate sees the old stream,
        the new one or none), exact outside
-   * - capture start within 64 bytes of ``W - HELD`` when the alternative is
-       first picked
+   * - capture start more than 1,984 bytes behind ``W`` when the engine
+       allocates the candidate's slot
      - fails without a read or is compared, free
    * - BIST starts from AHB and TAP close together
      - one run, start ignored set
@@ -496,5 +497,5 @@ either form.
      - the event wins and the bit stays set
 
 Outside the 32-cycle band a candidate is decided from the bytes its stream
-holds, provided the engine reads it without waiting behind other slots. A
-slot that waits behind others can still get EVICTED later than the band.
+holds. A slot that waits behind others can still get EVICTED later than the
+band.

@@ -198,15 +198,38 @@ stream's region may be decided or get EVICTED. Those outcomes are free.
 Outside those bands, and while no slot of the engine waits for bytes, the
 outcome is exact.
 
+A beat of an open stream waits while its write could overwrite a line that an
+allocated slot of the same region has still to read. Each slot keeps the line
+of the oldest capture start among its alternatives from its allocation until
+its last read has issued. The hold is registered from the region table, and
+up to three beats (48 bytes) are decided between that table and the beat that
+the hold stops. A beat therefore waits once ``W[15:4]`` lies 124 to 187 lines
+(modulo 2^12) past the line of that start, which holds back every beat that
+would leave the start more than 2032 bytes behind ``W``. The upper bound keeps
+a slot whose bytes lie ahead of ``W`` out of range. The bank cycles that a
+waiting beat leaves free go to reads, and the wait is seen at the west port
+only as back-pressure.
+
+The wait is bounded. A capture starts at most 510 bytes before ``pos``,
+because ``gap`` and every length are at most 255. The oldest start of a slot
+that holds a beat lies at least 1,969 bytes behind ``W``, so every byte of its
+alternatives is written and its reads can issue. A slot that waits for bytes has ``pos + len > W``, so its captures
+start after ``W - 766`` and it never holds a beat. Such a slot is parked after
+its window check and is tried again only when its region moves, which cannot
+happen while a beat is held. The scheduler therefore never leaves a slot whose
+bytes are present waiting behind a slot that waits for bytes, whose bytes may
+be queued behind the held beat.
+
 The check of an alternative against the window is made when the alternative
-is first picked. A capture that starts within 64 bytes of ``W - HELD`` at
-that moment can be judged either way, because further beats of the stream
-may arrive first, so that band has no fixed outcome. The band does not apply
-to a stream that closed at least 32 cycles before the candidate was
-accepted, because none of its beats can still be queued. Outside the band
-the outcome is exact. Note that beats are not held back for slots that have
-still to read, so a slot that waits long behind others in a busy engine can
-get WINDOW for a capture that was held when it was allocated.
+is first picked, and the hold keeps a capture that is held when its slot is
+allocated held until then. The one exception is a capture that starts more
+than 1,984 bytes behind ``W`` at allocation. The beats decided before the
+slot's hold acts, at most three (48 bytes), can still overwrite it, so such a
+capture can be judged either way. The band does not apply to a stream that
+closed at least 32 cycles before the candidate was accepted, because none of
+its beats can still be queued. A capture that is not held when its slot is
+allocated fails without a read, because ``W - HELD`` never moves back.
+Outside the band the outcome is exact.
 
 2.6 Compare and cancel
 ----------------------
