@@ -33,3 +33,10 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at the specification's 52% utilization, 3:2: cells and macros of
+# the frozen RTL (about 10,650 um2 with taps at SLOTS 32) over 0.52, plus the
+# core margin and the logic that the window and ordering rules add
+[[goal]]
+figure = "die_area_um2"
+max    = 22300

@@ -117,3 +117,9 @@ max    = 12
 [[goal]]
 figure = "bench_max_bist_cycles"
 max    = 49999
+
+# outline from eight engine outlines in two rows of four, channels of at most
+# 12 um and the central spine, about 5:2
+[[goal]]
+figure = "die_area_um2"
+max    = 236000
