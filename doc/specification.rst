@@ -201,9 +201,9 @@ outcome is exact.
 A beat of an open stream waits while its write could overwrite a line that an
 allocated slot of the same region has still to read. Each slot keeps the line
 of the oldest capture start among its alternatives from its allocation until
-its last read has issued. The hold is registered from the region table, and
-up to three beats (48 bytes) are decided between that table and the beat that
-the hold stops. A beat therefore waits once ``W[15:4]`` lies 124 to 187 lines
+its last read has issued. The hold is registered from the region table, so
+the beat that it stops ends at most 48 bytes (three beats) past the ``W`` of
+that table. A beat therefore waits once ``W[15:4]`` lies 124 to 187 lines
 (modulo 2^12) past the line of that start, which holds back every beat that
 would leave the start more than 2032 bytes behind ``W``. The upper bound keeps
 a slot whose bytes lie ahead of ``W`` out of range. The bank cycles that a
@@ -213,12 +213,12 @@ only as back-pressure.
 The wait is bounded. A capture starts at most 510 bytes before ``pos``,
 because ``gap`` and every length are at most 255. The oldest start of a slot
 that holds a beat lies at least 1,969 bytes behind ``W``, so every byte of its
-alternatives is written and its reads can issue. A slot that waits for bytes has ``pos + len > W``, so its captures
-start after ``W - 766`` and it never holds a beat. Such a slot is parked after
-its window check and is tried again only when its region moves, which cannot
-happen while a beat is held. The scheduler therefore never leaves a slot whose
-bytes are present waiting behind a slot that waits for bytes, whose bytes may
-be queued behind the held beat.
+alternatives is written and its reads can issue. A slot that waits for bytes
+has ``pos + len > W``, so its captures start after ``W - 766`` and it never
+holds a beat. Such a slot is parked after its window check and is tried again
+only when its region moves, which cannot happen while a beat is held. The
+scheduler therefore never leaves a slot whose bytes are present waiting behind
+a slot that waits for bytes, whose bytes may be queued behind the held beat.
 
 The check of an alternative against the window is made when the alternative
 is first picked, and the hold keeps a capture that is held when its slot is
