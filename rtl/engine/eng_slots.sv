@@ -123,9 +123,19 @@ module eng_slots #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]                  alloc_oldest;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [11:0]                  alloc_guard;
-  logic [SLOTS-1:0][11:0]       slot_guard;
-  logic [SLOTS-1:0]             threat;
+  logic [8:0]                   alloc_block;
+  logic [SLOTS-1:0][8:0]        slot_block;
+  logic [SLOTS-1:0]             slot_holds;
+  logic [SLOTS-1:0]             reading;
+  logic [SLOTS-1:0]             holds_next;
+  logic [SLOTS-1:0]             fresh;
+  logic [8:0]                   fresh_block;
+  logic [1:0]                   fresh_region;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]                   fresh_distance;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                         fresh_threat;
+  logic [3:0][8:0]              trigger;
   logic [3:0]                   hold_next;
 
   logic [SLOTS-1:0][7:0]        slot_sid;
@@ -241,10 +251,10 @@ module eng_slots #(
 
   assign alloc_live = alloc_valid && region_held && !alloc_evicted && alloc_present != 4'd0;
 
-  // oldest byte that the slot reads, four lines back
+  // 128-byte block of the oldest byte that the slot reads
   assign alloc_longest = longest(alloc_length);
   assign alloc_oldest  = alloc_pos - 16'(alloc_gap) - 16'(alloc_longest);
-  assign alloc_guard   = alloc_oldest[15:4] - 12'd4;
+  assign alloc_block   = alloc_oldest[15:7];
 
   // full is registered, because it enables every queue entry
   assign count_next = count + COUNT_BITS'(alloc_valid) - COUNT_BITS'(retire);
@@ -300,9 +310,6 @@ module eng_slots #(
     logic [3:0]  failed_next;
     logic        window_next;
     logic        all_failed;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [11:0] distance;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     assign alloc_here  = alloc_valid && alloc_slot == SLOT_BITS'(s);
     assign issued_here = issued_valid && issued_slot == SLOT_BITS'(s);
@@ -406,7 +413,7 @@ module eng_slots #(
           slot_status[s] <= brv_pkg::STATUS_NOMATCH[2:0];
         end
         slot_next[s]    <= alloc_first;
-        slot_guard[s]   <= alloc_guard;
+        slot_block[s]   <= alloc_block;
       end else begin
         slot_failed[s] <= failed_next;
         slot_window[s] <= window_next;
@@ -420,11 +427,21 @@ module eng_slots #(
 
     assign ready[s] = slot_busy[s] && !slot_done[s] && slot_sched[s] == SCHED_READY;
 
-    // W is 128 to 191 lines past the guard
-    assign distance  = region_write[slot_region[s]][15:4] - slot_guard[s];
-    assign threat[s] = slot_busy[s] && !slot_done[s]
-                    && (slot_sched[s] == SCHED_READY || slot_sched[s] == SCHED_ACTIVE)
-                    && distance[11:6] == 6'd2;
+    // set when W reaches the trigger block, kept until the last read issues
+    assign reading[s]    = slot_busy[s] && !slot_done[s]
+                        && (slot_sched[s] == SCHED_READY || slot_sched[s] == SCHED_ACTIVE);
+    assign holds_next[s] = reading[s] && (slot_holds[s] || trigger[slot_region[s]] == slot_block[s]
+                                          || (fresh[s] && fresh_threat));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_holds[s] <= 1'b0;
+        fresh[s]      <= 1'b0;
+      end else begin
+        slot_holds[s] <= holds_next[s];
+        fresh[s]      <= alloc_here && alloc_live;
+      end
+    end
   end
 
   // ----------------------------------------------------------------------------
@@ -432,15 +449,32 @@ module eng_slots #(
   // ----------------------------------------------------------------------------
 
   // A beat waits while a slot of its region has still to read a line that the
-  // beat could rewrite. The hold acts on a beat decided a cycle after the table
-  // it was formed from, and up to three beats (48 bytes) lie between, so it
-  // engages once W is 124 lines past the line of a slot's oldest byte. A slot
-  // that waits for bytes lies less than 766 bytes behind W and never holds a
-  // beat, and the 64-line window keeps a slot ahead of W out of range.
+  // beat could rewrite. The hold is registered from the table, so the beat it
+  // stops ends at most 48 bytes past that table's W, and a slot must hold once
+  // W is more than 1,984 bytes past its oldest byte. That cannot come before W
+  // is 15 blocks of 128 bytes past the block of that byte, so the slot holds
+  // from there. W moves by less than a block a cycle, so an equal compare
+  // against the trigger block finds that cycle, and a slot that is already
+  // further behind when it is allocated is caught by one range test a cycle
+  // later. A slot that waits for bytes lies less than 766 bytes behind W and
+  // never holds a beat.
+  for (genvar r = 0; r < 4; r++) begin : g_trigger
+    assign trigger[r] = region_write[r][15:7] - 9'd15;
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_block  <= alloc_block;
+    fresh_region <= alloc_region;
+  end
+
+  // 15 to 22 blocks past the oldest byte
+  assign fresh_distance = region_write[fresh_region][15:7] - fresh_block - 9'd15;
+  assign fresh_threat   = fresh_distance[8:3] == 6'd0;
+
   always_comb begin
     hold_next = 4'd0;
     for (int s = 0; s < SLOTS; s++) begin
-      hold_next = hold_next | ({3'd0, threat[s]} << slot_region[s]);
+      hold_next = hold_next | ({3'd0, holds_next[s]} << slot_region[s]);
     end
   end
 
