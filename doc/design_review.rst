@@ -178,8 +178,9 @@ its severity, the fix and the test or run that covers it.
        was held at acceptance gives WINDOW or a false verdict.
      - serious
      - A beat waits while a slot of its region has still to read a line
-       that the beat would overwrite. Each slot keeps the line of its oldest
-       capture start until its last read has issued, and the compare against
+       that the beat would overwrite. Each slot keeps the 128-byte block of
+       its oldest capture start and holds beats from the block at which ``W``
+       threatens it until its last read has issued, and the compare against
        ``W`` is registered. A slot that waits for bytes never holds a beat, so
        the wait is bounded, and only a capture more than 1,984 bytes behind
        ``W`` at allocation is free (section 2.5).

@@ -199,20 +199,23 @@ Outside those bands, and while no slot of the engine waits for bytes, the
 outcome is exact.
 
 A beat of an open stream waits while its write could overwrite a line that an
-allocated slot of the same region has still to read. Each slot keeps the line
-of the oldest capture start among its alternatives from its allocation until
-its last read has issued. The hold is registered from the region table, so
-the beat that it stops ends at most 48 bytes (three beats) past the ``W`` of
-that table. A beat therefore waits once ``W[15:4]`` lies 124 to 187 lines
-(modulo 2^12) past the line of that start, which holds back every beat that
-would leave the start more than 2032 bytes behind ``W``. The upper bound keeps
-a slot whose bytes lie ahead of ``W`` out of range. The bank cycles that a
-waiting beat leaves free go to reads, and the wait is seen at the west port
-only as back-pressure.
+allocated slot of the same region has still to read. Each slot keeps the
+128-byte block (offset bits 15:7) of the oldest capture start among its
+alternatives. The hold is registered from the region table, so the beat that
+it stops ends at most 48 bytes (three beats) past the ``W`` of that table, and
+a slot must hold beats once ``W`` lies more than 1,984 bytes past its oldest
+start. A slot therefore starts to hold beats when ``W[15:7]`` reaches 15
+blocks past the block of that start (modulo 2^9), or at once if it is
+allocated 15 to 22 blocks behind, and holds them until its last read has
+issued. ``W`` moves by less than a block a cycle, so that block is never
+skipped. The hold can start when the oldest start lies 1,793 bytes behind
+``W``. A slot that is more than 22 blocks behind at allocation has lost every
+capture and holds nothing. The bank cycles that a waiting beat leaves free go
+to reads, and the wait is seen at the west port only as back-pressure.
 
 The wait is bounded. A capture starts at most 510 bytes before ``pos``,
 because ``gap`` and every length are at most 255. The oldest start of a slot
-that holds a beat lies at least 1,969 bytes behind ``W``, so every byte of its
+that holds a beat lies at least 1,793 bytes behind ``W``, so every byte of its
 alternatives is written and its reads can issue. A slot that waits for bytes
 has ``pos + len > W``, so its captures start after ``W - 766`` and it never
 holds a beat. Such a slot is parked after its window check and is tried again
