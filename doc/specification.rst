@@ -198,15 +198,41 @@ stream's region may be decided or get EVICTED. Those outcomes are free.
 Outside those bands, and while no slot of the engine waits for bytes, the
 outcome is exact.
 
+A beat of an open stream waits while its write could overwrite a line that an
+allocated slot of the same region has still to read. Each slot keeps the
+128-byte block (offset bits 15:7) of the oldest capture start among its
+alternatives. The hold is registered from the region table, so the beat that
+it stops ends at most 48 bytes (three beats) past the ``W`` of that table, and
+a slot must hold beats once ``W`` lies more than 1,984 bytes past its oldest
+start. A slot therefore starts to hold beats when ``W[15:7]`` reaches 15
+blocks past the block of that start (modulo 2^9), or at once if it is
+allocated 15 to 22 blocks behind, and holds them until its last read has
+issued. ``W`` moves by less than a block a cycle, so that block is never
+skipped. The hold can start when the oldest start lies 1,793 bytes behind
+``W``. A slot that is more than 22 blocks behind at allocation has lost every
+capture and holds nothing. The bank cycles that a waiting beat leaves free go
+to reads, and the wait is seen at the west port only as back-pressure.
+
+The wait is bounded. A capture starts at most 510 bytes before ``pos``,
+because ``gap`` and every length are at most 255. The oldest start of a slot
+that holds a beat lies at least 1,793 bytes behind ``W``, so every byte of its
+alternatives is written and its reads can issue. A slot that waits for bytes
+has ``pos + len > W``, so its captures start after ``W - 766`` and it never
+holds a beat. Such a slot is parked after its window check and is tried again
+only when its region moves, which cannot happen while a beat is held. The
+scheduler therefore never leaves a slot whose bytes are present waiting behind
+a slot that waits for bytes, whose bytes may be queued behind the held beat.
+
 The check of an alternative against the window is made when the alternative
-is first picked. A capture that starts within 64 bytes of ``W - HELD`` at
-that moment can be judged either way, because further beats of the stream
-may arrive first, so that band has no fixed outcome. The band does not apply
-to a stream that closed at least 32 cycles before the candidate was
-accepted, because none of its beats can still be queued. Outside the band
-the outcome is exact. Note that beats are not held back for slots that have
-still to read, so a slot that waits long behind others in a busy engine can
-get WINDOW for a capture that was held when it was allocated.
+is first picked, and the hold keeps a capture that is held when its slot is
+allocated held until then. The one exception is a capture that starts more
+than 1,984 bytes behind ``W`` at allocation. The beats decided before the
+slot's hold acts, at most three (48 bytes), can still overwrite it, so such a
+capture can be judged either way. The band does not apply to a stream that
+closed at least 32 cycles before the candidate was accepted, because none of
+its beats can still be queued. A capture that is not held when its slot is
+allocated fails without a read, because ``W - HELD`` never moves back.
+Outside the band the outcome is exact.
 
 2.6 Compare and cancel
 ----------------------

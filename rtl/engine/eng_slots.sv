@@ -22,6 +22,7 @@ module eng_slots #(
   input  logic                               take_valid,
   input  logic [1:0]                         take_region,
   input  logic                               drain,
+  output logic [3:0]                         region_hold,
 
   // allocation
   output logic                               alloc_valid,
@@ -87,6 +88,15 @@ module eng_slots #(
 
   localparam int COUNT_BITS = $clog2(SLOTS + 1);
 
+  function automatic logic [7:0] longest(logic [3:0][7:0] length);
+    logic [7:0] low;
+    logic [7:0] high;
+
+    low     = length[0] > length[1] ? length[0] : length[1];
+    high    = length[2] > length[3] ? length[2] : length[3];
+    longest = low > high ? low : high;
+  endfunction
+
   logic [3:0][63:0]             queue;
   logic [2:0]                   queue_count;
   logic [2:0]                   credit_pending;
@@ -108,6 +118,25 @@ module eng_slots #(
   logic [3:0][15:0]             write_before;
   logic [3:0]                   open_before;
   logic [3:0]                   region_moved;
+
+  logic [7:0]                   alloc_longest;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]                  alloc_oldest;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [8:0]                   alloc_block;
+  logic [SLOTS-1:0][8:0]        slot_block;
+  logic [SLOTS-1:0]             slot_holds;
+  logic [SLOTS-1:0]             reading;
+  logic [SLOTS-1:0]             holds_next;
+  logic [SLOTS-1:0]             fresh;
+  logic [8:0]                   fresh_block;
+  logic [1:0]                   fresh_region;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]                   fresh_distance;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                         fresh_threat;
+  logic [3:0][8:0]              trigger;
+  logic [3:0]                   hold_next;
 
   logic [SLOTS-1:0][7:0]        slot_sid;
   logic [SLOTS-1:0][2:0]        slot_status;
@@ -221,6 +250,11 @@ module eng_slots #(
   end
 
   assign alloc_live = alloc_valid && region_held && !alloc_evicted && alloc_present != 4'd0;
+
+  // 128-byte block of the oldest byte that the slot reads
+  assign alloc_longest = longest(alloc_length);
+  assign alloc_oldest  = alloc_pos - 16'(alloc_gap) - 16'(alloc_longest);
+  assign alloc_block   = alloc_oldest[15:7];
 
   // full is registered, because it enables every queue entry
   assign count_next = count + COUNT_BITS'(alloc_valid) - COUNT_BITS'(retire);
@@ -379,6 +413,7 @@ module eng_slots #(
           slot_status[s] <= brv_pkg::STATUS_NOMATCH[2:0];
         end
         slot_next[s]    <= alloc_first;
+        slot_block[s]   <= alloc_block;
       end else begin
         slot_failed[s] <= failed_next;
         slot_window[s] <= window_next;
@@ -391,6 +426,64 @@ module eng_slots #(
     end
 
     assign ready[s] = slot_busy[s] && !slot_done[s] && slot_sched[s] == SCHED_READY;
+
+    // set when W reaches the trigger block, kept until the last read issues
+    assign reading[s]    = slot_busy[s] && !slot_done[s]
+                        && (slot_sched[s] == SCHED_READY || slot_sched[s] == SCHED_ACTIVE);
+    assign holds_next[s] = reading[s] && (slot_holds[s] || trigger[slot_region[s]] == slot_block[s]
+                                          || (fresh[s] && fresh_threat));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_holds[s] <= 1'b0;
+        fresh[s]      <= 1'b0;
+      end else begin
+        slot_holds[s] <= holds_next[s];
+        fresh[s]      <= alloc_here && alloc_live;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Beat hold
+  // ----------------------------------------------------------------------------
+
+  // A beat waits while a slot of its region has still to read a line that the
+  // beat could rewrite. The hold is registered from the table, so the beat it
+  // stops ends at most 48 bytes past that table's W, and a slot must hold once
+  // W is more than 1,984 bytes past its oldest byte. That cannot come before W
+  // is 15 blocks of 128 bytes past the block of that byte, so the slot holds
+  // from there. W moves by less than a block a cycle, so an equal compare
+  // against the trigger block finds that cycle, and a slot that is already
+  // further behind when it is allocated is caught by one range test a cycle
+  // later. A slot that waits for bytes lies less than 766 bytes behind W and
+  // never holds a beat.
+  for (genvar r = 0; r < 4; r++) begin : g_trigger
+    assign trigger[r] = region_write[r][15:7] - 9'd15;
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_block  <= alloc_block;
+    fresh_region <= alloc_region;
+  end
+
+  // 15 to 22 blocks past the oldest byte
+  assign fresh_distance = region_write[fresh_region][15:7] - fresh_block - 9'd15;
+  assign fresh_threat   = fresh_distance[8:3] == 6'd0;
+
+  always_comb begin
+    hold_next = 4'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      hold_next = hold_next | ({3'd0, holds_next[s]} << slot_region[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      region_hold <= 4'd0;
+    end else begin
+      region_hold <= hold_next;
+    end
   end
 
   // ----------------------------------------------------------------------------
