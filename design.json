@@ -12,6 +12,7 @@
     "rtl/engine/eng_window.sv",
     "rtl/engine/eng_bist.sv",
     "rtl/engine/eng_captab.sv",
+    "rtl/engine/eng_order.sv",
     "rtl/engine/eng_slots.sv",
     "rtl/engine/eng_sched.sv",
     "rtl/engine/eng_align.sv",

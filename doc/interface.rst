@@ -110,8 +110,9 @@ rising edge of ``clk`` at which both are high. The rules are the following:
   candidate can transfer at the same edge.
 * A ready can stay low for many cycles. A beat or candidate waits while the
   engine of its stream has no free queue entry, a beat that takes a region
-  waits until no read of that region is in flight, and both readies stay low
-  during a BIST run (section 6).
+  waits until no read of that region is in flight, a candidate waits until
+  the beats accepted in its cycle or earlier have left for their engines,
+  and both readies stay low during a BIST run (section 6).
 * The prefilter must keep presenting beats while ``cand_ready`` is low,
   because a candidate can wait for the later bytes of its open stream.
 
@@ -214,9 +215,16 @@ Codes 0x6 to 0xF are never given.
 3.5 Candidate outcomes
 ----------------------
 
-A candidate is checked against its engine's regions when it is accepted, and
-each alternative is checked against the window when the engine first picks
-it. In the following table ``W`` is the offset of the stream's next byte and
+A candidate is checked against its engine's regions as they stand after
+every beat accepted in the candidate's cycle or earlier, and each
+alternative is checked against the window when the engine first picks it.
+A beat and a candidate accepted in the same cycle count as the beat first.
+A candidate therefore sees the stream that such a beat opened, also when
+that first beat waited for reads in flight, and gets NOTHELD when such a
+beat gave the region of its stream to another stream. This order is exact,
+with no band of free outcomes. The region check does not see a beat
+accepted after the candidate, unless the candidate waits for a queue entry
+(section 9). In the following table ``W`` is the offset of the stream's next byte and
 ``HELD`` is the number of bytes written since the stream opened, saturating
 at 2032. The oldest byte still held is therefore at ``W - HELD``, which is
 offset 0 for a stream shorter than 2032 bytes.
@@ -467,9 +475,19 @@ either form.
        undecided
      - free (decided or EVICTED) for a candidate accepted less than 32 cycles
        before the beat, EVICTED for an earlier one that still waits for bytes
-   * - first beat and a candidate of its stream
-     - free within 32 cycles of each other (the candidate sees the old stream,
-       the new one or none), exact outside
+   * - first beat and a candidate of its stream, the candidate accepted in
+       the same cycle or later
+     - the candidate sees the new stream, also when the first beat waits for
+       reads in flight, with no band
+   * - beat and a candidate of another stream on the same engine, the
+       candidate accepted in the same cycle or later
+     - the candidate sees the beat's take: NOTHELD when the beat took the
+       region of the candidate's stream, with no band
+   * - first beat and a candidate of its stream, the candidate accepted
+       earlier
+     - the candidate sees the old stream or none, and the new one only when
+       it waited for a queue entry of its engine, or behind other candidates
+       at the candidate port, while the beat passed it
    * - capture start within 64 bytes of ``W - HELD`` when the alternative is
        first picked
      - fails without a read or is compared, free

@@ -191,12 +191,28 @@ alternative are present when its end offset ``pos + len`` is at or before
 outcome.
 
 A candidate is checked against the region table when its slot is allocated.
-Beats and candidates travel on separate queues, so a candidate accepted less
-than 32 cycles after the first beat of its stream may or may not see that
-stream, and one accepted less than 32 cycles before a beat that takes its
-stream's region may be decided or get EVICTED. Those outcomes are free.
-Outside those bands, and while no slot of the engine waits for bytes, the
-outcome is exact.
+Beats and candidates travel on separate queues, but the order of the two
+west ports is kept for that check. A candidate accepted in the same cycle as
+a beat steered to its engine, or later, is checked only after that beat, and
+every beat accepted at the payload port in the same cycle or earlier and
+steered to the same engine, has updated the region table, including the
+wait of a first beat for reads in flight in its region and its first write.
+It therefore sees the stream that such a beat opened or extended, and gets
+NOTHELD when such a beat took the region of its stream for another one.
+This order is exact, with no band of free outcomes. To keep it, the top
+launches a candidate two cycles or more after every beat accepted in its
+cycle or earlier, and the engine holds a candidate back until the beats that
+reached it two cycles or more before it have left its ingress (section 10). Neither
+wait depends on candidates or on retirement.
+
+A candidate accepted before a beat is checked before that beat takes a
+region, and gets EVICTED if the beat takes the region of its stream before
+its verdict is decided, unless the candidate waits for a queue entry, at the
+candidate port behind other candidates or for a credit of its engine, while
+the beat passes it; it may then see the beat's take. A candidate accepted
+less than 32 cycles before a beat that takes its stream's region may be
+decided or get EVICTED, and that outcome is free. Outside that band, and
+while no slot of the engine waits for bytes, the outcome is exact.
 
 The check of an alternative against the window is made when the alternative
 is first picked. A capture that starts within 64 bytes of ``W - HELD`` at
@@ -477,6 +493,14 @@ receiver returns one credit for each entry of its queue, one a cycle, so the
 sender's credit counter starts at 0 and no transfer reaches a side that is
 still in reset. Every engine output comes from a register. The ports are
 given in the following table.
+
+The top raises ``cand_valid`` two cycles or more after the ``pay_valid`` of
+every beat accepted in the candidate's cycle or earlier, and both spines
+have the same number of registers. The engine looks a candidate up only
+after every beat that reached it two cycles or more before the candidate
+has left its merge step, and takes a beat that reached it one cycle before
+the candidate or later as accepted after it (section 2.5). A register added
+to one spine must therefore be added to the other.
 
 ====================  ===  =============================================================
 Port                  Dir  Function

@@ -70,6 +70,8 @@ module brv_engine #(
   logic [3:0]                    region_reading;
   logic                          bank_claim;
   logic                          ingress_idle;
+  logic                          beat_done;
+  logic                          cand_hold;
 
   logic                          write_valid;
   logic                          write_even;
@@ -212,7 +214,8 @@ module brv_engine #(
     .write_odd_addr    (write_odd_addr),
     .write_odd_data    (write_odd_data),
     .idle              (ingress_idle),
-    .err_drop          (err_drop)
+    .err_drop          (err_drop),
+    .beat_done         (beat_done)
   );
 
   eng_window u_window (
@@ -280,6 +283,18 @@ module brv_engine #(
     end
   end
 
+  // A candidate is looked up only after every beat that reached the engine
+  // no later than it has updated the region table (design review R14).
+  eng_order u_order (
+    .clk         (clk),
+    .rst_n       (engine_rst_n),
+    .pay_valid   (pay_valid),
+    .beat_done   (beat_done),
+    .cand_valid  (cand_valid),
+    .alloc_valid (alloc_valid),
+    .cand_hold   (cand_hold)
+  );
+
   eng_slots #(
     .SLOTS (SLOTS)
   ) u_slots (
@@ -288,6 +303,7 @@ module brv_engine #(
     .cand_valid        (cand_valid),
     .cand_data         (cand_data),
     .cand_credit       (cand_credit),
+    .cand_hold         (cand_hold),
     .region_valid_next (region_valid_next),
     .region_sid_next   (region_sid_next),
     .region_open       (region_open),

@@ -35,7 +35,8 @@ module eng_ingress (
   output logic [127:0]      write_odd_data,
 
   output logic              idle,
-  output logic              err_drop
+  output logic              err_drop,
+  output logic              beat_done
 );
 
   localparam logic [2:0]  QUEUE_DEPTH = 3'(brv_pkg::QUEUE_DEPTH);
@@ -428,5 +429,8 @@ module eng_ingress (
       err_drop <= drop;
     end
   end
+
+  // a beat left the merge step or was dropped in the last cycle, in order
+  assign beat_done = merge_valid || err_drop;
 
 endmodule

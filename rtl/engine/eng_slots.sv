@@ -13,6 +13,7 @@ module eng_slots #(
   input  logic                               cand_valid,
   input  logic [63:0]                        cand_data,
   output logic                               cand_credit,
+  input  logic                               cand_hold,
 
   // region table
   input  logic [3:0]                         region_valid_next,
@@ -208,7 +209,9 @@ module eng_slots #(
   end
 
   assign alloc_evicted = take_valid && take_region == alloc_region;
-  assign alloc_valid   = queue_count != 3'd0 && !full;
+  // cand_hold keeps the head back until the beats ahead of it are in the
+  // region table (eng_order, design review R14).
+  assign alloc_valid   = queue_count != 3'd0 && !full && !cand_hold;
   assign alloc_slot    = tail;
   assign alloc_epoch   = ~slot_epoch[tail];
   assign alloc_pos     = brv_pkg::record_pos(record);

@@ -3,7 +3,10 @@
 // ============================================================================
 
 module top_steer_port #(
-  parameter int WIDTH = 64
+  parameter int WIDTH   = 64,
+  // An ordered port launches an item only after every item of the other
+  // port accepted no later than it (design review R14).
+  parameter bit ORDERED = 1'b0
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -19,6 +22,14 @@ module top_steer_port #(
   output logic [WIDTH-1:0]            out_data,
   output logic [brv_pkg::ENGINES-1:0] out_valid,
   input  logic [brv_pkg::ENGINES-1:0] out_credit,
+
+  // order between the two ports
+  output logic [1:0]                  order_count,
+  output logic                        order_pop,
+  output logic                        order_clear,
+  input  logic [1:0]                  order_ahead,
+  input  logic                        order_ahead_pop,
+  input  logic                        order_ahead_clear,
 
   output logic                        empty
 );
@@ -44,6 +55,10 @@ module top_steer_port #(
   logic [1:0]              count_after_pop;
   logic [1:0]              held_count_next;
   logic                    full_next;
+  logic [1:0][1:0]         held_ahead;
+  logic [1:0][1:0]         ahead_after;
+  logic                    head_free;
+  logic                    input_free;
 
   // ----------------------------------------------------------------------------
   // Port handshake
@@ -65,8 +80,16 @@ module top_steer_port #(
 
   // The oldest item goes first. Only a launch straight from the pins depends
   // on the hash, and it reaches only the valid, credit and count registers.
-  assign head_launch  = (held_count != 2'd0) & has_credit[held_engine[0]];
-  assign input_launch = (held_count == 2'd0) & accept & has_credit[in_engine];
+  // An ordered port launches an item two cycles or more after the launch of
+  // every item of the other port accepted in its cycle or before it: a held
+  // item waits while its count of such items is not zero, and an item is
+  // launched from the pins only when the other port holds nothing, takes
+  // nothing in that cycle and launched nothing in the cycle before. The
+  // count is a register.
+  assign head_free    = !ORDERED || held_ahead[0] == 2'd0;
+  assign input_free   = !ORDERED || order_ahead_clear;
+  assign head_launch  = (held_count != 2'd0) & has_credit[held_engine[0]] & head_free;
+  assign input_launch = (held_count == 2'd0) & accept & has_credit[in_engine] & input_free;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_spend
     assign spend[e] = (head_launch & (held_engine[0] == 3'(e))) | (input_launch & (in_engine == 3'(e)));
@@ -108,6 +131,54 @@ module top_steer_port #(
     if (accept && count_after_pop == 2'd1) begin
       held_data[1]   <= in_data;
       held_engine[1] <= in_engine;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Order toward the other port
+  // ----------------------------------------------------------------------------
+
+  // order_count is the number of items held at the start of this cycle or
+  // taken in it, each to be launched in this cycle or later. order_pop marks
+  // a launch in the cycle before, so a count reaches zero one cycle after
+  // its last launch. order_clear says that this port holds nothing, takes
+  // nothing in this cycle and launched nothing in the cycle before.
+  logic launched;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launched <= 1'b0;
+    end else begin
+      launched <= |spend;
+    end
+  end
+
+  assign order_count = held_count + {1'b0, accept};
+  assign order_pop   = launched;
+  assign order_clear = (held_count == 2'd0) & ~accept & ~launched;
+
+  // Each held item counts the items of the other port accepted no later than
+  // it whose launch is not yet a cycle old. They leave that port in order,
+  // so each launch there lowers every count that is not yet zero.
+  for (genvar i = 0; i < 2; i++) begin : g_ahead
+    assign ahead_after[i] = held_ahead[i] - {1'b0, order_ahead_pop && held_ahead[i] != 2'd0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ORDERED) begin
+      held_ahead <= '0;
+    end else begin
+      held_ahead[0] <= ahead_after[0];
+      held_ahead[1] <= ahead_after[1];
+      if (head_launch && held_count == 2'd2) begin
+        held_ahead[0] <= ahead_after[1];
+      end
+      if (accept && count_after_pop == 2'd0) begin
+        held_ahead[0] <= order_ahead;
+      end
+      if (accept && count_after_pop == 2'd1) begin
+        held_ahead[1] <= order_ahead;
+      end
     end
   end
 
