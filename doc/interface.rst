@@ -217,17 +217,18 @@ Codes 0x6 to 0xF are never given.
 
 A candidate is checked against its engine's regions as they stand after
 every beat accepted in the candidate's cycle or earlier, and each
-alternative is checked against the window when the engine first picks it.
-A beat and a candidate accepted in the same cycle count as the beat first.
-A candidate therefore sees the stream that such a beat opened, also when
-that first beat waited for reads in flight, and gets NOTHELD when such a
-beat gave the region of its stream to another stream. This order is exact,
-with no band of free outcomes. The region check does not see a beat
-accepted after the candidate, unless the candidate waits for a queue entry
-(section 9). In the following table ``W`` is the offset of the stream's next byte and
-``HELD`` is the number of bytes written since the stream opened, saturating
-at 2032. The oldest byte still held is therefore at ``W - HELD``, which is
-offset 0 for a stream shorter than 2032 bytes.
+alternative is checked against the window when the engine first picks it. A
+beat and a candidate accepted in the same cycle count as the beat first. A
+candidate therefore sees the stream that such a beat opened, also when that
+first beat waited for reads in flight, and gets NOTHELD when such a beat
+gave the region of its stream to another stream. This order is exact, with
+no band of free outcomes. The region check does not see a beat accepted
+after the candidate, unless the candidate waits behind other candidates, for
+a queue entry or for a slot (section 9). In the following table ``W`` is the
+offset of the stream's next byte and ``HELD`` is the number of bytes written
+since the stream opened, saturating at 2032. The oldest byte still held is
+therefore at ``W - HELD``, which is offset 0 for a stream shorter than 2032
+bytes.
 
 .. list-table::
    :header-rows: 1
@@ -485,9 +486,9 @@ either form.
        region of the candidate's stream, with no band
    * - first beat and a candidate of its stream, the candidate accepted
        earlier
-     - the candidate sees the old stream or none, and the new one only when
-       it waited for a queue entry of its engine, or behind other candidates
-       at the candidate port, while the beat passed it
+     - the candidate sees the old stream, or none when its ID was not held;
+       it sees the new one only when it waited behind other candidates, for
+       a queue entry or for a slot of its engine while the beat passed it
    * - capture start within 64 bytes of ``W - HELD`` when the alternative is
        first picked
      - fails without a read or is compared, free

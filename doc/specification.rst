@@ -195,24 +195,24 @@ Beats and candidates travel on separate queues, but the order of the two
 west ports is kept for that check. A candidate accepted in the same cycle as
 a beat steered to its engine, or later, is checked only after that beat, and
 every beat accepted at the payload port in the same cycle or earlier and
-steered to the same engine, has updated the region table, including the
-wait of a first beat for reads in flight in its region and its first write.
-It therefore sees the stream that such a beat opened or extended, and gets
-NOTHELD when such a beat took the region of its stream for another one.
-This order is exact, with no band of free outcomes. To keep it, the top
-launches a candidate two cycles or more after every beat accepted in its
-cycle or earlier, and the engine holds a candidate back until the beats that
-reached it two cycles or more before it have left its ingress (section 10). Neither
+steered to the same engine, has updated the region table, including the wait
+of a first beat for reads in flight in its region and its first write. It
+therefore sees the stream that such a beat opened or extended, and gets
+NOTHELD when such a beat took the region of its stream for another one. This
+order is exact, with no band of free outcomes. To keep it, the top launches
+a candidate two cycles or more after every beat accepted in its cycle or
+earlier, and the engine holds a candidate back until the beats that reached
+it two cycles or more before it have left its ingress (section 10). Neither
 wait depends on candidates or on retirement.
 
 A candidate accepted before a beat is checked before that beat takes a
 region, and gets EVICTED if the beat takes the region of its stream before
-its verdict is decided, unless the candidate waits for a queue entry, at the
-candidate port behind other candidates or for a credit of its engine, while
-the beat passes it; it may then see the beat's take. A candidate accepted
-less than 32 cycles before a beat that takes its stream's region may be
-decided or get EVICTED, and that outcome is free. Outside that band, and
-while no slot of the engine waits for bytes, the outcome is exact.
+its verdict is decided, unless the candidate waits behind other candidates,
+for a queue entry or for a slot of its engine while the beat passes it; it
+may then see the beat's take. A candidate accepted less than 32 cycles
+before a beat that takes its stream's region may be decided or get EVICTED,
+and that outcome is free. Outside that band, and while no slot of the engine
+waits for bytes, the outcome is exact.
 
 The check of an alternative against the window is made when the alternative
 is first picked. A capture that starts within 64 bytes of ``W - HELD`` at

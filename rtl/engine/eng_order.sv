@@ -34,6 +34,7 @@ module eng_order (
   logic [2:0]               beats_next;
   logic [ENTRIES-1:0][2:0]  ahead;
   logic [ENTRIES-1:0][2:0]  ahead_after;
+  logic [ENTRIES-1:0][2:0]  ahead_next;
   logic [2:0]               count;
   logic                     pay_valid_q;
 
@@ -43,31 +44,37 @@ module eng_order (
     assign ahead_after[i] = ahead[i] - 3'(beat_done && ahead[i] != 3'd0);
   end
 
+  // the same shift and write as the candidate queue of eng_slots
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (cand_valid && 3'(i) == count - 3'(alloc_valid)) begin
+        // a beat that arrived in the cycle before is not yet out of ingress
+        ahead_next[i] = beats - 3'(beat_done) - 3'(pay_valid_q);
+      end else if (alloc_valid) begin
+        ahead_next[i] = i < ENTRIES - 1 ? ahead_after[(i + 1) % ENTRIES] : ahead_after[i];
+      end else begin
+        ahead_next[i] = ahead_after[i];
+      end
+    end
+  end
+
+  // The hold is a register of its own, so the allocation sees no logic
+  // in front of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats       <= 3'd0;
       count       <= 3'd0;
       ahead       <= '0;
       pay_valid_q <= 1'b0;
+      cand_hold   <= 1'b0;
     end else begin
       beats       <= beats_next;
       pay_valid_q <= pay_valid;
-      count <= count + 3'(cand_valid) - 3'(alloc_valid);
-      // the same shift and write as the candidate queue of eng_slots
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (cand_valid && 3'(i) == count - 3'(alloc_valid)) begin
-          // a beat that arrived in the cycle before is not yet out of ingress
-          ahead[i] <= beats - 3'(beat_done) - 3'(pay_valid_q);
-        end else if (alloc_valid) begin
-          ahead[i] <= i < ENTRIES - 1 ? ahead_after[(i + 1) % ENTRIES] : ahead_after[i];
-        end else begin
-          ahead[i] <= ahead_after[i];
-        end
-      end
+      count       <= count + 3'(cand_valid) - 3'(alloc_valid);
+      ahead       <= ahead_next;
+      cand_hold   <= ahead_next[0] != 3'd0;
     end
   end
-
-  assign cand_hold = ahead[0] != 3'd0;
 
 `ifndef SYNTHESIS
   localparam logic [31:0] RESET_MARK = 32'hA5C3_3C5A;
@@ -89,6 +96,8 @@ module eng_order (
     else $error("eng_order: a beat left ingress that was not counted in");
   assert property (@(posedge clk) disable iff (!checking) beats >= 3'(beat_done) + 3'(pay_valid_q))
     else $error("eng_order: a beat of the last cycle left ingress already");
+  assert property (@(posedge clk) disable iff (!checking) cand_hold == (ahead[0] != 3'd0))
+    else $error("eng_order: hold register out of step with the head's count");
   assert property (@(posedge clk) disable iff (!checking) count <= 3'(ENTRIES))
     else $error("eng_order: candidate count above the queue depth");
 `endif
