@@ -478,13 +478,6 @@ either form.
        undecided
      - free (decided or EVICTED) for a candidate accepted less than 32 cycles
        before the beat, EVICTED for an earlier one that still waits for bytes
-<<<<<<< HEAD
-   * - first beat and a candidate of its stream
-     - free within 32 cycles of each other (the candidate sees the old stream,
-       the new one or none), exact outside
-   * - capture start more than 1,984 bytes behind ``W`` when the engine
-       allocates the candidate's slot
-=======
    * - first beat and a candidate of its stream, the candidate accepted in
        the same cycle or later
      - the candidate sees the new stream, also when the first beat waits for
@@ -498,9 +491,8 @@ either form.
      - the candidate sees the old stream, or none when its ID was not held;
        it sees the new one only when it waited behind other candidates, for
        a queue entry or for a slot of its engine while the beat passed it
-   * - capture start within 64 bytes of ``W - HELD`` when the alternative is
-       first picked
->>>>>>> rtl-fix
+   * - capture start more than 1,984 bytes behind ``W`` when the engine
+       allocates the candidate's slot
      - fails without a read or is compared, free
    * - BIST starts from AHB and TAP close together
      - one run, start ignored set
