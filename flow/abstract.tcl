@@ -29,8 +29,11 @@ sta::set_recovery_removal_checks_enabled 1
 # the one seen in the block.
 set_input_transition $clk_pin_transition_ps [get_ports clk]
 if {$routed} {
+  # The extraction reaches the timer only through a SPEF read back.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views/${design}_$corner.spef
+  read_spef $views/${design}_$corner.spef
 } else {
   estimate_parasitics -placement
 }

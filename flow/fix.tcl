@@ -79,7 +79,7 @@ if {!$routing} {
   report_worst_slack -max
   report_worst_slack -min
   write_db $out_dir/$stage_output
-  return
+  exit
 }
 
 # ---------------------------------------------------------------------------
@@ -92,7 +92,7 @@ close $channel
 if {$changed == 0} {
   puts "fix: no cell changed, the routed database stands"
   write_db $out_dir/$stage_output
-  return
+  exit
 }
 
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
