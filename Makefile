@@ -452,3 +452,5 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
+
+include flow/handoff.mk

@@ -100,3 +100,12 @@ set min_clock_layer M4
 
 set abstract_libs   {}
 set abstract_lefs   {}
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Clock edge at the clk pin that the delivered models assume (ps)
+set clk_pin_transition_ps 25
+# Layer of the supply pins in the abstract
+set supply_pin_layer      M6

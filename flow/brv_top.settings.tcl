@@ -120,3 +120,12 @@ set min_clock_layer M4
 set engine_dir      [expr {[info exists ::env(ENGINE_DIR)] ? $::env(ENGINE_DIR) : "build/brv_engine"}]
 set abstract_libs   [list $engine_dir/views/brv_engine_CORNER.lib]
 set abstract_lefs   [list $engine_dir/views/brv_engine.lef]
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Clock edge at the clk pin that the delivered models assume (ps)
+set clk_pin_transition_ps 25
+# Layer of the supply pins in the abstract
+set supply_pin_layer      M9

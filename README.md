@@ -110,6 +110,8 @@ signed off.
     make fourstate LEVEL=brv_top          # four-state simulation after reset (Icarus)
     make figures LEVEL=brv_engine FIGURES_ODB=build/brv_engine/6_final.odb   # utilization, SLVT, skew
     make flat-timing                      # both levels flat in OpenSTA, after sign-off
+    make handoff HANDOFF_RUN=008          # views of both levels for the chip, read back, runs/handoff_manifest.csv
+    make handoff-check-bad                # the read-back refuses a moved pin, a changed outline, a missing pin
     signoff run signoff/brv_top.toml      # sign-off of a level
 
 The test command is `make ci` (run by `.ci/run`): lock, design, bench, coverage and
