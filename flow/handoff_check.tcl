@@ -68,10 +68,10 @@ proc compare {what expected found} {
   set missing [lmap name $expected {expr {$name in $found ? [continue] : $name}}]
   set extra   [lmap name $found {expr {$name in $expected ? [continue] : $name}}]
   if {[llength $missing]} {
-    fail "$what: missing [lrange $missing 0 7] ([llength $missing] pins)"
+    fail "$what: [llength $missing] missing, first [lrange $missing 0 7]"
   }
   if {[llength $extra]} {
-    fail "$what: extra [lrange $extra 0 7] ([llength $extra] pins)"
+    fail "$what: [llength $extra] extra, first [lrange $extra 0 7]"
   }
 }
 

@@ -91,7 +91,7 @@ cases = [
     ("outline changed", [PYTHON, "scripts/gds_check.py", "--gds", engine_gds, "--tech", args.tech,
                          "--lef", os.path.join(WORK, "brv_engine_wider.lef")], "FAIL die area"),
     ("Liberty pin missing", ["sta", "-threads", "2", "-no_splash", "-exit", "flow/handoff_check.tcl"],
-     "FAIL brv_top Liberty against its netlist: missing pay_ready"),
+     "FAIL brv_top Liberty against its netlist: 1 missing, first pay_ready"),
 ]
 
 passed = 0
