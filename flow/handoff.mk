@@ -46,7 +46,7 @@ HANDOFF_INPUTS := $(OUT)/6_final.odb $(HANDOFF_DEPS) flow/handoff.tcl $(SETTINGS
 
 $(HANDOFF_OUT)/handoff.key: FORCE
 	@for file in $(HANDOFF_INPUTS); do \
-	  [ -f $$file ] || { echo "[$(LEVEL)] $$file is missing; make all writes it"; exit 1; }; \
+	  [ -f $$file ] || { echo "[$(LEVEL)] $$file is missing"; exit 1; }; \
 	done
 	$(call stamp,$(HANDOFF_INPUTS))
 

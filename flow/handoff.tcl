@@ -45,7 +45,6 @@ if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
 # write_timing_model would count into every arc of the model.
 set ::clock_tree_built 1
 set ::timing_view      1
-set mode               func
 
 read_libraries [list $corner] $repair_flavours $view_libs
 read_db $out_dir/6_final.odb
@@ -60,6 +59,32 @@ read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
+# Delivered clock edge
+# ---------------------------------------------------------------------------
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set_input_transition $clk_pin_transition_ps [get_ports $clock_ports]
+
+# Edge at each engine's clk pin in func mode, against the edge that the
+# engine's model assumes
+if {$design eq "brv_top"} {
+  set handle [open $view_dir/${design}_$corner.engine_clk.rpt w]
+  puts $handle [format "%-12s %10s %12s  %s" pin slew_ps arrival_ps driver]
+  foreach pin [lsort [lmap pin [get_pins u_eng_*/clk] {get_full_name $pin}]] {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    puts $handle [format "%-12s %10.1f %12.1f  %s (%s)" $pin [get_property [get_pins $pin] slew_max] \
+      [get_property [get_pins $pin] arrival_max_rise] [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name]]
+  }
+  puts $handle "assumed by the engine's model: $clk_pin_transition_ps ps"
+  close $handle
+}
+
+# ---------------------------------------------------------------------------
 # Timing model
 # ---------------------------------------------------------------------------
 
@@ -72,14 +97,6 @@ if {$design eq "brv_engine"} {
   unset_case_analysis $select_output
 }
 sta::set_recovery_removal_checks_enabled 1
-
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set_input_transition $clk_pin_transition_ps [get_ports $clock_ports]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 

@@ -95,7 +95,7 @@ def layer_index(name):
     return layout.find_layer(*layers[name])
 
 
-def net_region(index, net, texts=False):
+def net_region(index, net):
     region = db.Region()
     if index is None:
         return region
