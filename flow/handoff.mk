@@ -59,7 +59,9 @@ $(HANDOFF_SPEFS): $(HANDOFF_OUT)/$(LEVEL)_%.spef: $(HANDOFF_OUT)/$(LEVEL)_%.lib
 $(HANDOFF_OUT)/$(LEVEL).lef $(HANDOFF_OUT)/$(LEVEL).v $(HANDOFF_OUT)/$(LEVEL).phys.v: $(HANDOFF_OUT)/$(LEVEL)_SS.lib
 	@test -f $@
 
-$(HANDOFF_OUT)/$(LEVEL).%.sdc: $(HANDOFF_OUT)/handoff.key
+# The SDC sessions read the SS SPEF, for the clock arrivals that the
+# budgets count from.
+$(HANDOFF_OUT)/$(LEVEL).%.sdc: $(HANDOFF_OUT)/$(LEVEL)_SS.lib
 	$(call run,handoff_sdc_$*,$(HANDOFF_ENV) CORNER=SS MODE=$* $(OPENROAD) flow/handoff.tcl)
 
 # The GDS of the final stage already carries the platform's layer map and

@@ -27,9 +27,7 @@ if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
   set ::clock_tree_built 1
   read_libraries [list $corner] $repair_flavours $view_libs
   read_db $out_dir/6_final.odb
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_spef $view_dir/${design}_$corner.spef
 
   read_sdc constraints/$design.$mode.sdc
   set_propagated_clock [all_clocks]
@@ -50,10 +48,12 @@ read_libraries [list $corner] $repair_flavours $view_libs
 read_db $out_dir/6_final.odb
 
 # Extraction comes first so that the port budgets count from the routed
-# clock arrival.
+# clock arrival. extract_parasitics leaves the timer unannotated, so the
+# SPEF is read back in.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $view_dir/${design}_$corner.spef
+read_spef $view_dir/${design}_$corner.spef
 
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
