@@ -9,113 +9,397 @@ Singleton-BRV integration notes
 1. Block
 ========
 
-Singleton-BRV is delivered as one hard block, ``brv_top``, of about 730 by
-290 um. It contains eight placements of the hardened engine partition
-``brv_engine`` and the shared logic between them, about 231,000 placed
-instances and 64 SRAM macros in all. A chip holds four copies, one for each
-regex cluster. The copies are identical, including their ID register and
-IDCODE, so the chip tells them apart by their AHB-Lite base addresses and
-their places in its own TAP arrangement.
+Singleton-BRV is delivered as one hard block, ``brv_top``, with an outline
+of 750.06 by 297.81 um. It contains eight placements of the hardened engine
+partition ``brv_engine`` and the logic between them, with 64 SRAM macros in
+all. Each engine holds 34,765 placed cells (run 008) and the top 16,755 of
+its own (sign-off of run 009). A chip holds four copies, one for each regex
+cluster. The copies are identical, including their ID register and IDCODE,
+so the chip tells them apart by their AHB-Lite base addresses and their
+places in its own TAP arrangement.
 
 Each copy faces four neighbours. Its west edge faces the adjacent prefilter
 of its cluster, and its east edge faces the match reporter, which is placed
 at a distance. The north edge connects to the AHB-Lite fabric and the south
 edge to the chip's test controller.
 
+The figures in these notes name the run they come from. The hand-off views
+were written from the final databases of run 008, whose top was signed off
+in run 009.
+
 2. Views
 ========
 
-The views delivered with the block are listed in the following table. The
-SRAM macros are the kit's own ``fakeram_256x128`` and ``fakeram7_64x28``,
-and their views are read from the ASAP7 platform in place.
+2.1 Delivered files
+-------------------
 
-===========  ======================  =================================================
-View         Level                   Use
-===========  ======================  =================================================
-GDS          brv_top                 chip assembly, with the engines merged in
-GDS          brv_engine              assembly of the top, checks at engine level
-LEF          brv_engine              abstract used when the top is placed and routed
-LEF          brv_top                 abstract for chip placement and routing
-Liberty      brv_top, brv_engine     timing models at the SS, TT and FF corners
-Netlist      brv_top, brv_engine     final netlists, one for each level
-SPEF         brv_top, brv_engine     parasitics of each level at each corner
-SDC          brv_top, brv_engine     one file for each of the modes func, bist, shift
-===========  ======================  =================================================
+The views of both levels are listed in the following table, in which LEVEL
+stands for ``brv_engine`` or ``brv_top``, CORNER for SS, TT or FF and MODE
+for func, bist or shift. The SRAM macros are the kit's own
+``fakeram_256x128`` and ``fakeram7_64x28``, and their views are read from
+the ASAP7 platform in place.
 
-The top's Liberty model is timed with the engines' own models, so it does
-not see paths inside an engine. Flat timing reads the netlists of both levels
-and the SPEF of each engine under its instance path. The top's SPEF must be
-read first, because reading it replaces the whole parasitic network of each
-of its nets, including the engine side of a net that crosses the boundary.
-The modes are defined in the Singleton-BRV block specification, section 7.3.
+======================  ==========  ==================================================
+File                    View        Use
+======================  ==========  ==================================================
+LEVEL.gds               GDS         assembly, the top's GDS with the engines merged
+LEVEL.lef               LEF         placement and routing of the level above
+LEVEL_CORNER.lib        Liberty     timing of the level above, one model per corner
+LEVEL_CORNER.spef       SPEF        flat timing, with the netlist of the level
+LEVEL.v                 netlist     timing and simulation, without fill and tap cells
+LEVEL.phys.v            netlist     LVS, with fill and tap cells and supply connections
+LEVEL.MODE.sdc          SDC         the level's own constraints, with propagated clocks
+======================  ==========  ==================================================
 
-3. Clocks and resets
-====================
+The hand-off manifest in the run folder lists every view with its size, its
+SHA-256, the database it was written from and the flow commit. It is
+written again whenever the views are.
 
-The chip provides the clocks and resets in the following table. The block's
-budgets include the uncertainty given, so the chip's own jitter and skew
-must stay within it.
+2.2 Conditions of the views
+---------------------------
+
+The GDS is the stream of the final stage, drawn with the kit's LEF/DEF layer
+map (M1 to M9 on layers 19, 20, 30 to 90, pins on datatype 251, labels on
+datatype 2, outline on 235/0). It contains the fill cells of every row. The
+Liberty models are written under the conditions in the following table.
+
+==========================  =========================================================
+Item                        Condition
+==========================  =========================================================
+modes                       ``scan_mode``, ``scan_en`` and the BIST select are free,
+                            so one model per corner serves func, bist and shift
+clock ports                 no driving cell, an edge of 25 ps set at every clock port
+clock trees                 propagated, from the routed database
+resets                      recovery and removal checked, so the resets keep their arcs
+SRAM macros                 typical view at every corner, with twice the derate
+engines in the top's model  the engine's hand-off model of the same corner
+parasitics                  extracted from the routed database and read back
+==========================  =========================================================
+
+A driving cell on a clock port would be counted into every arc of a model,
+and the arcs of these models depend on the output load alone. An edge at a
+clock pin that is slower than 25 ps therefore adds delay that the models do
+not show (section 4.2).
+
+The kit's extraction rules hold one process corner, so the three SPEF files
+of a level hold the same network. The top's model contains no path inside an
+engine. Flat timing reads the netlists of both levels and each engine's SPEF
+under its instance path. The top's SPEF must be read first, because reading
+it replaces the whole network of each of its nets, including the engine side
+of a net that crosses the boundary. The modes are defined in the
+Singleton-BRV block specification, section 7.3.
+
+2.3 Read-back
+-------------
+
+Every view is read back by a tool that uses it before it is handed off. The
+LEF and Liberty models are linked with a few cells of the kit in a small
+netlist that places both macros between flops, and one path into and one
+out of each macro is timed for setup and for hold. Each GDS is held
+to its LEF for the outline, the name, layer and shape of every pin, and the
+fill. The results on the databases of run 008 are given in the following
+table.
+
+============================  ========  ==============================================
+Check                         Tool      Result (run 008)
+============================  ========  ==============================================
+LEF and Liberty at SS         OpenROAD  pins of LEF, model and netlist agree, 8 paths
+Liberty at SS, TT and FF      OpenSTA   pins of model and netlist agree, 8 paths each
+engine GDS against its LEF    KLayout   outline 176.364 x 119.340 um, 282 pins,
+                                        248,816 fill cells
+top GDS against its LEF       KLayout   outline 750.060 x 297.810 um, 377 pins,
+                                        1,294,962 fill cells
+============================  ========  ==============================================
+
+The read-back was also shown to refuse three wrong views. These were an
+engine LEF with its ``clk`` pin moved by 0.096 um, an engine LEF one site
+wider than its GDS, and a top model at SS without ``pay_ready``.
+
+3. Engine partition
+===================
+
+3.1 Abstract
+------------
+
+The engine's abstract has an outline of 176.364 by 119.34 um. Every signal
+pin lies on the north edge on M5 and is 0.024 um wide and 0.084 um deep,
+on an M5 track. The floorplan places the pins by the rules in the
+following table. Each span is a fraction of the edge from its west end, and
+the first rule that matches a port applies.
+
+==============  =============
+Ports           Span
+==============  =============
+``clk``         0.40 to 0.60
+``vrd_*``       0.50 to 1.00
+other outputs   0.50 to 1.00
+other inputs    0.00 to 0.50
+==============  =============
+
+Within those spans the pins are packed about the centre of the edge. Their
+places in the abstract of run 008 are given in the following table, with x
+measured from the west edge.
+
+==================  ====  =========================================================
+x (um)              Pins  Ports
+==================  ====  =========================================================
+66.096 to 79.848    144   ``pay_*`` except ``pay_bytes``, ``rst_n``, ``scan_in``,
+                          ``scan_mode``, ``scan_en``
+79.920 to 86.568    70    ``pay_bytes``, ``cand_valid``, ``cand_data``
+86.640 to 88.104    16    ``bist_*`` inputs
+88.176              1     ``clk``
+88.272 to 92.904    49    ``bist_fail``, ``pay_credit``, ``cand_credit``, ``idle``,
+                          ``err_*``, ``scan_out``, ``vrd_*``
+==================  ====  =========================================================
+
+The engines of the south row are placed in orientation R0 and those of the
+north row in MX, so that every engine's pins face the spine. The abstract
+obstructs M1 to M6 and the threshold-voltage layers from 2.160 to 174.204 um
+in x and from 0.133 to 119.34 um in y.
+
+3.2 Supply pins
+---------------
+
+The engine's supply pins are its horizontal M6 straps, which are given in
+the following table.
+
+=====  =====  ======  ==========  ==========  ==================  ================
+Net    Layer  Straps  Width (um)  Pitch (um)  First strap y (um)  x (um)
+=====  =====  ======  ==========  ==========  ==================  ================
+VDD    M6     20      0.288       5.760       3.296 to 3.584      2.160 to 174.204
+VSS    M6     20      0.288       5.760       3.680 to 3.968      2.160 to 174.204
+=====  =====  ======  ==========  ==========  ==================  ================
+
+The top lands its vertical M7 straps on them. Over an engine the M7 straps
+are 0.544 um wide at a pitch of 5.12 um, twice as dense as over the spine,
+because sign-off applies each engine's whole current at one node of its M6
+pins. Every M7 strap crosses all M6 straps of its net and connects at each
+crossing through eight V6 cuts (Singleton-BRV power grid, section 9).
+
+3.3 Spine budgets
+-----------------
+
+The engine is built to the port budgets in the following table. A spine
+transfer has one 1,111 ps cycle, and the top takes 450 ps of it on each
+side, for about 60 ps of clock to output or setup at its register and up
+to 390 ps of repeated wire over 650 um of spine. The engine keeps
+1,111 - 450 - 30 = 631 ps between its pin and its register.
+
+==========  ==========  ================  ========  ======  =====
+Modes       Ports       External delay    Engine    Driver  Load
+==========  ==========  ================  ========  ======  =====
+func, bist  inputs      450 ps            631 ps    BUFx4
+func, bist  outputs     450 ps            631 ps            4 fF
+func, bist  ``rst_n``   bounded, 500 ps             BUFx4
+shift       every port  4,000 ps          5,970 ps  BUFx4   4 fF
+==========  ==========  ================  ========  ======  =====
+
+The inputs are ``pay_*``, ``cand_*``, ``vrd_credit``, ``bist_*`` and
+``scan_*``. ``rst_n`` is released through the engine's own synchronizer
+beside the pin, so it is bounded from the pin rather than timed to ``clk``.
+
+The smallest external delay is 0 ps at every port, so the engine meets hold
+at its pins with no delay of the top counted. The budgets count from the
+mean arrival of the engine's clock at its registers (section 4.2).
+
+4. Clocks
+=========
+
+4.1 Clocks of the block
+-----------------------
+
+The chip provides the clocks in the following table. The block's budgets
+include the uncertainty given, so the chip's own jitter and skew must stay
+within it.
 
 =======  ==============================  ============================================
-Port     Provided as                     Note
+Port     Provided as                     Uncertainty
 =======  ==============================  ============================================
-clk      1.111 ns (900 MHz)              uncertainty 30 ps setup, 8 ps hold
+clk      1.111 ns (900 MHz)              30 ps setup, 8 ps hold
 hclk     2.222 ns (450 MHz)              asynchronous to clk, 60 ps setup, 8 ps hold
 tck      10.0 ns (100 MHz)               asynchronous, 30 ps setup, 8 ps hold
-rst_n    active low, asynchronous        core reset
-hresetn  active low, asynchronous        AHB-Lite reset
-trst_n   active low, asynchronous        TAP reset
 =======  ==============================  ============================================
 
-The three clocks must run whenever a reset is asserted, and each reset must
-be held low for at least 40 ns, because the reset reaches other domains
-through synchronizers clocked by them. The release of each reset is
-synchronized inside the block. While ``scan_mode`` is high the block takes
-every clock from ``tck`` and every reset straight from its port.
+``clk`` and ``hclk`` each pass a clock multiplexer that selects ``tck``
+while ``scan_mode`` is high. Inside the block the top's core tree drives its
+own registers and the eight engine clock pins from the spine.
 
-The chip's clock tree must treat the ``clk`` pin of the block as a sink with
-the insertion delay given in the block's Liberty. Inside the block, the
-tree drives the eight engine clock pins from the spine.
+4.2 Clock edge and insertion delay
+----------------------------------
 
-4. Power
+The block's models assume an edge of 25 ps at each of its clock pins, and
+the engine's models an edge of 25 ps at each engine's ``clk`` pin. The chip
+must deliver an edge of at most 25 ps at ``clk``, ``hclk`` and ``tck``, and
+the top must drive every engine's ``clk`` pin from a clock buffer placed
+beside that pin.
+
+The insertion delays are given in the following table. The engine's figures
+are those of run 008 and stand until the engine's next final run. Its tree
+spreads from 121.3 to 318.7 ps over its flops and clock gates at SS
+(figures report of run 008). The top's figures count only its own
+registers.
+
+======  ====================  ========================  ======================
+Corner  Engine, mean at its   Engine model, clk tree    Top ``clk``, mean at
+        registers (run 008)   path (run 008)            its registers (run 009)
+======  ====================  ========================  ======================
+SS      191.7 ps              141.4 to 300.6 ps         507.8 ps
+TT      144.5 ps              107.9 to 258.6 ps         403.3 ps
+FF      119.4 ps              88.6 to 234.5 ps          344.9 ps
+======  ====================  ========================  ======================
+
+At SS the mean arrival at the top's registers is 187.1 ps for ``hclk`` and
+547.7 ps for ``tck`` in func, and 645.8 ps for ``tck`` in shift (sign-off of
+run 009). The chip's clock tree must treat each clock pin of the block as a
+sink with these delays.
+
+The top of run 008 delivers slower edges than the engine's models assume,
+as given in the following table (hand-off report of run 008 at SS, with
+25 ps at the top's ``clk`` pin). Each driver serves a pair of engines, one in each row, so it cannot
+stand beside both pins.
+
+==================  ============  ============  ===============================
+Engines             Edge (ps)     Arrival (ps)  Driver
+==================  ============  ============  ===============================
+u_eng_0, u_eng_4    125.4, 125.8  442.2, 442.3  BUFx16f_ASAP7_75t_SL
+u_eng_1, u_eng_5    103.5, 103.5  369.6, 369.6  BUFx12f_ASAP7_75t_L
+u_eng_2, u_eng_6    79.9, 79.5    365.8, 365.6  BUFx12f_ASAP7_75t_L
+u_eng_3, u_eng_7    183.7, 183.9  443.2, 443.3  BUFx16f_ASAP7_75t_SL
+==================  ============  ============  ===============================
+
+5. Resets
+=========
+
+The chip provides the resets in the following table. Each is asserted
+asynchronously and released through a two-stage synchronizer in every
+domain that it clears, and every engine synchronizes its own ``rst_n``.
+
+=======  ==================  ==================================
+Port     Active              Clears
+=======  ==================  ==================================
+rst_n    low, asynchronous   core, every engine
+hresetn  low, asynchronous   AHB-Lite slave
+trst_n   low, asynchronous   TAP
+=======  ==================  ==================================
+
+Each reset must be held low for at least 40 ns, four ``tck`` periods, with
+``clk``, ``hclk`` and ``tck`` all running, so that its synchronized copies
+reach every domain that it clears. While ``scan_mode`` is high the
+synchronizers are bypassed and every reset acts straight from its port. The
+effect of one reset asserted alone is given in the following table.
+
+=======  =========================================================================
+Reset    Effect when asserted alone
+=======  =========================================================================
+rst_n    The engines, steering, merge and BIST sequencer are cleared. Streams,
+         slots and queued beats, candidates and verdicts are lost, and
+         ``pay_ready``, ``cand_ready`` and ``vrd_valid`` fall at once. The core
+         side of every AHB-Lite and TAP handshake is cleared, CORE_STATUS bit 0
+         and bit 67 of the TAP's BIST_STATUS read 0, and core registers answer
+         ERROR. SCRATCH is kept.
+hresetn  The AHB-Lite slave, SCRATCH and both sides of its handshakes are
+         cleared, and ``ahb_hreadyout`` is high while the reset is low. Traffic
+         is not affected, and a BIST request that the core has taken runs on.
+         An address phase in the two ``hclk`` cycles after the release is kept,
+         and its data phase waits until the slave is out of reset.
+trst_n   The TAP enters Test-Logic-Reset with IDCODE selected, and both sides
+         of its handshakes are cleared. Traffic and the AHB-Lite slave are not
+         affected.
+=======  =========================================================================
+
+After ``rst_n`` releases, the west readies rise within a few cycles, and
+CORE_STATUS bit 0 rises once the release has crossed into ``hclk``.
+
+6. Power
 ========
 
-Power enters the block only through a bump array of 50 um pitch placed over
-it, with VDD and VSS bumps alternating in both directions. The block has no
-supply pins on its edges. M8 and M9 carry the block's power mesh and nothing
-else. The top routes its signals on M2 to M7 and the engines on M2 to M6, so
-the chip must route no signal across the block.
+6.1 Supply pins of the block
+----------------------------
 
-The block's peak power is estimated at about 400 mW, with seven engines
-comparing and one writing in every cycle. The IR-drop budget inside the block
-is given in Singleton-BRV floorplan and clocking, section 7.
+Power enters the block only through a bump array placed over it, and the
+block has no supply pins on its edges. The supply pins of its abstract are
+its vertical M9 mesh straps, which are given in the following table. The M8
+mesh below them is horizontal, 1.0 um wide at a pitch of 4.0 um for each
+net.
 
-5. Pins
+=====  =====  ======  ==========  ==========  ===============  ================
+Net    Layer  Straps  Width (um)  Pitch (um)  First x (um)     y (um)
+=====  =====  ======  ==========  ==========  ===============  ================
+VDD    M9     186     1.000       4.000       3.5 to 4.5       4.500 to 293.500
+VSS    M9     186     1.000       4.000       5.5 to 6.5       2.826 to 295.500
+=====  =====  ======  ==========  ==========  ===============  ================
+
+M8 and M9 carry the power mesh and nothing else. The top routes its signals
+on M2 to M7 and the engines on M2 to M6, and the top's abstract obstructs M1
+to M9 over the whole outline, so the chip must route no signal across the
+block.
+
+6.2 Bump map
+------------
+
+The bumps are placed over the block as given in the following table, with
+VDD and VSS alternating in both directions.
+
+==========================  ======================================
+Item                        Value
+==========================  ======================================
+pitch                       50.0 um in both directions
+first VDD bump centre       15.0, 20.0 um from the block's origin
+pad                         16.0 um
+sites                       15 columns by 6 rows, 90 in all
+VDD and VSS bumps           45 each
+==========================  ======================================
+
+Sign-off feeds each bump at the 16 nodes of the M9 straps of its net under
+its pad.
+
+6.3 Power at peak
+-----------------
+
+Peak load is seven engines comparing in every cycle and one writing, with
+the west payload port taking a beat every cycle. The power of one copy and
+of the four copies of a chip is given in the following table, from the
+sign-off of run 009, with the current at the nominal 0.70 V. The eight
+engines with their SRAM macros draw 393.5 mW of one copy's peak, 49.2 mW
+each (sign-off of run 008).
+
+===================  ==========  ===========  ============
+Load                 Copies      Power (mW)   Current (A)
+===================  ==========  ===========  ============
+peak                 1           403.5        0.58
+peak                 4           1,614.0      2.31
+1.25 times peak      1           504.4        0.72
+1.25 times peak      4           2,017.5      2.88
+===================  ==========  ===========  ============
+
+The IR-drop budget inside the block is 3% of the supply per rail at 1.25
+times peak (Singleton-BRV floorplan and clocking, section 7).
+
+7. Pins
 =======
 
-The pins are placed by interface as given in the following table. The spine
-is the band of about 45 um that runs from west to east between the two rows
-of engines.
+The top's pins lie on its edges as given in the following table, in the
+abstract of run 008. The spine is the band of about 45 um that runs from
+west to east between the two rows of engines. The pins on M4 are 0.084 um
+deep and 0.024 um wide, and those on M5 0.024 um wide and 0.084 um deep.
 
-=====  =========================================  ==================================
-Edge   Ports                                      Placement
-=====  =========================================  ==================================
-west   ``pay_*``, ``cand_*``, ``clk``, ``rst_n``  within the spine
-east   ``vrd_*``                                  within the spine
-north  ``hclk``, ``hresetn``, ``ahb_*``           at the centre channel
-south  ``tck``, ``trst_n``, ``tms``, ``tdi``,     at the centre channel
+=====  =========================================  =====  ====  =================
+Edge   Ports                                      Layer  Pins  Span (um)
+=====  =========================================  =====  ====  =================
+west   ``pay_*``, ``cand_*``, ``clk``, ``rst_n``  M4     213   y 142.656 to 171.432
+east   ``vrd_*``                                  M4     34    y 148.080 to 149.304
+north  ``hclk``, ``hresetn``, ``ahb_*``           M5     88    x 373.056 to 380.136
+south  ``tck``, ``trst_n``, ``tms``, ``tdi``,     M5     40    x 369.888 to 380.136
        ``tdo``, ``tdo_en``, ``scan_*``
-=====  =========================================  ==================================
+=====  =========================================  =====  ====  =================
 
-6. Port budgets
+8. Port budgets
 ===============
 
 The block is built to the budgets in the following table. The external delay
 is the neighbour's share of the period. The internal share is what remains
 for the block after the uncertainty, from an input pin to its first register
-or from the clock pin through the last register to an output pin. The smallest
-external delay is 0 ps at every port, so the neighbours must meet hold with
-no delay of their own counted.
+or from the clock pin through the last register to an output pin.
 
 ==============================  ===========  ===================  =========  ========  ======
 Ports                           Neighbour    External delay       Internal   Load      Driver
@@ -126,34 +410,112 @@ Ports                           Neighbour    External delay       Internal   Loa
 TAP and ``scan_*``              test         40% of 10.0 ns       5,970 ps   4 fF      BUFx4
 ==============================  ===========  ===================  =========  ========  ======
 
-The driver is ``BUFx4_ASAP7_75t_R`` in every row, and it also drives the
-clock and reset inputs. The east budget leaves the larger share outside,
-because the reporter is at a distance. The west port register is placed at
-the west pins and the east port register drives the east pins directly. In
-shift mode every functional port is held to the budget of the TAP row, as
-the tester drives it.
+The smallest external delay is 0 ps at every port, so the neighbours must
+meet hold with no delay of their own counted. The driver is
+``BUFx4_ASAP7_75t_R`` in every row, and it also drives the reset inputs. The
+east budget leaves the larger share outside, because the reporter is at a
+distance. In shift mode every functional port is held to the budget of the
+TAP row, as the tester drives it.
 
-7. Test
+9. Test
 =======
 
-The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-two for each engine, each starting with a segment of the top's flops. They
-shift on ``tck`` at up to 100 MHz with ``scan_mode`` and ``scan_en`` high.
-``scan_out`` is low while ``scan_mode`` is low, so the chip can join the
-outputs of copies that are tested one at a time. The chains invert where a
-flop has only an inverted output, so the patterns must be generated from the
-delivered netlist.
+9.1 Scan chains
+---------------
 
-The memory BIST can be started from BIST_CTRL over AHB-Lite or from the
-BIST_START instruction of the TAP, and its result is read from BIST_STATUS,
-BIST_FAIL0 and BIST_FAIL1 or from the TAP's BIST_STATUS register. A run takes
-about 10,300 core cycles. The west ports are out of service for the run, and
-the drain before it needs ``vrd_ready``, so a chip test must not hold the
-east port. The registers and the sequence are given in Singleton-BRV
-interface, sections 4 to 6.
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
+They shift on the rising edge of ``tck`` at up to 100 MHz, with
+``scan_mode`` and ``scan_en`` high, and every port is timed at 40% of the
+10 ns period in shift. Chain j enters at ``scan_in[j]``, runs through chain
+j % 2 of engine ``u_eng_<j / 2>`` and then through a segment of the top's
+own flops to ``scan_out[j]``. Engine chain 0 holds the engine's west half
+and chain 1 its east half, and the top's segments are cut from one
+serpentine along the spine. ``scan_out`` is gated low while ``scan_mode``
+is low, so the chip can join the outputs of copies that are tested one at a
+time.
 
-8. Requirements on the neighbours
-=================================
+Every flop takes its scan input from the inverted output of the flop before
+it, so each flop inverts the shifted data, and a chain of odd length
+delivers the complement of what it was loaded with. The chains of run 008
+are given in the following table.
+
+=====  ======  =======  =====  ======
+Chain  Engine  Engine   Top    Total
+               flops    flops
+=====  ======  =======  =====  ======
+0      0       2,230    142    2,372
+1      0       2,229    142    2,371
+2      1       2,230    141    2,371
+3      1       2,229    141    2,370
+4      2       2,230    141    2,371
+5      2       2,229    141    2,370
+6      3       2,230    141    2,371
+7      3       2,229    141    2,370
+8      4       2,230    142    2,372
+9      4       2,229    141    2,370
+10     5       2,230    141    2,371
+11     5       2,229    141    2,370
+12     6       2,230    141    2,371
+13     6       2,229    141    2,370
+14     7       2,230    141    2,371
+15     7       2,229    141    2,370
+=====  ======  =======  =====  ======
+
+The chains hold 37,931 flops, 2,259 of them the top's. The chains of odd
+length (1, 2, 4, 6, 10, 12 and 14) invert. A full load takes 2,372 shift
+cycles, 23.72 us at 100 MHz. The patterns must be generated from the
+delivered netlist, because the order of the flops follows placement.
+
+9.2 Memory BIST
+---------------
+
+The memory BIST runs a March C- on all 64 macros in parallel at the core
+clock. It is started and read over AHB-Lite through the registers in the
+following table.
+
+======  ===========  ======  ==================================================
+Offset  Register     Access  Content
+======  ===========  ======  ==================================================
+0x010   BIST_CTRL    WO      a 1 written to bit 0 requests a run, reads 0
+0x014   BIST_STATUS  mixed   bit 0 busy, bit 1 done, bit 2 start ignored
+                             (sticky, write 1 to clear), bit 3 any fail
+0x018   BIST_FAIL0   RO      fail flags 31:0
+0x01C   BIST_FAIL1   RO      fail flags 63:32
+======  ===========  ======  ==================================================
+
+The TAP gives the same access through the instructions in the following
+table.
+
+====  ===========  ====  ======================================================
+Code  Instruction  Bits  Data register
+====  ===========  ====  ======================================================
+0x8   BIST_START   1     an Update-DR of 1 requests a run
+0x9   BIST_STATUS  68    bits 63:0 fail flags, 64 done, 65 busy, 66 start
+                         ignored, 67 core out of reset
+====  ===========  ====  ======================================================
+
+The fail flag of macro m in engine e is bit 8 e + m, with the window banks
+as macros 0 to 3 and the capture banks as 4 to 7. A run proceeds in the
+following steps:
+
+1. A request from either side sets busy and clears the fail flags. A
+   request while busy is ignored and sets the start-ignored flag.
+2. ``pay_ready`` and ``cand_ready`` fall, and the candidates already
+   accepted are decided and leave on the east port, so the drain needs
+   ``vrd_ready``.
+3. When every engine is idle the march runs, with the west ports still not
+   ready.
+4. At the end every region of every engine is freed, the fail flags hold the
+   result, done rises, busy falls and the west readies rise again.
+
+A run took 10,512 core cycles from the request to done in the bench
+(``+test=bist``, sign-off of run 009), against a limit of 50,000. Every
+stream is gone after a run. The TAP's status is captured from a copy that the core
+refreshes, so it can be up to 8 ``tck`` cycles old. The registers and the
+sequence are defined in Singleton-BRV interface, sections 4 to 6.
+
+10. Requirements on the neighbours
+==================================
 
 The block relies on its neighbours for the rules in the following table.
 
@@ -174,9 +536,43 @@ fabric         makes word accesses at addresses that are multiples of 4
 fabric         waits for CORE_STATUS bit 0 after a core reset before it uses a
                core register, which answers ERROR until then
 test           holds ``scan_mode`` steady during a test and drives the resets as
-               given in section 3
+               given in section 5
 =============  ===================================================================
 
 The stream hash that maps a stream to its engine is published in the
 Singleton-BRV block specification, section 2.4. A prefilter that spreads its
 open streams evenly over the engines gets the block's full throughput.
+
+11. Open items
+==============
+
+The views of run 008 fall short of these notes in the points in the
+following table.
+
+=================================  ==========================================================
+Item                               State
+=================================  ==========================================================
+edge at the engines' ``clk`` pins  79.5 to 183.9 ps at SS against the 25 ps that the
+                                   engine's models assume (section 4.2), with one driver
+                                   for every two engines, so flat timing misses setup by
+                                   56.0 ps and hold by up to 47.0 ps (run 009)
+top's clock tree path              the minimum in the top's model exceeds its maximum at
+                                   SS and TT (438.8 against 422.2 ps for a rising edge at
+                                   SS), so the chip must use the mean arrivals of
+                                   section 4.2
+engine views of the flow           the engine views that the top's flow and sign-off read
+                                   are written after extraction without the SPEF read
+                                   back, so their wires are ideal, while the hand-off
+                                   models read it back
+supply ports of the top            the top's netlist and model have no VDD or VSS port and
+                                   its GDS no supply pin shapes or labels, so chip LVS must
+                                   take the supplies from the M9 pins of the abstract
+scan order                         each chain runs through its engine before the top's
+                                   segment, while the Singleton-BRV block specification,
+                                   section 9, and Singleton-BRV interface, section 7,
+                                   place the segment ahead of the engine chain
+engine model's supply pins         the engine's model carries VDD and VSS as signal inputs
+                                   without arcs rather than as supply pins
+top's hold in shift                misses by 7.7 ps at FF at one endpoint (run 009)
+top's IR drop at peak              2.42% on VDD and 2.57% on VSS against 1.6% (run 009)
+=================================  ==========================================================
