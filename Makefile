@@ -465,3 +465,5 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
+
+include flow/handoff.mk

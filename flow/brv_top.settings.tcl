@@ -129,5 +129,7 @@ set abstract_lefs   [list $engine_dir/views/brv_engine.lef]
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# Clock edge at clk that the level above delivers, at SS
+# Clock edge at the clk pin that the delivered models assume (ps)
 set clk_pin_transition_ps 25
+# Layer of the supply pins in the abstract
+set supply_pin_layer      M9
