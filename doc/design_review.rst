@@ -194,13 +194,15 @@ its severity, the fix and the test or run that covers it.
        stream of the same ID, and a first beat that takes a free region
        leaves two regions with one ID.
      - serious
-     - The wait of a first beat is bounded by reads in flight, so a
-       candidate accepted 32 cycles or more after the beat sees the new
-       stream. A first beat takes the region that holds its ID, open or
-       closed (section 2.5).
-     - ``+test=streams``, first-beat order phase: a candidate 40 cycles
-       after a first beat queued behind 256 reads, and an ID reused with
-       free regions and with a full table.
+     - A candidate is looked up only after every beat accepted at the west
+       ports in its cycle or earlier has updated its engine's region table.
+       The top launches a candidate two cycles or more after every such
+       beat, and the engine allocates it only when those beats have left the
+       merge step, so the 32-cycle bands are removed. A first beat takes the
+       region that holds its ID, open or closed (section 2.5).
+     - ``+test=streams``, first-beat order phase: candidates 0 to 40 cycles
+       after a first beat that waits for reads in flight and after one that
+       takes a free region, each compared with the new stream.
    * - R15
      - ``hresetn`` rises and the master's first access follows at once,
        while ``ahb_hready`` is high from another slave. The address phase
@@ -225,6 +227,47 @@ its severity, the fix and the test or run that covers it.
        candidate (section 2.5).
      - ``+test=streams``, wrap phase: captures at offsets 8 and 23 give
        WINDOW and one at 24 matches.
+
+   * - R17
+     - The peak run's goal of at least 7 compares a cycle is its ceiling,
+       since one engine writes in every cycle, and one scheduling bubble
+       fails it (6.978).
+     - minor
+     - The peak figure is at least 6.9 a cycle, within 1.5% of the ceiling
+       (section 10). The bench's own check and the goal of both levels use
+       it.
+     - ``+test=peak``
+   * - R18
+     - The top's IR drop reads 2.42% (VDD) and 2.57% (VSS) at peak against
+       1.6%, while the grid note's sheet model predicted 1.16%. With the
+       engine's 0.71% the two add to 4.1% at 1.25 times peak against 3%.
+     - serious
+     - The top's M7, M8 and M9 are derived again from the measured voltage
+       and current maps, with the via cuts at each crossing counted, and the
+       grid note's model is corrected until it predicts the measured drop.
+     - sign-off IR of the top at peak, the grid note's prediction against
+       the measured figure per rail
+   * - R19
+     - Flat timing misses by 56 ps (setup) and 47 ps (hold). The engine's
+       views assume an ideal edge at ``clk``, but the top's clock wire gives
+       a slow edge that the root buffer turns into 65.7 ps more insertion.
+       Each level signs off alone and the block fails as one.
+     - serious
+     - The views are written from the routed engine with propagated clocks,
+       a 25 ps transition at ``clk`` and the insertion delay in the model.
+       The top places a clock buffer beside each engine's ``clk`` pin and
+       balances the engines' flops against its own by that insertion.
+     - flat timing at SS and FF in every mode
+   * - R20
+     - The engine's skew is 197 ps against 111 ps, with a leaf net that
+       crosses a window bank (158 ps of slew). Insertion from 177 to 319 ps
+       adds derate spread and leaves the top a wide range to balance.
+     - serious
+     - The flops are clustered by the regions between the macros, each with
+       a subtree fed from its open side, and the regions are balanced at
+       their taps. Skew stays within 10% of the period at each level and
+       flat.
+     - the project's skew and insertion report, sign-off clock slew
 
 3. Not reached
 ==============

@@ -10,32 +10,39 @@ Singleton-BRV floorplan and clocking
 =================
 
 The engine partition ``brv_engine`` has an outline of 3:2 (width to height)
-at 52% utilization. Utilization counts standard cells, tap cells and macros
-over the core area. The outline is sized for the routed design, because
-scan, the clock tree, repair and the hold buffers at the SRAM pins add 15 to
-25% to the synthesized cell area.
+at 52% utilization, within a die of at most 22,300 um2. Utilization counts
+standard cells, tap cells and macros over the core area. The outline is
+sized for the routed design, because scan, the clock tree, repair and the
+hold buffers at the SRAM pins add about 27% to the synthesized cell area
+(3,767 um2 synthesized and 4,798 um2 routed in run 008).
 
-The derivation is given in the following table. Values marked as estimates
-rest on planned figures, and the first placed run sets the exact outline.
+The derivation is given in the following table. The synthesized area is
+that of the RTL with the beat hold and the candidate order (36,194 cells),
+and the routed area is scaled from it by the ratio of run 008.
 
 ==================================================  ================  ==========
 Item                                                Value             Basis
 ==================================================  ================  ==========
-synthesized standard cells                          about 3,500 um2   estimate
-routed standard cells                               about 4,300 um2   estimate
+synthesized standard cells                          4,260 um2         synthesis
+routed standard cells with taps                     about 5,420 um2   x 1.27
 window banks, 4 x 16.72 x 84 um (fakeram_256x128)   5,617.9 um2       LEF
 capture banks, 4 x 14.63 x 6 um (fakeram7_64x28)    351.1 um2         LEF
-cells and macros                                    10,269 um2        sum
-core area at 52%                                    19,748 um2        division
-width, sqrt(1.5 x area)                             172.1 um          3:2
-height, area / width                                114.7 um          3:2
+cells and macros                                    11,389 um2        sum
+core area at 52%                                    21,902 um2        division
+die at 52%, 3:2, with 2.16 um margins               23,220 um2        over limit
+die limit                                           22,300 um2        locked goal
+core within the die limit, 3:2                      178.5 x 117.5 um  3:2
+utilization of that core                            54.3%             52 +/- 5%
 ==================================================  ================  ==========
 
-Rounded to whole rows of 0.27 um and whole sites of 0.054 um, the core is
-425 rows high and 3,188 sites wide, which is 172.15 by 114.75 um
-(19,754 um2) at a utilization of 52.0%. An outline sized from the
-synthesized area instead would be 165.3 by 110.2 um and would reach about
-56% once routed.
+The core of 52% would need a die of 23,220 um2, above the limit of
+22,300 um2, so the core is the largest 3:2 outline within the limit. Rounded
+to whole rows of 0.27 um and to steps of 0.432 um (the M5 pitch and the
+site), it is 435 rows high and 178.524 um wide (20,967 um2), and the die is
+182.844 by 121.77 um (22,265 um2). Window copy B and the capture row move
+east by 6.48 and 3.456 um with the wider core, and the capture row rises by
+2.16 um, a multiple of the row height and of the M4 pitch, so that the SRAM
+pins stay on M4 tracks.
 
 2. Engine placement
 ===================
