@@ -31,15 +31,31 @@ proc set_port_buffers_touchable {touchable} {
       lappend clock_ports [get_full_name $source]
     }
   }
+
+  # Hold buffers that repair puts between a port and its buffer take the
+  # buffer's place on the port, so the walk follows the chain of single
+  # buffers from each port and frees every one of them.
   set block [ord::get_db_block]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
-    set loads [$net getITerms]
-    if {[llength $loads] != 1} continue
-    set buffer [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]]} {
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    for {set hop 0} {$hop < 6} {incr hop} {
+      set next {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] != $input} {
+          lappend next $iterm
+        }
+      }
+      if {[llength $next] != 1} break
+      set buffer [[lindex $next 0] getInst]
+      if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} break
+      if {!$input && [llength [$net getITerms]] > 1 && $hop == 0} break
       $buffer setDoNotTouch [expr {!$touchable}]
+      set net [[$buffer findITerm [expr {$input ? "Y" : "A"}]] getNet]
+      if {$net eq "NULL"} break
+      if {$input && [llength [$net getITerms]] != 2} break
+      if {!$input && [llength [$net getITerms]] != 2} break
     }
   }
 }
