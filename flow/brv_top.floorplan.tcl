@@ -114,8 +114,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # pdngen counts offsets from the core, and M7 to M9 follow the die's corner.
 set m7_core_offset [expr {fmod($m7_offset - $core_margin + $m7_pitch, $m7_pitch)}]
-set m8_core_offset [expr {fmod($m8_offset - $core_margin + $mesh_pitch, $mesh_pitch)}]
-set m9_core_offset [expr {fmod($m9_offset - $core_margin + $mesh_pitch, $mesh_pitch)}]
+set m8_core_offset [expr {fmod($m8_offset - $core_margin + $m8_pitch, $m8_pitch)}]
+set m9_core_offset [expr {fmod($m9_offset - $core_margin + $m9_pitch, $m9_pitch)}]
 
 # Spine and channel cells reach M7 through their own M5 and M6 straps.
 define_pdn_grid -name core -voltage_domains CORE
@@ -124,8 +124,8 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch [expr {2 * $row_he
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_core_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_core_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_core_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_core_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_core_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -137,7 +137,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M7 straps land on the engines' M6 supply pins.
 define_pdn_grid -name engine -voltage_domains CORE -macro -cells brv_engine -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid engine -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_engine_pitch -offset $m7_offset -starts_with POWER
+add_pdn_stripe -grid engine -layer M7 -width $m7_width -spacing $m7_engine_spacing -pitch $m7_engine_pitch -offset $m7_engine_offset -starts_with POWER
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid engine -layers {M7 M8}
 

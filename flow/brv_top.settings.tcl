@@ -62,32 +62,43 @@ set tap_clock       tck
 # Power grid
 # ---------------------------------------------------------------------------
 
-set rail_width      0.018
-set m5_width        0.120
-set m5_pitch        10.560
-set m5_offset       2.592
-set m6_width        0.288
-set m6_pitch        11.520
-set m6_offset       2.560
+set rail_width        0.018
+set m5_width          0.120
+set m5_pitch          10.560
+set m5_offset         2.592
+set m6_width          0.288
+set m6_pitch          11.520
+set m6_offset         2.560
 
 # M7 to M9 are placed from the die's corner against the bump map
-set m7_width        0.544
-set m7_spacing      0.160
-set m7_pitch        10.240
-set m7_offset       2.560
-# Sign-off applies an engine's whole current at one node of its M6 pins, so
-# the straps over the engines are twice as dense as over the spine.
-set m7_engine_pitch 5.120
-set mesh_width      1.000
-set mesh_spacing    1.000
-set mesh_pitch      4.000
-set m8_offset       1.000
-set m9_offset       4.000
+set m7_width          0.544
+set m7_spacing        0.160
+set m7_pitch          10.240
+set m7_offset         2.560
+
+# Sign-off applies an engine's whole current at the middle of each of its M6
+# pins (88.182 um from the engine's origin). The straps over the engines take
+# every M7 track pair, and one VDD strap sits on that middle (1.152 plus 68
+# pitches). This offset counts from the engine's origin.
+set m7_engine_spacing 0.096
+set m7_engine_pitch   1.280
+set m7_engine_offset  1.152
+
+# M8 carries each engine's current sideways to that middle, so it takes the
+# kit's widest strap at the 1.0 um spacing of wide metal
+set m8_width          2.000
+set m8_spacing        1.000
+set m8_pitch          6.000
+set m8_offset         5.000
+set m9_width          1.400
+set m9_spacing        1.000
+set m9_pitch          4.800
+set m9_offset         4.000
 
 # Bump map: first VDD bump centre from the die's origin, pitch and pad size
-set bump_origin     {15.0 20.0}
-set bump_pitch      50.0
-set bump_pad        16.0
+set bump_origin       {15.0 20.0}
+set bump_pitch        50.0
+set bump_pad          16.0
 
 # ---------------------------------------------------------------------------
 # Placement
