@@ -5,6 +5,13 @@
 
 import argparse
 import math
+import os
+
+# One thread for NumPy's vector products, to keep within the machine's share
+for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
+import numpy
 
 # ----------------------------------------------------------------------------
 # Supply and budget
@@ -75,8 +82,6 @@ ENGINE_W = 172.15
 ENGINE_H = 114.75
 TOP_W = 730.0
 TOP_H = 290.0
-ENGINE_ORIGINS = [(5.70, 167.50), (187.85, 167.50), (370.00, 167.50), (552.16, 167.50),
-                  (5.70, 7.75), (187.85, 7.75), (370.00, 7.75), (552.16, 7.75)]
 WINDOW_AREA = 16.72 * 84.0
 CAPTURE_AREA = 14.63 * 6.0
 ROW_HEIGHT = 0.27
@@ -136,7 +141,7 @@ def densities(scale):
 
 TRACK = {"M1": 0.036, "M2": 0.036, "M5": 0.048, "M6": 0.064, "M7": 0.064,
          "M8": 0.080, "M9": 0.080}
-WIDE_SPACING = {"M5": 0.072, "M6": 0.072, "M7": 0.072}
+WIDE_SPACING = {"M5": 0.072, "M6": 0.072, "M7": 0.072, "M8": 1.0, "M9": 1.0}
 
 
 class Strap:
@@ -187,12 +192,18 @@ M6_CORE = Strap("core", "M6", "horizontal", 0.288, 5.760, 0.096, 1.280, "POWER")
 M5_SPINE = Strap("spine", "M5", "vertical", 0.120, 10.560, 0.072, 2.592, "POWER")
 M6_SPINE = Strap("spine", "M6", "horizontal", 0.288, 11.520, 0.096, 2.560, "POWER")
 M7_TOP = Strap("top", "M7", "vertical", 0.544, 10.240, 0.160, 2.560, "POWER")
-M7_ENGINE = Strap("engine", "M7", "vertical", 0.544, 5.120, 0.160, 2.560, "POWER")
 
-# VDD straps of M8 and M9 pass 1 um beside the bump centres, so that four
-# straps of each rail cross every pad of that rail.
-M8_TOP = Strap("top", "M8", "horizontal", 1.000, 4.000, 1.000, 1.000, "POWER")
-M9_TOP = Strap("top", "M9", "vertical", 1.000, 4.000, 1.000, 4.000, "POWER")
+# Over the engines M7 takes every track pair, with a VDD strap on the middle
+# of the engines' M6 pins, where sign-off applies their current. The offset
+# counts from the engine's origin.
+M7_ENGINE = Strap("engine", "M7", "vertical", 0.544, 1.280, 0.096, 1.152, "POWER")
+M8_TOP = Strap("top", "M8", "horizontal", 2.000, 6.000, 1.000, 5.000, "POWER")
+M9_TOP = Strap("top", "M9", "vertical", 1.400, 4.800, 1.000, 4.000, "POWER")
+
+# Grid of runs 008 and 009, for the comparison with their sign-off
+M7_ENGINE_009 = Strap("engine", "M7", "vertical", 0.544, 5.120, 0.160, 2.560, "POWER")
+M8_009 = Strap("top", "M8", "horizontal", 1.000, 4.000, 1.000, 5.000, "POWER")
+M9_009 = Strap("top", "M9", "vertical", 1.000, 4.000, 1.000, 4.000, "POWER")
 
 # Cuts at one crossing: V2 to V4 single on the 18 nm rail, V5 bars of the
 # wide-power rule across the M5 strap, V6 on a cut pitch of 0.34 by 0.08,
@@ -229,25 +240,8 @@ def rail_ohm_per_um():
     return 1.0 / (1.0 / RAIL.ohm_per_um() + 1.0 / RAIL_M1.ohm_per_um())
 
 
-def spreading_factor(cell_radius, feed_radius):
-    return math.log(cell_radius / feed_radius) - 0.5 + feed_radius ** 2 / (2 * cell_radius ** 2)
-
-
 def bump_area():
     return 2 * BUMP_PITCH ** 2
-
-
-def mesh_sheet(m8, m9):
-    return math.sqrt(m8.sheet() * m9.sheet())
-
-
-def mesh_drop(density, m8, m9):
-    """A bump feeds a disc of its own share of area through the M8 and M9 sheet."""
-    area = bump_area()
-    current = density * area
-    cell_radius = math.sqrt(area / math.pi)
-    feed_radius = 0.59 * PAD
-    return mesh_sheet(m8, m9) * current / (2 * math.pi) * spreading_factor(cell_radius, feed_radius)
 
 
 def engine_logic_path(j, m5, m6, m7):
@@ -273,109 +267,248 @@ def engine_macro_path(j, m5, m6, m7):
     ]
 
 
-def top_path(j_local, j_mesh, m6, m7, mesh_value):
-    bump_current = j_mesh * bump_area()
-    crossings = max(1, round(PAD / M9_TOP.pitch)) * max(1, round(PAD / M8_TOP.pitch))
-    return [
-        ("V6 at an M6 strap", j_local * m6.pitch * m7.pitch * VIA["V6"] / V6_CUTS),
-        ("M7 between M8 straps", line_drop(j_local * m7.pitch, m7.ohm_per_um(), M8_TOP.pitch)),
-        ("V7 at an M8 strap", j_local * m7.pitch * M8_TOP.pitch * VIA["V7"] / V7_CUTS),
-        ("M8 and M9 from the bumps", mesh_value),
-        ("V8 under a pad", bump_current / 2 / crossings * VIA["V8"] / V8_CUTS),
-    ]
-
-
 # ----------------------------------------------------------------------------
-# Network of the M8 and M9 mesh
+# Network of the top's grid as sign-off solves it
 # ----------------------------------------------------------------------------
 
-def engine_at(x, y):
-    for x0, y0 in ENGINE_ORIGINS:
-        if x0 <= x <= x0 + ENGINE_W and y0 <= y <= y0 + ENGINE_H:
-            return True
-    return False
+# Die, core and engine placements of the routed top (um)
+DIE = (750.06, 297.81)
+CORE = (2.16, 2.16, 747.90, 295.65)
+ENGINE_BOX = (176.364, 119.34)
+ENGINE_HALO = 2.0
+PLACED_ENGINES = [(6.912 + 186.624 * column, 171.45, True) for column in range(4)] + \
+                 [(6.912 + 186.624 * column, 7.02, False) for column in range(4)]
+SPINE_M7 = (128.36, 169.45)
+
+# The engine's M6 pins span x from 2.16 to 174.204 um of the engine, and
+# sign-off joins the engine's current to the middle of each pin.
+PIN_SPAN = (2.16, 174.204)
+PIN_FIRST = {"VDD": 3.44, "VSS": 3.824}
+PIN_PITCH = 5.76
+PIN_COUNT = 20
+PIN_WIDTH = 0.288
+
+BUMP_ORIGIN = (15.0, 20.0)
+
+# Power of the run-009 sign-off at peak (mW): each engine by its own run
+SIGNOFF_ENGINE_MW = 49.187
+SIGNOFF_TOP_MW = 403.505
+
+# Sign-off's drop of the top at peak (mV) and its worst engine node: run 009,
+# and the routed top of run 008 with the R18 grid
+MEASURED = {
+    "run 009 grid": {"VDD": (16.92, "u_eng_0"), "VSS": (17.96, "u_eng_4")},
+    "R18 grid": {"VDD": (9.76, "u_eng_0"), "VSS": (9.97, "u_eng_1")},
+}
 
 
-def positions(offset, pitch, length):
+def strap_lines(strap, rail, first, low, high, start, stop):
+    """Centre lines of one rail's straps as (centre, low end, high end, width)."""
+    centre = first + (0.0 if rail == "VDD" else strap.width + strap.spacing)
     found = []
-    value = offset
-    while value <= length:
-        found.append(value)
-        value += pitch
+    while centre <= stop + 1e-9:
+        if centre >= start - 1e-9:
+            found.append((centre, low, high, strap.width))
+        centre += strap.pitch
     return found
 
 
-def bumps(shift_x, shift_y, polarity):
-    """VDD bump centres with their pads inside the outline."""
-    found = []
-    for i in range(-2, 20):
-        for j in range(-2, 10):
-            x = 15.0 + shift_x + BUMP_PITCH * i
-            y = 20.0 + shift_y + BUMP_PITCH * j
-            inside = PAD / 2 <= x <= TOP_W - PAD / 2 and PAD / 2 <= y <= TOP_H - PAD / 2
-            if inside and (i + j + polarity) % 2 == 0:
-                found.append((x, y))
-    return found
+class Network:
+    def __init__(self):
+        self.index = {}
+        self.edges = []
+        self.joins = []
+        self.place = {}
+
+    def node(self, key, x=None, y=None):
+        if key not in self.index:
+            self.index[key] = len(self.index)
+            if x is not None:
+                self.place[self.index[key]] = (key[0], x, y)
+        return self.index[key]
+
+    def resistor(self, first, second, ohms):
+        if ohms < 1e-3:
+            self.joins.append((first, second))
+        else:
+            self.edges.append((first, second, 1.0 / ohms))
+
+    def chain(self, points, width, ohm_per_um):
+        """Segments between crossings; points are (position, node, width of the crossing strap)."""
+        points.sort()
+        for (low, first, low_width), (high, second, high_width) in zip(points, points[1:]):
+            self.resistor(first, second, ohm_per_um * segment(high - low, low_width, high_width, width))
 
 
-def solve_mesh(m8, m9, sources, scale):
-    """Drop at every VDD crossing of M8 and M9, in volts."""
-    j = densities(scale)
-    xs = positions(m9.offset, m9.pitch, TOP_W)
-    ys = positions(m8.offset, m8.pitch, TOP_H)
-    columns = len(xs)
-    rows = len(ys)
-    g_x = m8.width / (sheet("M8") * m9.pitch)
-    g_y = m9.width / (sheet("M9") * m8.pitch)
+def segment(length, low_width, high_width, width):
+    """A crossing strap wider than the strap itself takes the current out over the
+    whole overlap through its cut array, on average half-way in, so a quarter of
+    its width is taken off the length at each end."""
+    cut = sum(other / 4 for other in (low_width, high_width) if other > width)
+    return max(length - cut, 0.1 * length)
 
-    load = []
-    fixed = []
-    for y in ys:
-        for x in xs:
-            width = min(x + m9.pitch / 2, TOP_W) - max(x - m9.pitch / 2, 0.0)
-            height = min(y + m8.pitch / 2, TOP_H) - max(y - m8.pitch / 2, 0.0)
-            region = "engine" if engine_at(x, y) else "spine"
-            load.append(j[region] * width * height)
-            fed = any(abs(x - bx) <= PAD / 2 and abs(y - by) <= PAD / 2 for bx, by in sources)
-            fixed.append(fed)
 
-    drop = [0.0] * (columns * rows)
-    relax = 1.9
+def build_network(m7_engine, m8, m9, rail, engine_mw, top_mw):
+    """Nodes at every crossing of one rail from the engines' pins to the bumps."""
+    network = Network()
+    rows_m8 = strap_lines(m8, rail, m8.offset, CORE[0], CORE[2], CORE[1], CORE[3])
+    columns_m9 = strap_lines(m9, rail, m9.offset, CORE[1], CORE[3], CORE[0], CORE[2])
+    columns_m7 = strap_lines(M7_TOP, rail, M7_TOP.offset, SPINE_M7[0], SPINE_M7[1], CORE[0], CORE[2])
+    for x0, y0, _ in PLACED_ENGINES:
+        columns_m7 += strap_lines(m7_engine, rail, x0 + m7_engine.offset,
+                                  y0 - ENGINE_HALO, y0 + ENGINE_BOX[1] + ENGINE_HALO,
+                                  x0 - ENGINE_HALO, x0 + ENGINE_BOX[0] + ENGINE_HALO)
+
+    on_m8 = {row: [] for row in range(len(rows_m8))}
+    on_m9 = {column: [] for column in range(len(columns_m9))}
+    on_m7 = {column: [] for column in range(len(columns_m7))}
+
+    # M8 and M9
+    v8 = VIA["V8"] / cuts(m9.width, m8.width, 0.040, 0.114, 0.114)
+    for column, (x, low, high, _) in enumerate(columns_m9):
+        for row, (y, left, right, _) in enumerate(rows_m8):
+            lower = network.node(("M8", row, x), x, y)
+            upper = network.node(("M9", column, y), x, y)
+            network.resistor(lower, upper, v8)
+            on_m8[row].append((x, lower, m9.width))
+            on_m9[column].append((y, upper, m8.width))
+
+    # M7 and M8
+    load_nodes = []
+    v7 = VIA["V7"] / cuts(M7_TOP.width, m8.width, 0.032, 0.078, 0.078)
+    for column, (x, low, high, _) in enumerate(columns_m7):
+        for row, (y, left, right, _) in enumerate(rows_m8):
+            if low <= y <= high:
+                lower = network.node(("M7", column, y), x, y)
+                upper = network.node(("M8", row, x), x, y)
+                network.resistor(lower, upper, v7)
+                on_m7[column].append((y, lower, m8.width))
+                on_m8[row].append((x, upper, M7_TOP.width))
+                if SPINE_M7[0] <= y <= SPINE_M7[1]:
+                    load_nodes.append(upper)
+
+    # M6 pins and M7; each engine's current enters one node joined to the
+    # middle of every pin of the rail
+    v6 = VIA["V6"] / V6_CUTS
+    load = {}
+    engines = []
+    for number, (x0, y0, mirrored) in enumerate(PLACED_ENGINES):
+        source = network.node(("engine", number))
+        engines.append(source)
+        load[source] = load.get(source, 0.0) + engine_mw * 1e-3 / VDD
+        middle = x0 + (PIN_SPAN[0] + PIN_SPAN[1]) / 2
+        for pin in range(PIN_COUNT):
+            local = PIN_FIRST[rail] + PIN_PITCH * pin
+            y = y0 + (ENGINE_BOX[1] - local if mirrored else local)
+            points = [(middle, network.node(("M6", number, pin, middle)), 0.0)]
+            network.resistor(source, points[0][1], 0.0)
+            for column, (x, low, high, _) in enumerate(columns_m7):
+                if x0 + PIN_SPAN[0] <= x <= x0 + PIN_SPAN[1] and low <= y <= high:
+                    pin_node = network.node(("M6", number, pin, x))
+                    strap_node = network.node(("M7", column, y), x, y)
+                    network.resistor(pin_node, strap_node, v6)
+                    points.append((x, pin_node, columns_m7[column][3]))
+                    on_m7[column].append((y, strap_node, PIN_WIDTH))
+            network.chain(points, PIN_WIDTH, sheet("M6") / PIN_WIDTH)
+
+    for row, points in on_m8.items():
+        network.chain(points, m8.width, sheet("M8") / m8.width)
+    for column, points in on_m9.items():
+        network.chain(points, m9.width, sheet("M9") / m9.width)
+    for column, points in on_m7.items():
+        width = columns_m7[column][3]
+        network.chain(points, width, sheet("M7") / width)
+
+    # the top's own cells, spread over the spine
+    for node in load_nodes:
+        load[node] = load.get(node, 0.0) + (top_mw - 8 * engine_mw) * 1e-3 / VDD / len(load_nodes)
+
+    # feed points: crossings of the rail's M9 and M8 straps under its pads
+    fixed = set()
+    for i in range(int(DIE[0] / BUMP_PITCH) + 1):
+        for j in range(int(DIE[1] / BUMP_PITCH) + 1):
+            x = BUMP_ORIGIN[0] + BUMP_PITCH * i
+            y = BUMP_ORIGIN[1] + BUMP_PITCH * j
+            if x + PAD / 2 > DIE[0] or y + PAD / 2 > DIE[1]:
+                continue
+            if ("VDD" if (i + j) % 2 == 0 else "VSS") != rail:
+                continue
+            for column, (sx, _, _, _) in enumerate(columns_m9):
+                for row, (sy, _, _, _) in enumerate(rows_m8):
+                    if abs(sx - x) <= PAD / 2 and abs(sy - y) <= PAD / 2:
+                        fixed.add(network.index[("M9", column, sy)])
+    return network, load, fixed, engines
+
+
+def solve_network(network, load, fixed):
+    """Drop of every node in volts, by conjugate gradients."""
+    parent = list(range(len(network.index)))
+
+    def root(node):
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    for first, second in network.joins:
+        parent[root(first)] = root(second)
+    roots = numpy.array([root(node) for node in range(len(network.index))])
+    _, merged = numpy.unique(roots, return_inverse=True)
+    size = merged.max() + 1
+
+    edges = numpy.array(network.edges)
+    first = merged[edges[:, 0].astype(int)]
+    second = merged[edges[:, 1].astype(int)]
+    conductance = edges[:, 2]
+    keep = first != second
+    first, second, conductance = first[keep], second[keep], conductance[keep]
+
+    current = numpy.zeros(size)
+    for node, amps_in in load.items():
+        current[merged[node]] += amps_in
+    free = numpy.ones(size, bool)
+    free[merged[list(fixed)]] = False
+    current[~free] = 0.0
+    diagonal = numpy.bincount(first, conductance, size) + numpy.bincount(second, conductance, size)
+
+    def product(vector):
+        result = diagonal * vector
+        result -= numpy.bincount(first, conductance * vector[second], size)
+        result -= numpy.bincount(second, conductance * vector[first], size)
+        result[~free] = 0.0
+        return result
+
+    drop = numpy.zeros(size)
+    residual = current.copy()
+    step = residual / diagonal
+    direction = step.copy()
+    product_old = residual @ step
     for _ in range(20000):
-        change = 0.0
-        for r in range(rows):
-            for c in range(columns):
-                n = r * columns + c
-                if fixed[n]:
-                    continue
-                total_g = 0.0
-                total_i = load[n]
-                if c > 0:
-                    total_g += g_x
-                    total_i += g_x * drop[n - 1]
-                if c < columns - 1:
-                    total_g += g_x
-                    total_i += g_x * drop[n + 1]
-                if r > 0:
-                    total_g += g_y
-                    total_i += g_y * drop[n - columns]
-                if r < rows - 1:
-                    total_g += g_y
-                    total_i += g_y * drop[n + columns]
-                new = drop[n] + relax * (total_i / total_g - drop[n])
-                change = max(change, abs(new - drop[n]))
-                drop[n] = new
-        if change < 1e-9:
+        bent = product(direction)
+        alpha = product_old / (direction @ bent)
+        drop += alpha * direction
+        residual -= alpha * bent
+        if numpy.abs(residual).max() < 1e-10 * current.max():
             break
+        step = residual / diagonal
+        product_new = residual @ step
+        direction = step + product_new / product_old * direction
+        product_old = product_new
+    return drop[merged]
 
-    worst = {"engine": 0.0, "spine": 0.0, "interior": 0.0}
-    for r in range(rows):
-        for c in range(columns):
-            region = "engine" if engine_at(xs[c], ys[r]) else "spine"
-            worst[region] = max(worst[region], drop[r * columns + c])
-            if BUMP_PITCH <= xs[c] <= TOP_W - BUMP_PITCH and BUMP_PITCH <= ys[r] <= TOP_H - BUMP_PITCH:
-                worst["interior"] = max(worst["interior"], drop[r * columns + c])
-    return worst
+
+def engine_drops(m7_engine, m8, m9, rail, engine_mw, top_mw):
+    """Drop at each engine's node, and the largest drop of each layer over the worst engine."""
+    network, load, fixed, engines = build_network(m7_engine, m8, m9, rail, engine_mw, top_mw)
+    drop = solve_network(network, load, fixed)
+    at_engines = [drop[node] for node in engines]
+    worst = at_engines.index(max(at_engines))
+    x0, y0, _ = PLACED_ENGINES[worst]
+    layers = {}
+    for node, (layer, x, y) in network.place.items():
+        if x0 <= x <= x0 + ENGINE_BOX[0] and y0 <= y <= y0 + ENGINE_BOX[1]:
+            layers[layer] = max(layers.get(layer, 0.0), drop[node])
+    return at_engines, worst, layers, len(fixed)
 
 
 # ----------------------------------------------------------------------------
@@ -527,69 +660,39 @@ def report_channel():
           ["Layer", "Across", "Tracks", "Strap pairs", "Tracks taken", "Tracks left"], rows)
 
 
-def report_sweep(solve):
-    j = densities(OVERLOAD)["engine"]
-    sources = bumps(0.0, 0.0, 0)
+GRIDS = {"run 009 grid": (M7_ENGINE_009, M8_009, M9_009), "R18 grid": (M7_ENGINE, M8_TOP, M9_TOP)}
+
+
+def report_network():
+    header = ["Grid", "Rail", "Feed points", "Predicted mV", "Predicted %", "At", "Measured mV", "Measured %",
+              "At", "Ratio"]
     rows = []
-    for width, pitch in ((1.6, 8.0), (2.0, 8.0), (1.6, 6.4), (1.2, 4.8), (1.0, 4.0)):
-        m8 = Strap("top", "M8", "horizontal", width, pitch, pitch / 2 - width, 1.0, "POWER")
-        m9 = Strap("top", "M9", "vertical", width, pitch, pitch / 2 - width, 4.0, "POWER")
-        formula = mesh_drop(j, m8, m9)
-        network = solve_mesh(m8, m9, sources, OVERLOAD)["engine"] if solve else None
-        rows.append([f"{width:.1f}", f"{pitch:.1f}", f"{100 * m8.metal_share():.0f}", round(PAD / pitch),
-                     f"{mesh_sheet(m8, m9):.2f}", mv(formula), "" if network is None else mv(network),
-                     "" if network is None else pct(network)])
-    table("M8 and M9 drop at 1.25 x peak by width and pitch, centred bumps",
-          ["Width", "Pitch", "Metal %", "Straps a pad", "Ohm/sq", "Formula mV", "Network mV", "Network %"],
-          rows)
-
-
-def report_mesh(solve):
-    j = densities(OVERLOAD)
-    formula = mesh_drop(j["engine"], M8_TOP, M9_TOP)
-    header = ["Bump map", "Shift (um)", "Polarity", "VDD bumps", "Engine mV", "Engine %", "Spine mV",
-              "Spine %", "Interior mV"]
-    rows = [["formula, engine density", "", "", "", mv(formula), pct(formula), "", "", ""]]
-    worst = {"engine": formula, "spine": 0.0}
-    if not solve:
-        table("M8 and M9 drop at 1.25 x peak by bump map", header, rows)
-        return worst
-
-    worst = {"engine": 0.0, "spine": 0.0}
-    cases = [("centred", 0.0, 0.0, 0), ("centred", 0.0, 0.0, 1),
-             ("tolerance", -5.0, -5.0, 0), ("tolerance", -5.0, 5.0, 0),
-             ("tolerance", 5.0, -5.0, 0), ("tolerance", 5.0, 5.0, 0),
-             ("not aligned", 25.0, 0.0, 0), ("not aligned", 0.0, 25.0, 0), ("not aligned", 25.0, 25.0, 0)]
-    for name, shift_x, shift_y, polarity in cases:
-        sources = bumps(shift_x, shift_y, polarity)
-        result = solve_mesh(M8_TOP, M9_TOP, sources, OVERLOAD)
-        if name != "not aligned":
-            for region in worst:
-                worst[region] = max(worst[region], result[region])
-        rows.append([f"network, {name}", f"{shift_x:.0f}, {shift_y:.0f}", polarity, len(sources),
-                     mv(result["engine"]), pct(result["engine"]), mv(result["spine"]), pct(result["spine"]),
-                     mv(result["interior"])])
-    table("M8 and M9 drop at 1.25 x peak by bump map", header, rows)
-    return worst
-
-
-def report_top(worst):
-    j = densities(OVERLOAD)
-    header = ["Component", "mV at 1.25 x", "% at 1.25 x", "mV at peak", "% at peak"]
-    rows, over_engine = drop_rows(top_path(j["window"], j["engine"], M6_CORE, M7_ENGINE, worst["engine"]), OVERLOAD)
-    table("Top drop, to an engine pin over a fakeram_256x128", header, rows)
-
-    spine = engine_logic_path(j["spine_hot"], M5_SPINE, M6_SPINE, M7_TOP)
-    spine += top_path(j["spine_hot"], j["spine"], M6_SPINE, M7_TOP, worst["spine"])
-    rows, in_spine = drop_rows(spine, OVERLOAD)
-    table("Top drop, to a spine cell", header, rows)
-    return max(over_engine, in_spine)
+    parts = []
+    top = 0.0
+    for name, (m7_engine, m8, m9) in GRIDS.items():
+        for rail in ("VDD", "VSS"):
+            at_engines, worst, layers, points = engine_drops(m7_engine, m8, m9, rail,
+                                                             SIGNOFF_ENGINE_MW, SIGNOFF_TOP_MW)
+            predicted = at_engines[worst]
+            measured, where = MEASURED[name][rail]
+            rows.append([name, rail, points, mv(predicted), pct(predicted), f"u_eng_{worst}", f"{measured:.2f}",
+                         f"{100 * measured * 1e-3 / VDD:.3f}", where, f"{predicted * 1e3 / measured:.2f}"])
+            parts.append([name, rail, mv(predicted - layers["M7"]), mv(layers["M7"] - layers["M8"]),
+                          mv(layers["M8"]), mv(predicted)])
+            if name == "R18 grid":
+                top = max(top, predicted * OVERLOAD)
+    table("Top drop at peak (403.5 mW), network against sign-off's ir check", header, rows)
+    table("Top drop at peak over the worst engine by part (mV)",
+          ["Grid", "Rail", "Pin middle to M7", "M7 to M8", "M8 and M9 from the bumps", "Total"], parts)
+    return top
 
 
 def report_summary(engine, alone, top):
     rows = []
-    for level, label, value in (("engine", "engine", engine), ("engine", "engine, alone", alone),
-                                ("top", "top", top)):
+    levels = [("engine", "engine", engine), ("engine", "engine, alone", alone)]
+    if top is not None:
+        levels.append(("top", "top", top))
+    for level, label, value in levels:
         limit = BUDGET_PCT[level] / 100 * VDD
         rows.append([label, mv(value), pct(value), pct(value / OVERLOAD), f"{100 * (1 - value / limit):.0f}"])
     table("Predicted worst drop per rail",
@@ -615,7 +718,7 @@ def report_script_values():
 
 def main():
     parser = argparse.ArgumentParser(description="Power grid straps and static drop budget of Singleton-BRV.")
-    parser.add_argument("--no-network", action="store_true", help="skip the network solution of M8 and M9")
+    parser.add_argument("--no-network", action="store_true", help="skip the network solution of the top's grid")
     arguments = parser.parse_args()
 
     report_resistance()
@@ -624,9 +727,7 @@ def main():
     report_straps()
     engine, alone = report_engine()
     report_channel()
-    report_sweep(not arguments.no_network)
-    worst = report_mesh(not arguments.no_network)
-    top = report_top(worst)
+    top = None if arguments.no_network else report_network()
     report_summary(engine, alone, top)
     report_script_values()
 
