@@ -31,10 +31,12 @@ M9      vertical    top     mesh, fed at the bumps
 ======  ==========  ======  ===========================================================
 
 The load, resistance, strap and drop tables of this note are printed by
-``scripts/grid_budget.py``, which needs only the Python standard library. It
-is run from the repository root as ``python3 scripts/grid_budget.py`` and
-takes about 20 s, most of it in the network solution of section 7.2. The
-option ``--no-network`` skips that solution.
+``scripts/grid_budget.py``, which needs Python with NumPy. It is run from the
+repository root as ``python3 scripts/grid_budget.py`` and takes about 35 s,
+most of it in the network solution of section 4.2. The option
+``--no-network`` skips that solution. The IR maps and strap currents of
+sections 10 and 11 are drawn from a sign-off ir folder by
+``scripts/ir_map.py``, which needs only the standard library.
 
 2. Load
 =======
@@ -167,38 +169,39 @@ top     2.00             1.60           1.60              1.28            11.20
 4.2 Model
 ---------
 
-Static drop is linear in the current, so each figure at peak is the figure at
-1.25 times peak divided by 1.25. The model takes one layer at a time and adds
-the worst drop of each. This is conservative, because the worst spots of the
-layers need not coincide. Three expressions are used.
+A static solution is linear in the current, so each figure at 1.25 times
+peak is the figure at peak multiplied by 1.25, and every map of section 10
+is the solved map at peak scaled by 1.25.
 
-A strap of resistance r per um, loaded by a current i per um and fed at both
-ends of a span L by the layer above, drops i r L\ :sup:`2` / 8 at the middle of
-the span. The load of a strap is the current density times the pitch of its
-rail. Followpin rails are M1 and M2 in parallel.
+The engine is modelled one layer at a time, and the worst drop of each layer
+is added. This is conservative, because the worst spots of the layers need
+not coincide. A strap of resistance r per um, loaded by a current i per um
+and fed at both ends of a span L by the layer above, drops i r L\ :sup:`2` / 8
+at the middle of the span. The load of a strap is the current density times
+the pitch of its rail. A via at a crossing carries the current of the area
+that the crossing serves, through the resistance of one cut divided by the
+number of cuts. Followpin rails are M1 and M2 in parallel.
 
-A via at a crossing carries the current of the area that the crossing serves,
-which is the product of the two pitches and the current density. Its
-resistance is that of a cut divided by the number of cuts.
+The top is modelled as sign-off solves it. Sign-off sees an engine through
+its LEF, whose supply pins are twenty M6 straps for each rail across the
+whole engine, and it joins the engine's whole current to one node tied to
+the middle of every pin of the rail (88.18 um from the engine's origin). The
+current therefore runs along each pin to the nearest M7 straps and then
+sideways through M8 to the bumps. Spreading the engines' load over their
+area, as this note did until run 009, predicted 1.16% where sign-off read
+2.42% and 2.57%.
 
-The M8 and M9 mesh is taken as a sheet. A layer of straps of width w at a
-pitch p per rail has a sheet resistance of R\ :sub:`sq` p / w along its
-straps, and the sheet resistance of the mesh is the geometric mean of its two
-directions. In the checkerboard each VDD bump feeds two bump sites, or
-5,000 um2, taken as a disc of radius R = 39.9 um with the same area, from a
-feed of radius r\ :sub:`0`. With a bump current I drawn evenly over the disc
-and a mesh sheet resistance Rs, the drop from the feed to the rim is
-
-::
-
-    dV = Rs I / (2 pi) * (ln(R / r0) - 1/2 + r0^2 / (2 R^2))
-
-The feed is the pad of 16 um, taken as a disc of r\ :sub:`0` = 9.4 um, the
-equivalent radius of a square of that side. The formula assumes an unbounded
-lattice of bumps, a continuous sheet and a feed over the whole pad. The edges
-of the block and the discrete straps break those assumptions, so the mesh is
-also solved as a network of its straps (section 7.2), and the network's
-figure is the one used.
+``scripts/grid_budget.py`` builds a network of one rail with a node at every
+crossing of the engines' M6 pins, the M7 straps, the M8 straps and the M9
+straps, with the cut resistance of each crossing divided by its number of
+cuts. The top's own cells (10.0 mW) load the M8 nodes over the spine. Each
+feed point of section 7.4 is held at the supply, and the network is solved
+by conjugate gradients. A strap segment runs from the centre of one crossing
+to the next. Where the crossing strap is wider than the strap itself, its
+cut array takes the current out over the whole overlap, on average half-way
+in, so a quarter of the crossing strap's width is taken off at that end. That
+rule was set after the R18 grid was measured. Without it the network read
+run 009 4% high on both rails and the R18 grid 14% (VDD) and 12% (VSS) high.
 
 5. Straps
 =========
@@ -208,39 +211,47 @@ and offsets are in um. Each pitch is per rail, with the VSS strap beside each
 VDD strap, and each pitch is a whole number of routing tracks. The sheet
 resistance is that of one rail along its straps. The track share is the part
 of the layer's signal tracks that the straps take, counted with the spacing of
-wide metal and the worst alignment.
+wide metal and the worst alignment, and the tracks left are those of one
+pitch. M8 and M9 are counted with the 1.0 um spacing of the DRC deck.
 
-======  =====  ==========  =====  ======  ======  ======  =======  ========  ========
-Grid    Layer  Direction   Width  Pitch   Offset  Ohm/sq  Metal %  Tracks %  On track
-======  =====  ==========  =====  ======  ======  ======  =======  ========  ========
-core    M2     horizontal  0.018  0.540   0.000   24.96   6.7                yes
-core    M5     vertical    0.120  5.280   2.592   20.38   4.5      9.1       yes
-sram    M5     vertical    0.120  2.160   0.528   8.34    11.1     22.2      yes
-core    M6     horizontal  0.288  5.760   1.280   7.60    10.0     15.6      yes
-spine   M5     vertical    0.120  10.560  2.592   40.76   2.3      4.5       yes
-spine   M6     horizontal  0.288  11.520  2.560   15.21   5.0      7.8       yes
-top     M7     vertical    0.544  10.240  2.560   7.55    10.6     14.4      yes
-engine  M7     vertical    0.544  5.120   2.560   3.77    21.3     28.7      yes
-top     M8     horizontal  1.000  4.000   1.000   1.60    50.0               yes
-top     M9     vertical    1.000  4.000   4.000   1.60    50.0               yes
-======  =====  ==========  =====  ======  ======  ======  =======  ========  ========
+======  =====  ==========  =====  ======  ======  ======  =======  ========  ===========  ========
+Grid    Layer  Direction   Width  Pitch   Offset  Ohm/sq  Metal %  Tracks %  Tracks left  On track
+======  =====  ==========  =====  ======  ======  ======  =======  ========  ===========  ========
+core    M2     horizontal  0.018  0.540   0.000   24.96   6.7                             yes
+core    M5     vertical    0.120  5.280   2.592   20.38   4.5      9.1       100          yes
+sram    M5     vertical    0.120  2.160   0.528   8.34    11.1     22.2      35           yes
+core    M6     horizontal  0.288  5.760   1.280   7.60    10.0     15.6      76           yes
+spine   M5     vertical    0.120  10.560  2.592   40.76   2.3      4.5       210          yes
+spine   M6     horizontal  0.288  11.520  2.560   15.21   5.0      7.8       166          yes
+top     M7     vertical    0.544  10.240  2.560   7.55    10.6     14.4      137          yes
+engine  M7     vertical    0.544  1.280   1.152   0.94    85.0     100.0     0            yes
+top     M8     horizontal  2.000  6.000   5.000   1.20    66.7     100.0     0            yes
+top     M9     vertical    1.400  4.800   4.000   1.37    58.3     100.0     0            yes
+======  =====  ==========  =====  ======  ======  ======  =======  ========  ===========  ========
 
 The engine's rails are the cells' rail width on M1 and M2. They are fed
 from the M5 straps by stacks of single V2, V3 and V4 cuts, as the 18 nm rail
 holds no more. The M5 pitch of 5.28 um leaves over 90% of the M5 tracks for
 the engine's pins and signals. It was halved from 10.56 um after the first
 routed engines, because a rail that ends at a window bank's halo is fed from
-one strap only, up to a pitch away, and the drop peaked there (section 10).
-The M6 pitch of 5.76 um is set by the logic hot
-spot, which would read 0.96% at 1.25 times peak with twice that pitch. The SRAM grid puts an M5
-strap pair across the 110 VDD rails of each ``fakeram_256x128`` (M4, 0.096 um
-wide at 0.768 um pitch) every 2.16 um, where the macro leaves M5 free.
+one strap only, up to a pitch away. The M6 pitch of 5.76 um is set by the
+logic hot spot. The SRAM grid puts an M5 strap pair across the 110 VDD rails
+of each ``fakeram_256x128`` (M4, 0.096 um wide at 0.768 um pitch) every
+2.16 um, where the macro leaves M5 free. In the spine the load is a tenth of
+the engine's, so its M6 pitch is doubled to leave more M6 tracks for the
+spine buses.
 
-In the spine the load is a tenth of the engine's, so its M6 pitch is doubled
-to leave more M6 tracks for the spine buses. The M7 straps take the widest
-width of the M7 width table. They cross all M6 straps of their net in each
-engine, whichever order the VDD and VSS straps take in the mirrored north row.
-The choice of M8 and M9 follows in section 7.1.
+The top routes signals on M7 only in the spine, at its west edge and at two
+pins in the centre channel (48 segments, 199 um in the routed top of run
+008), and never over
+an engine. Over the engines M7 therefore takes every track pair (85% metal),
+and one VDD strap lies on the middle of the engines' pins, 10 nm from it on
+the track grid. In the spine and the channels M7 keeps its pitch of
+10.24 um, which leaves 137 of 160 tracks a pitch. M8 and M9 carry only
+power. M8 is the only layer above the engines that runs sideways, so it takes
+the widest strap of the kit (2.0 um, LEF MAXWIDTH and deck rule M8.W.5) at
+the 1.0 um spacing that the deck asks of every long strap (M8.S.8). M9 is
+1.4 um at 4.8 um, which puts two or three straps of each rail under every pad.
 
 6. Engine drop
 ==============
@@ -257,8 +268,8 @@ M1, M2 rails from the last M5 strap  0.68          0.097        0.54        0.07
 V2 to V4 stack at a rail             0.43          0.061        0.34        0.049
 M5 between M6 straps                 0.27          0.039        0.22        0.031
 V5 at an M6 strap                    0.58          0.083        0.46        0.066
-M6 between M7 straps                 0.08          0.012        0.06        0.009
-total                                2.04          0.292        1.63        0.233
+M6 between M7 straps                 0.01          0.001        0.00        0.001
+total                                1.97          0.281        1.57        0.225
 ===================================  ============  ===========  ==========  =========
 
 The drop over a window bank is given in the following table. Its current is
@@ -271,8 +282,8 @@ M4 macro rails between M5 straps  0.02          0.003        0.02        0.002
 V4 at a macro rail                0.19          0.027        0.15        0.021
 M5 between M6 straps              0.33          0.047        0.27        0.038
 V5 at an M6 strap                 0.70          0.101        0.56        0.081
-M6 between M7 straps              0.24          0.034        0.19        0.027
-total                             1.49          0.212        1.19        0.170
+M6 between M7 straps              0.01          0.002        0.01        0.002
+total                             1.26          0.180        1.01        0.144
 ================================  ============  ===========  ==========  =========
 
 The engine's sign-off run feeds its M6 pins along their whole length, so
@@ -303,130 +314,128 @@ into each channel.
 7. Top drop
 ===========
 
-7.1 M8 and M9
--------------
+7.1 Where the drop lies
+-----------------------
 
-The mesh sets most of the top's drop. Its sheet resistance depends on the
-share of metal, and its drop near a bump depends on how many straps of the
-rail pass under the pad. The options in the following table were solved with
-the centred bump map of section 7.2 at 1.25 times peak, and the formula is
-taken at the engine's density.
+The drop of the top at peak over the worst engine is split by part in the
+following table, as the network gives it. The first part runs from the middle
+of the pins through the M6 pins and the V6 cuts to the M7 straps, and the last
+part is the M8 and M9 mesh from the feed points.
 
-=====  =====  =======  ============  ======  ==========  ==========  =========
-Width  Pitch  Metal %  Straps a pad  Ohm/sq  Formula mV  Network mV  Network %
-=====  =====  =======  ============  ======  ==========  ==========  =========
-1.6    8.0    40       2             2.00    6.83        11.51       1.644
-2.0    8.0    50       2             1.60    5.46        9.21        1.315
-1.6    6.4    50       2             1.60    5.46        7.62        1.088
-1.2    4.8    50       3             1.60    5.46        7.55        1.079
-1.0    4.0    50       4             1.60    5.46        7.54        1.078
-=====  =====  =======  ============  ======  ==========  ==========  =========
+============  ====  ================  ========  ========================  =====
+Grid          Rail  Pin middle to M7  M7 to M8  M8 and M9 from the bumps  Total
+============  ====  ================  ========  ========================  =====
+run 009 grid  VDD   4.61              0.74      11.55                     16.90
+run 009 grid  VSS   5.78              0.59      11.76                     18.13
+R18 grid      VDD   1.16              0.57      8.45                      10.18
+R18 grid      VSS   1.56              0.60      7.92                      10.08
+============  ====  ================  ========  ========================  =====
 
-Straps of 1.6 um at 8 um, the width of a stock mesh, would use most of the
-top's share in the mesh alone. At half metal, a pitch of 6.4 um or less
-gives the same drop, because the block's corners then set it. The grid uses
-straps of 1.0 um at 4.0 um, so that four straps of each rail pass under each
-pad of that rail, with the 1.0 um spacing that the LEF asks of straps that
-wide. The VDD straps pass 1 um beside the bump centres of section 7.2.
+With the run-009 grid the nearest VDD strap lay 1.42 um east and 3.70 um west
+of the middle of the pins, and the 0.288 um pin (1.32 ohm/um) between them
+took 4.6 to 5.8 mV. The M7 strap on the middle removes most of that part. The
+mesh part is the current of each engine (70.3 mA at peak) carried sideways
+by M8 from bump columns 20 to 30 um away to the middle of the engine. It fell
+from 11.6 to 8.5 mV with M8 at 67% metal instead of 50%. Both rails now
+reach their worst node at the engines of the west and centre columns.
 
-7.2 Bump map
+7.2 Derivation from the budget
+------------------------------
+
+The top's limit at peak is 1.6% (11.2 mV), and the grid aims at about 1.3%
+(9.1 mV) to leave a margin for the estimates of section 2. The pin part is
+set by the V6 array, whose cut pitch of 0.34 by 0.08 um admits 8 cuts on a
+0.288 um pin under a 0.544 um strap (1.0 ohm), and by the M6 run to the next
+strap. With a strap on the middle and the next ones 1.28 um away, it is
+1.2 to 1.6 mV. The M7 to M8 part is about 0.6 mV with an M8 strap of each
+rail every 6 um. That leaves about 7 mV for the mesh, against the 8 to 8.5 mV
+that M8 at the kit's widest strap gives. The widths and pitches of M8 and M9
+tried in the network within the deck's rules (M8 1.6 to 2.0 um, M9 1.0 to
+2.0 um, several offsets against the bump map) gave no lower figure, because
+M8 cannot exceed two thirds of the area. The grid therefore reaches 1.39% and 1.42%, within the limit but
+above the aim of 1.3%.
+
+7.3 Cuts at each crossing
+-------------------------
+
+The cuts at each crossing of the top's grid are given in the following table.
+The V6 and V8 cut pitches are needed to meet the deck's spacing, and the V7
+array follows the LEF's cut spacing.
+
+==========================  =========  =====  ======================  ====  =====
+Crossing                    Cut layer  Width  Cut pitch (um)          Cuts  Ohm
+==========================  =========  =====  ======================  ====  =====
+engine M6 pin and M7        V6         0.288  0.34 by 0.08            8     1.03
+spine M6 and M7             V6         0.288  0.34 by 0.08            8     1.03
+M7 and M8                   V7         0.544  0.078                   182   0.045
+M8 and M9                   V8         1.400  0.114                   216   0.029
+==========================  =========  =====  ======================  ====  =====
+
+The width column is that of the narrower strap of the crossing. Cuts of the
+run-009 grid were 8, 91 and 81.
+
+7.4 Bump map
 ------------
 
-The network has a node at each crossing of a VDD M8 strap with a VDD M9 strap
-over the top. Each node carries the current of its 4 by 4 um cell at the
-density of its region, the straps between nodes are resistors, and each node
-under a VDD pad is held at the supply. It is solved by successive
-over-relaxation to 1 nV. VSS is taken as its mirror image. The drop is given
-in the following table for the centred map, for shifts of 5 um and, to show
-the need for alignment, for shifts of 25 um. The interior column is the worst
-node at least 50 um from the edges.
+The bump map is given in the following table. Every feed point is a crossing
+of an M9 strap with an M8 strap of the same rail under a pad of that rail,
+written to ``signoff/brv_top.bumps.toml`` by ``make bump-sources``.
 
-=======================  ==========  ========  =========  =========  ========  ========  =======  ===========
-Bump map                 Shift (um)  Polarity  VDD bumps  Engine mV  Engine %  Spine mV  Spine %  Interior mV
-=======================  ==========  ========  =========  =========  ========  ========  =======  ===========
-formula, engine density                                   5.46       0.780
-network, centred         0, 0        0         45         7.54       1.078     7.51      1.073    6.85
-network, centred         0, 0        1         45         7.54       1.078     7.51      1.073    6.85
-network, tolerance       -5, -5      0         45         8.12       1.160     8.09      1.156    6.20
-network, tolerance       -5, 5       0         45         6.70       0.957     6.67      0.952    6.26
-network, tolerance       5, -5       0         45         8.00       1.143     7.98      1.140    6.20
-network, tolerance       5, 5        0         45         6.52       0.932     6.49      0.928    6.13
-network, not aligned     25, 0       0         42         11.77      1.681     11.75     1.678    7.52
-network, not aligned     0, 25       0         38         10.10      1.443     10.02     1.431    8.09
-network, not aligned     25, 25      0         35         16.86      2.409     16.84     2.406    10.43
-=======================  ==========  ========  =========  =========  ========  ========  =======  ===========
+=========================  =====================================
+Item                       Value
+=========================  =====================================
+bump pitch                 50 um in x and y
+pad                        16 um
+first VDD bump             x = 15 um, y = 20 um from the die's origin
+bump centres               x = 15 + 50 i (i = 0 to 14), y = 20 + 50 j (j = 0 to 5)
+VDD bumps                  i + j even, 45
+VSS bumps                  i + j odd, 45
+feed points, VDD           392 (run 009 grid: 720)
+feed points, VSS           450 (run 009 grid: 720)
+=========================  =====================================
 
-The centred map places the bump centres at x = 15 + 50 i (i from 0 to 14) and
-y = 20 + 50 j (j from 0 to 5) from the top's origin, which is 90 sites with 45
-VDD bumps. The block must be placed on the chip's bump array within 5 um of
-that map. A shift of 25 um drops a column or a row of bumps, and the mesh
-alone then reads up to 2.4% at 1.25 times peak, over the limit. The two
-polarities of the checkerboard give the same figures.
+The block must be placed on the chip's bump array within 5 um of that map.
+With 2.0 um M8 straps at 6.0 um, two or three straps of a rail pass under
+each pad, so a pad has four to nine feed points.
 
-Away from the edges the network reads 12 to 25% above the formula, because
-the feed is four by four strap crossings rather than the whole pad. The worst
-nodes lie at the block's corners, over ``u_eng_0`` or ``u_eng_3`` in these
-maps. The figures assume a source point at each crossing of a VDD M9
-strap with a VDD M8 strap under a VDD pad, which is 16 points a bump. A bump
-map given to sign-off with fewer points will read higher.
+8. Predicted and measured drop
+==============================
 
-7.3 Drop
---------
+The network's prediction is given against sign-off's ir check at peak
+(403.5 mW) in the following table. The run-009 grid was measured on run 009.
+The R18 grid was measured on the routed top of run 008 with its M1 to M9 grid
+rebuilt by the floorplan's grid commands and its signal routing kept, by
+``signoff run signoff/brv_top.toml --only ir`` with the feed points of the
+new grid.
 
-The top's drop from the bumps to an engine pin over a window bank is given in
-the following table, with the worst mesh figure of the aligned maps.
+============  ====  ===========  ============  ===========  =======  ===========  ==========  =======  =====
+Grid          Rail  Feed points  Predicted mV  Predicted %  At       Measured mV  Measured %  At       Ratio
+============  ====  ===========  ============  ===========  =======  ===========  ==========  =======  =====
+run 009 grid  VDD   720          16.90         2.414        u_eng_0  16.92        2.417       u_eng_0  1.00
+run 009 grid  VSS   720          18.13         2.590        u_eng_4  17.96        2.566       u_eng_4  1.01
+R18 grid      VDD   392          10.18         1.454        u_eng_0  9.76         1.394       u_eng_0  1.04
+R18 grid      VSS   450          10.08         1.440        u_eng_1  9.97         1.424       u_eng_1  1.01
+============  ====  ===========  ============  ===========  =======  ===========  ==========  =======  =====
 
-========================  ============  ===========  ==========  =========
-Component                 mV at 1.25 x  % at 1.25 x  mV at peak  % at peak
-========================  ============  ===========  ==========  =========
-V6 at an M6 strap         0.29          0.041        0.23        0.033
-M7 between M8 straps      0.07          0.010        0.06        0.008
-V7 at an M8 strap         0.02          0.003        0.01        0.002
-M8 and M9 from the bumps  8.12          1.160        6.49        0.928
-V8 under a pad            0.05          0.008        0.04        0.006
-total                     8.55          1.222        6.84        0.977
-========================  ============  ===========  ==========  =========
+The drop of each level and rail is given against the 3% budget in the
+following table. The engine's figures are its own sign-off of run 008, fed
+at its M6 pins. The engine's layer model predicts 0.225% at peak and so
+reads its own figure low, which section 12 explains.
 
-The drop to a cell of the top is given in the following table. The spine's
-logic is taken at twice its average density, and the mesh figure is the worst
-node outside the engines, which lies in an edge band at a corner. Between the
-engine rows the mesh reads at most 4.4 mV.
+======  ====  =====================  =========  ============  ==================
+Level   Rail  Grid                   % at peak  % at 1.25 x   Limit at 1.25 x
+======  ====  =====================  =========  ============  ==================
+engine  VDD   run 008                0.450      0.562         1.0
+engine  VSS   run 008                0.713      0.891         1.0
+top     VDD   run 009 grid           2.417      3.022         2.0
+top     VSS   run 009 grid           2.566      3.207         2.0
+top     VDD   R18 grid               1.394      1.743         2.0
+top     VSS   R18 grid               1.424      1.780         2.0
+sum     VDD   run 008 and R18 grid   1.844      2.305         3.0
+sum     VSS   run 008 and R18 grid   2.137      2.671         3.0
+======  ====  =====================  =========  ============  ==================
 
-===================================  ============  ===========  ==========  =========
-Component                            mV at 1.25 x  % at 1.25 x  mV at peak  % at peak
-===================================  ============  ===========  ==========  =========
-M1, M2 rails from the last M5 strap  0.78          0.112        0.63        0.089
-V2 to V4 stack at a rail             0.25          0.035        0.20        0.028
-M5 between M6 straps                 0.63          0.090        0.50        0.072
-V5 at an M6 strap                    0.67          0.096        0.53        0.076
-M6 between M7 straps                 0.19          0.027        0.15        0.021
-V6 at an M6 strap                    0.11          0.016        0.09        0.013
-M7 between M8 straps                 0.01          0.002        0.01        0.002
-V7 at an M8 strap                    0.00          0.000        0.00        0.000
-M8 and M9 from the bumps             8.09          1.156        6.47        0.924
-V8 under a pad                       0.01          0.001        0.00        0.001
-total                                10.74         1.534        8.59        1.227
-===================================  ============  ===========  ==========  =========
-
-8. Predicted drop
-=================
-
-The predicted worst drop of each level is given in the following table. The
-margin is against the level's limit. The engine alone is the figure that its
-sign-off run should show, without the M6 part (section 6.1).
-
-=============  ============  ===========  =========  ========
-Level          mV at 1.25 x  % at 1.25 x  % at peak  Margin %
-=============  ============  ===========  =========  ========
-engine         2.04          0.292        0.233      71
-engine, alone  1.96          0.280        0.224      72
-top            10.74         1.534        1.227      23
-=============  ============  ===========  =========  ========
-
-Both levels meet their targets of section 4.1. Together they predict 1.83% of
-the 3% budget at 1.25 times peak. The top reaches its limit at about 1.30
-times the estimated load (about 530 mW at peak) and the engine at about three
-times its estimate.
+With the run-009 grid the sums at 1.25 times peak were 3.58% and 4.10%.
 
 9. Values for the grid scripts
 ==============================
@@ -436,9 +445,10 @@ spacings, pitches and offsets are in um, and each pitch is per rail. The
 offset runs from the lower left corner of the grid to the centre line of the
 first VDD strap, as pdngen reads ``-offset``, and the VSS strap follows at the
 width plus the spacing. The core and spine grids start at the corner of the
-core area and the SRAM grid at the corner of each macro. M7 to M9 start at the
-corner of the top's die, because M8 and M9 are placed against the bump map.
-The start is the net of the first strap (``-starts_with``).
+core area, the SRAM grid at the corner of each macro and the engine's M7 grid
+at each engine's origin. The top's M7 to M9 start at the corner of the die,
+because M8 and M9 are placed against the bump map. The start is the net of the
+first strap (``-starts_with``).
 
 ======  =====  =====  =======  ======  ======  ==========
 Grid    Layer  Width  Spacing  Pitch   Offset  Start
@@ -451,60 +461,103 @@ sram    M5     0.120  0.072    2.160   0.528   POWER
 spine   M5     0.120  0.072    10.560  2.592   POWER
 spine   M6     0.288  0.096    11.520  2.560   POWER
 top     M7     0.544  0.160    10.240  2.560   POWER
-engine  M7     0.544  0.160    5.120   2.560   POWER
-top     M8     1.000  1.000    4.000   1.000   POWER
-top     M9     1.000  1.000    4.000   4.000   POWER
+engine  M7     0.544  0.096    1.280   1.152   POWER
+top     M8     2.000  1.000    6.000   5.000   POWER
+top     M9     1.400  1.000    4.800   4.000   POWER
 ======  =====  =====  =======  ======  ======  ==========
 
-The connections and the cuts that the drop figures assume at one crossing are
-given in the following table. Without the cut pitch of M6 to M7 the deck's V6
-spacing fails, and without that of M8 to M9 the GDS check of the wires fails.
+10. IR maps
+===========
 
-==========  ==========  ======================  ======
-Connection  Cut layer   Cut pitch               Cuts
-==========  ==========  ======================  ======
-M2 to M5    V2, V3, V4  single cuts             1 each
-M4 to M5    V4          single cut              1
-M5 to M6    V5          wide-power bars         2
-M6 to M7    V6          -cut_pitch {0.34 0.08}  8
-M7 to M8    V7          rule pitch 0.078        91
-M8 to M9    V8          -cut_pitch 0.114        81
-==========  ==========  ======================  ======
+The maps give each rail's drop at 1.25 times peak. They are drawn by
+``scripts/ir_map.py`` from sign-off's ``NET.voltage.csv``, which holds the
+voltage of every instance's supply pin, and the worst point is ringed. At the
+top an engine is one node, drawn as a square. The script checks each file
+against the solver's log and fails on a cut or missing file. It is rerun on a
+later sign-off as follows.
 
-10. Status of the figures
+::
+
+    python3 scripts/ir_map.py build/signoff/brv_top/ir --run 010 --level brv_top --out runs/ir/010
+
+.. figure:: ../runs/ir/009/ir_brv_top_VDD.png
+
+   Top, VDD, run 009
+
+.. figure:: ../runs/ir/009/ir_brv_top_VSS.png
+
+   Top, VSS, run 009
+
+.. figure:: ../runs/ir/r18/ir_brv_top_VDD.png
+
+   Top, VDD, routed top of run 008 with the R18 grid
+
+.. figure:: ../runs/ir/r18/ir_brv_top_VSS.png
+
+   Top, VSS, routed top of run 008 with the R18 grid
+
+.. figure:: ../runs/ir/008/ir_brv_engine_VDD.png
+
+   Engine, VDD, run 008
+
+.. figure:: ../runs/ir/008/ir_brv_engine_VSS.png
+
+   Engine, VSS, run 008
+
+11. Current density
+===================
+
+The technology LEF of the kit (``asap7_tech_1x_201209.lef``) gives no
+DCCURRENTDENSITY for any layer or cut, so current density is not judged. The
+largest current of one solver segment at 1.25 times peak is given in the
+following table from sign-off's ``NET.current.csv`` for reference. The solver
+splits a wide strap into parallel segments, so a segment's current over the
+strap's width understates the density where the current crowds to one edge.
+
+======  ========================  ===================  ===================  ==========================
+Layer   R18 grid, VDD (mA)        R18 grid, VSS (mA)   Run 009, VDD (mA)    R18 grid, mA/um of width
+======  ========================  ===================  ===================  ==========================
+M6 pin  2.56                      4.59                 4.62                 15.9 (0.288 um)
+V6      4.12                      2.91                 3.88
+M7      2.88                      2.58                 3.46                 5.3 (0.544 um)
+V7      1.66                      1.46                 1.24
+M8      6.51                      6.93                 4.24                 3.5 (2.0 um)
+V8      1.25                      1.52                 1.00
+M9      2.38                      2.31                 3.15                 1.7 (1.4 um)
+======  ========================  ===================  ===================  ==========================
+
+The engine's largest segments at 1.25 times peak are 0.37 mA (VDD) and 0.42
+mA (VSS) on its 0.12 um M5 straps over the window banks (3.1 and 3.5 mA/um).
+
+12. Status of the figures
 =========================
 
-The first sign-off IR runs at the peak workload (run 007, engine at
-48.3 mW, close to the estimate of section 2) read more than this note
-predicts, as given in the following table.
+The first sign-off runs at the peak workload (run 007) read 1.24% in the
+engine and 3.18% at the top, against 0.37% and 1.16% predicted. The engine's
+M5 pitch was halved and the M7 straps over the engines doubled for run 008.
+The engine's layer model still reads its own sign-off about half as high,
+because the local load at the worst spot is well above the twice-average
+that the model takes.
 
-======  ===============  =========  ===========================================
-Level   Measured, VDD    Predicted  Where the drop peaked
-======  ===============  =========  ===========================================
-engine  1.24% (8.7 mV)   0.37%      rails between the last M5 strap and a
-                                    window bank's halo, 8.9 to 10.4 um long
-top     3.18% (22.3 mV)  1.16%      the node at each engine's centre, where
-                                    sign-off applies the engine's whole current
-======  ===============  =========  ===========================================
+The R18 grid has been measured only by sign-off's ir check on a copy of the
+routed top of run 008. The flow has not been rerun with it, and drc,
+routing and lvs have not been run on the rebuilt grid. Its straps follow the
+kit's width and spacing rules on the track grid, and its cut pitches are
+those of the run-009 grid, which passed drc. The pending row of the top's ir
+check stands until a whole run of the top with this grid signs it off.
 
-The engine's measured figure is over three times the prediction even with
-the one-sided rails counted, so the local load at the worst spot is well
-above twice the average, which the model takes. The top's own cells read at
-most 8.5 mV there (1.2%), close to the prediction. The engine's M5 pitch was
-halved and the M7 straps over the engines doubled for the next runs. The
-figures rest on the estimates in the following table.
+The figures rest on the estimates in the following table.
 
 ===================================  =================  =================================================
 Estimate                             Value              Effect
 ===================================  =================  =================================================
 engine logic power                   12.5 mW an engine  sets the engine's drop at the logic hot spot
-top logic power                      14.0 mW            sets the drop in the spine, 3.5% of the load
+top logic power                      10.0 mW, run 009   sets the drop in the spine, 2.5% of the load
 capture bank clock                   a quarter of the   each bank clocked in each cycle adds 58 mW,
                                      cycles             within the top's margin
 logic hot spot                       twice the average  sets the engine's logic path
-aligner channel                      23.9 by 84 um      sets the tracks left for the read buses
-bump map                             centred, within    a shift of 25 um breaks the top's limit
+bump map                             centred, within    a shift moves the feed points under each pad
                                      5 um
-sign-off source points               16 a bump          fewer points raise the mesh drop
-cuts at a crossing                   as in section 9    a bar cut counted as one cut is the worst reading
+engine current at sign-off           at the middle of   sets the pin part and most of the mesh part of
+                                     its M6 pins        the top's drop (section 7.1)
 ===================================  =================  =================================================

@@ -174,7 +174,14 @@ class Strap:
         blocked = self.tracks_blocked()
         if blocked is None:
             return None
-        return blocked / (self.pitch / TRACK[self.layer])
+        return min(1.0, blocked / (self.pitch / TRACK[self.layer]))
+
+    def tracks_left(self):
+        """Signal tracks left in one pitch."""
+        blocked = self.tracks_blocked()
+        if blocked is None:
+            return None
+        return max(0, round(self.pitch / TRACK[self.layer]) - blocked)
 
     def metal_share(self):
         return 2 * self.width / self.pitch
@@ -606,16 +613,18 @@ def strap_rows(straps):
     rows = []
     for strap in straps:
         share = strap.track_share()
+        left = strap.tracks_left()
         rows.append([strap.grid, strap.layer, strap.direction, f"{strap.width:.3f}", f"{strap.pitch:.3f}",
                      f"{strap.offset:.3f}", f"{strap.sheet():.2f}", f"{100 * strap.metal_share():.1f}",
-                     "" if share is None else f"{100 * share:.1f}", "yes" if strap.on_track() else "no"])
+                     "" if share is None else f"{100 * share:.1f}", "" if left is None else str(left),
+                     "yes" if strap.on_track() else "no"])
     return rows
 
 
 def report_straps():
     table("Straps (width, pitch and offset in um, pitch per rail)",
           ["Grid", "Layer", "Direction", "Width", "Pitch", "Offset", "Ohm/sq", "Metal %", "Tracks %",
-           "On track"],
+           "Tracks left", "On track"],
           strap_rows([RAIL, M5_CORE, M5_MACRO, M6_CORE, M5_SPINE, M6_SPINE, M7_TOP, M7_ENGINE, M8_TOP, M9_TOP]))
 
 

@@ -44,7 +44,7 @@ the following table.
 |---|---|---|---|
 | Setup at SS with OCV, every mode | slack >= 0 | engine +29.5 ps, top +20.5 ps (sign-off); flat -56.0 ps at SS in func and bist (miss) | runs/008, 009 |
 | Hold at SS and FF, every mode | slack >= 0 | engine +5.1 ps, top -7.7 ps at FF in shift, 1 endpoint (sign-off; miss); flat -39.6 ps at FF in func, -47.0 ps in shift (miss) | runs/008, 009 |
-| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | engine 0.45% VDD, 0.71% VSS at 49.2 mW (run 008); top 2.42% VDD, 2.57% VSS at 403.5 mW (run 009, miss) | runs/008, 009 |
+| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | engine 0.45% VDD, 0.71% VSS at 49.2 mW (run 008); top 2.42% VDD, 2.57% VSS at 403.5 mW (run 009, miss); R18 grid on the routed top of run 008, 1.39% VDD, 1.42% VSS (sign-off ir check only) | runs/008, 009, grid note section 8 |
 | Candidate to verdict, span up to 16 bytes | at most 12 cycles | 11 | bench `+test=latency` |
 | Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
 | SLVT share | at most 32% | engine 1.96% (run 008), top 2.9% (run 007) | runs/007, 008 |
