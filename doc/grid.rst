@@ -473,8 +473,11 @@ The maps give each rail's drop at 1.25 times peak. They are drawn by
 ``scripts/ir_map.py`` from sign-off's ``NET.voltage.csv``, which holds the
 voltage of every instance's supply pin, and the worst point is ringed. At the
 top an engine is one node, drawn as a square. The script checks each file
-against the solver's log and fails on a cut or missing file. It is rerun on a
-later sign-off as follows.
+against the solver's log and fails on a cut or missing file. The case
+``tests/cases/ir_map_bad_input.py`` runs it on a file cut inside a line, a
+file cut at a line boundary and a missing file, and passes only when each of
+them fails and a whole file passes. The script is rerun on a later sign-off
+as follows.
 
 ::
 
