@@ -77,19 +77,22 @@ set m7_pitch          10.240
 set m7_offset         2.560
 
 # Sign-off applies an engine's whole current at the middle of each of its M6
-# pins (88.182 um from the engine's origin). The straps over the engines take
-# every M7 track pair, and one VDD strap sits on that middle (1.152 plus 68
-# pitches). This offset counts from the engine's origin.
+# pins (91.422 um from the engine's origin). The straps over the engines take
+# every M7 track pair, and one VDD strap sits on the M7 track nearest that
+# middle (0.512 plus 71 pitches, 30 nm off). This offset counts from the
+# engine's origin.
 set m7_engine_spacing 0.096
 set m7_engine_pitch   1.280
-set m7_engine_offset  1.152
+set m7_engine_offset  0.512
 
 # M8 carries each engine's current sideways to that middle, so it takes the
 # kit's widest strap at the 1.0 um spacing of wide metal
 set m8_width          2.000
 set m8_spacing        1.000
 set m8_pitch          6.000
-set m8_offset         5.000
+# Both rails must reach the 2.8 um bands between the engine rows and the
+# core's edges, or pdngen leaves them as channels (PDN-0179)
+set m8_offset         0.500
 set m9_width          1.400
 set m9_spacing        1.000
 set m9_pitch          4.800
