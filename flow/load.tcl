@@ -47,6 +47,16 @@ proc set_port_buffers_touchable {touchable} {
           lappend next $iterm
         }
       }
+      # Every buffer on the port's own net is freed, since hold repair can
+      # split the port's loads between the port buffer and a hold buffer.
+      if {$hop == 0} {
+        foreach iterm $next {
+          set inst [$iterm getInst]
+          if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch [expr {!$touchable}]
+          }
+        }
+      }
       if {[llength $next] != 1} break
       set buffer [[lindex $next 0] getInst]
       if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} break
