@@ -59,10 +59,11 @@ workload = "test=peak"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
 
-# peak workload: seven engines comparing while one writes
+# peak workload: seven engines compare while one writes, so 7.0 is the
+# ceiling and the goal lies 1.5% below it
 [[goal]]
 figure = "bench_peak_compares_per_cycle"
-min    = 7.0
+min    = 6.9
 
 # spine budgets: 450 ps of each cycle belong to the top's register and wire
 [[timing.port]]

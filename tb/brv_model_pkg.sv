@@ -6,9 +6,8 @@ package brv_model_pkg;
 
   import brv_pkg::*;
 
-  localparam int HELD_LIMIT  = 2032;
-  localparam int WINDOW_BAND = 64;
-  localparam int TABLE_BAND  = 32;
+  localparam int HELD_LIMIT = 2032;
+  localparam int TAKE_BAND  = 32;
 
   // ==========================================================================
   // Stream held in a region
@@ -83,11 +82,13 @@ package brv_model_pkg;
   class brv_pending;
     logic [63:0] record;
     longint      accept_cycle;
-    brv_stream   bindings[$];
+    brv_stream   stream;
     int          expect_status;
     int          expect_alt;
     int          tag;
-    int          pos_linear[$];
+    int          pos_linear;
+    brv_stream   later[$];
+    int          later_pos[$];
 
     function int length(int alternative);
       return int'(record_len(record, alternative));
@@ -120,8 +121,6 @@ package brv_model_pkg;
   class brv_model;
     brv_stream    regions[ENGINES][REGIONS];
     brv_stream    binding[256];
-    brv_stream    history_stream[256][$];
-    longint       history_cycle[256][$];
     brv_pending   expected[256][$];
     longint       order_counter;
 
@@ -172,8 +171,6 @@ package brv_model_pkg;
       end
       for (int s = 0; s < 256; s++) begin
         binding[s] = null;
-        history_stream[s].delete();
-        history_cycle[s].delete();
         expected[s].delete();
       end
       order_counter = 0;
@@ -201,14 +198,22 @@ package brv_model_pkg;
       end
     endfunction
 
+    // A candidate that waits behind others for a queue entry or a slot can be
+    // checked after later beats, so a test with such waits keeps every table
+    // state that its pending candidates may see.
     function void rebind(int unsigned sid, brv_stream stream, longint cycle);
-      history_stream[sid].push_back(binding[sid]);
-      history_cycle[sid].push_back(cycle);
-      while (history_cycle[sid].size() > 8) begin
-        void'(history_stream[sid].pop_front());
-        void'(history_cycle[sid].pop_front());
-      end
+      int w;
       binding[sid] = stream;
+      if (!lenient_table) begin
+        return;
+      end
+      foreach (expected[sid][i]) begin
+        if (expected[sid][i].accept_cycle < cycle) begin
+          expected[sid][i].later.push_back(stream);
+          w = (stream == null) ? 0 : stream.written_before(cycle + 1);
+          expected[sid][i].later_pos.push_back(w + int'($signed(16'(record_pos(expected[sid][i].record) - 16'(w)))));
+        end
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -322,46 +327,20 @@ package brv_model_pkg;
       item.expect_alt    = expect_alt;
       item.tag           = tag;
 
-      // table now and within the 32-edge band
-      item.bindings.push_back(binding[sid]);
-      foreach (history_cycle[sid][i]) begin
-        if (cycle - history_cycle[sid][i] < TABLE_BAND) begin
-          item.bindings.push_back(history_stream[sid][i]);
-        end
-      end
-
-      // pos nearest W modulo 2^16
-      foreach (item.bindings[i]) begin
-        if (item.bindings[i] == null) begin
-          item.pos_linear.push_back(0);
-        end else begin
-          w      = item.bindings[i].written_before(cycle + 1);
-          offset = int'($signed(16'(record_pos(record) - 16'(w))));
-          item.pos_linear.push_back(w + offset);
-        end
+      // The monitor passes a cycle's beats before its candidate, so the table
+      // here already holds every beat accepted up to this edge.
+      item.stream     = binding[sid];
+      item.pos_linear = 0;
+      if (item.stream != null) begin
+        w               = item.stream.written_before(cycle + 1);
+        offset          = int'($signed(16'(record_pos(record) - 16'(w))));
+        item.pos_linear = w + offset;
       end
 
       if (stream_hash(record_sid(record)) == trace_engine) begin
-        $display("trace edge %0d: candidate 0x%016h, %0d bindings, held %b", cycle, record,
-                 item.bindings.size(), binding[sid] != null);
+        $display("trace edge %0d: candidate 0x%016h, held %b", cycle, record, item.stream != null);
       end
       expected[sid].push_back(item);
-    endfunction
-
-    function void add_binding(brv_pending item, brv_stream stream, longint cycle);
-      int w;
-      foreach (item.bindings[i]) begin
-        if (item.bindings[i] == stream) begin
-          return;
-        end
-      end
-      item.bindings.push_back(stream);
-      if (stream == null) begin
-        item.pos_linear.push_back(0);
-      end else begin
-        w = stream.written_before(cycle);
-        item.pos_linear.push_back(w + int'($signed(16'(record_pos(item.record) - 16'(w)))));
-      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -404,11 +383,7 @@ package brv_model_pkg;
       longint ready;
       longint reach;
       bit     past_end;
-      bit     early_fail;
-      int     low_min;
-      int     low_max;
-      int     band;
-      int     chunks;
+      bit     behind;
       int     count;
       bit     match;
 
@@ -426,7 +401,6 @@ package brv_model_pkg;
       gap    = int'(record_gap(item.record));
       start  = pos - gap - length;
       finish = pos + length;
-      chunks = (length + 15) / 16;
 
       // payload bytes present, or missing for good
       ready    = -1;
@@ -439,28 +413,27 @@ package brv_model_pkg;
         ready    = (stream.close_cycle > item.accept_cycle) ? stream.close_cycle : item.accept_cycle;
       end
 
-      // A stream that closed a table band before acceptance takes no more
-      // beats, so its window check has no band.
-      band = (!stream.open && stream.close_cycle + TABLE_BAND <= item.accept_cycle) ? 0 : WINDOW_BAND;
+      // held bytes at allocation
+      behind = start < stream.low_before(item.accept_cycle + 1);
 
-      // capture already behind the window
-      early_fail = start < stream.low_before(item.accept_cycle + 1) - band;
-
+      // The order of the capture and payload checks is not fixed, so a capture
+      // behind the window may fail while the slot still waits for its payload.
       if (ready < 0) begin
         if ((stream.taken_cycle >= 0 && stream.taken_cycle < verdict_cycle) ||
             drain_evicts(item, ready, verdict_cycle)) begin
           add_outcome(list, STATUS_EVICTED, 0, compares);
         end
-        if (early_fail) begin
+        if (behind) begin
           explore(item, stream, pos, alternative + 1, 1'b1, compares, verdict_cycle, list);
         end
         return;
       end
 
-      // region taken before the verdict
+      // A slot with its bytes present that was accepted, or got its bytes,
+      // less than a band before the take may still be reading.
       if (stream.taken_cycle >= 0 && stream.taken_cycle < verdict_cycle) begin
-        if (lenient_eviction || stream.taken_cycle - item.accept_cycle < TABLE_BAND ||
-            stream.taken_cycle - ready < TABLE_BAND) begin
+        if (lenient_eviction || stream.taken_cycle - item.accept_cycle < TAKE_BAND ||
+            stream.taken_cycle - ready < TAKE_BAND) begin
           add_outcome(list, STATUS_EVICTED, 0, compares);
         end
       end
@@ -469,24 +442,8 @@ package brv_model_pkg;
         add_outcome(list, STATUS_EVICTED, 0, compares);
       end
 
-      if (past_end) begin
+      if (past_end || behind) begin
         explore(item, stream, pos, alternative + 1, 1'b1, compares, verdict_cycle, list);
-        return;
-      end
-
-      // window check at the pick
-      low_min = stream.low_before(ready + 1);
-      low_max = stream.low_before(verdict_cycle);
-      if (start < low_min - band) begin
-        explore(item, stream, pos, alternative + 1, 1'b1, compares, verdict_cycle, list);
-        return;
-      end
-      if (start < low_max + band) begin
-        // Inside the band the alternative may fail, or compare against whatever
-        // the region held by then.
-        explore(item, stream, pos, alternative + 1, 1'b1, compares, verdict_cycle, list);
-        add_outcome(list, STATUS_MATCH, alternative, compares + chunks);
-        explore(item, stream, pos, alternative + 1, failed, compares + chunks, verdict_cycle, list);
         return;
       end
 
@@ -499,17 +456,20 @@ package brv_model_pkg;
     endfunction
 
     function void outcomes(brv_pending item, longint verdict_cycle, ref brv_outcome_t list[$]);
+      later_outcomes(item, item.stream, item.pos_linear, verdict_cycle, list);
+    endfunction
+
+    function void later_outcomes(brv_pending item, brv_stream stream, int pos, longint verdict_cycle,
+                                 ref brv_outcome_t list[$]);
       bit present;
-      foreach (item.bindings[i]) begin
-        if (item.bindings[i] == null) begin
-          add_outcome(list, STATUS_NOTHELD, 0, 0);
-        end else begin
-          explore(item, item.bindings[i], item.pos_linear[i], 0, 1'b0, 0, verdict_cycle, list);
-          present = parity_alternative >= 0 && item.length(parity_alternative) != 0;
-          if (present && (parity_every_engine || item.bindings[i].engine == parity_engine)) begin
-            add_outcome(list, STATUS_PARITY, 0, 0);
-          end
-        end
+      if (stream == null) begin
+        add_outcome(list, STATUS_NOTHELD, 0, 0);
+        return;
+      end
+      explore(item, stream, pos, 0, 1'b0, 0, verdict_cycle, list);
+      present = parity_alternative >= 0 && item.length(parity_alternative) != 0;
+      if (present && (parity_every_engine || stream.engine == parity_engine)) begin
+        add_outcome(list, STATUS_PARITY, 0, 0);
       end
     endfunction
 
@@ -575,19 +535,12 @@ package brv_model_pkg;
         return;
       end
 
-      // A candidate can sit in the engine queue while every slot is taken, so
-      // its table check may see any change up to its verdict.
+      outcomes(item, cycle, list);
       if (lenient_table) begin
-        foreach (history_cycle[sid][i]) begin
-          if (history_cycle[sid][i] >= item.accept_cycle && history_cycle[sid][i] < cycle) begin
-            add_binding(item, history_stream[sid][i], cycle);
-            add_binding(item, (i + 1 < history_cycle[sid].size()) ? history_stream[sid][i + 1] : binding[sid],
-                        cycle);
-          end
+        foreach (item.later[i]) begin
+          later_outcomes(item, item.later[i], item.later_pos[i], cycle, list);
         end
       end
-
-      outcomes(item, cycle, list);
       chosen = -1;
       foreach (list[i]) begin
         if (chosen < 0 && list[i].status == status &&

@@ -294,6 +294,8 @@ module brv_tb;
   longint pay_accepted    = 0;
   longint cand_accepted   = 0;
   longint last_transfer   = 0;
+  longint beat_edge       = -1;
+  longint cand_edge       = -1;
 
   // Inputs change at the falling edge, clear of the multiplexed core clock.
   always @(negedge clk) begin
@@ -417,6 +419,7 @@ module brv_tb;
         end
         pay_fired = 1'b1;
         pay_accepted++;
+        beat_edge     = upcoming;
         last_transfer = upcoming;
       end
 
@@ -433,6 +436,7 @@ module brv_tb;
         end
         cand_fired = 1'b1;
         cand_accepted++;
+        cand_edge     = upcoming;
         last_transfer = upcoming;
         if (latency_armed) begin
           latency_accept = upcoming;
@@ -589,8 +593,7 @@ module brv_tb;
     return content[sid].size();
   endfunction
 
-  // random candidate on accepted bytes
-  // Positions stay well inside the held window and clear of both free bands.
+  // random candidate on accepted bytes, well inside the held window
   function automatic bit random_candidate(int sid, int max_length, output logic [63:0] record);
     int written;
     int low;
@@ -1710,11 +1713,8 @@ module brv_tb;
     $display("FIGURE peak_compares_per_cycle %0.3f", rate);
     $display("FIGURE peak_start_ns %0.1f", start_ns);
     $display("FIGURE peak_end_ns %0.1f", end_ns);
-    // The goal of at least 7 is judged by sign-off on the figure above, so
-    // that a shortfall does not stop the other checks of this run. The run
-    // itself fails only when the workload no longer keeps the engines busy.
-    if (rate < 6.5) begin
-      fail($sformatf("peak: %0.3f compares per cycle, the workload does not load the engines", rate));
+    if (rate < 6.9) begin
+      fail($sformatf("peak: %0.3f compares per cycle, below 6.9", rate));
     end
   endtask
 
@@ -1940,6 +1940,9 @@ module brv_tb;
     eviction_sweep();
     end_case("review cases");
     review_cases();
+    first_beat_sweep_reading(1);
+    end_case("first-beat sweep behind reads");
+    first_beat_sweep_free();
   endtask
 
   // ==========================================================================
@@ -2071,8 +2074,7 @@ module brv_tb;
 
   // A first beat that takes a closed region must not wait for that region's
   // decided slot to retire behind a slot that waits for bytes queued behind
-  // the beat itself. With a slot waiting, the decided slot may also get
-  // EVICTED.
+  // the beat itself.
   task automatic case_first_beat_wait(int engine);
     int waiting;
     int closed;
@@ -2088,7 +2090,6 @@ module brv_tb;
     wait_drain(400, "first-beat case streams");
     wait_cycles(40);
 
-    model.lenient_eviction = 1'b1;
     queue_candidate(make_record(waiting, 100, 16, 16), STATUS_MATCH, 0, 800);
     queue_candidate(make_record(closed, 40, 16, 16), -1, 0, 801);
     wait_cycles(60);
@@ -2096,7 +2097,6 @@ module brv_tb;
     open_stream(fresh, 160, 16, 1'b0);
     queue_bytes(waiting, 64, 1'b0, 1'b0);
     wait_drain(400, "first beat behind a waiting slot");
-    model.lenient_eviction = 1'b0;
     show_case("first-beat case", 800, 801);
     end_case("first-beat case");
   endtask
@@ -2222,6 +2222,104 @@ module brv_tb;
     case_burst_overwrite(4);
     case_first_beat_order(5);
     case_partial_wrap(6);
+  endtask
+
+  // ==========================================================================
+  // First-beat order sweep
+  // ==========================================================================
+
+  // Sends a first beat of 16 bytes and, a given number of edges after the
+  // edge that accepts it, a candidate that matches only on the new stream.
+  // A delay of 0 puts both on the same edge.
+  task automatic first_beat_then_candidate(int sid, int delay, int tag);
+    logic [63:0] record;
+    longint      taken;
+    longint      start;
+
+    content_clear(sid);
+    content_run(sid, 64, 4);
+    record = make_record(sid, 8, 0, 4);
+    start  = pay_accepted;
+    queue_bytes(sid, 16, 1'b1, 1'b0);
+    if (delay == 0) begin
+      queue_candidate(record, STATUS_MATCH, 0, tag);
+    end
+    while (pay_accepted == start) begin
+      @(posedge clk);
+    end
+    taken = beat_edge;
+    if (delay > 0) begin
+      wait_cycles(delay - 1);
+      queue_candidate(record, STATUS_MATCH, 0, tag);
+    end
+    while (cand_queue.size() > 0 || cand_valid) begin
+      @(posedge clk);
+    end
+    if (cand_edge - taken != delay) begin
+      fail($sformatf("first-beat sweep: candidate of case %0d accepted %0d edges after its first beat, not %0d",
+                     tag, cand_edge - taken, delay));
+    end
+  endtask
+
+  // delays of a sweep whose candidate did not match
+  function automatic void report_sweep(string what, int first_tag);
+    string delays;
+    bit    matched;
+    delays = "";
+    for (int delay = 0; delay <= 40; delay++) begin
+      matched = 1'b0;
+      foreach (model.results[i]) begin
+        if (model.results[i].tag == first_tag + delay && model.results[i].status == STATUS_MATCH) begin
+          matched = 1'b1;
+        end
+      end
+      if (!matched) begin
+        delays = {delays, $sformatf(" %0d", delay)};
+      end
+    end
+    $display("%s: delays without a match:%s", what, (delays == "") ? " none" : delays);
+  endfunction
+
+  // The first beat restarts a stream whose region is still being read by
+  // slots of the old stream. Those slots compare alternative 0 for 15 chunks
+  // and then wait for bytes in alternative 1, so they are EVICTED.
+  task automatic first_beat_sweep_reading(int engine);
+    int sid;
+
+    sid = sid_on_engine(engine, 10);
+    for (int delay = 0; delay <= 40; delay++) begin
+      content_clear(sid);
+      content_run(sid, 640, 16);
+      content_run(sid, 160, 16);
+      queue_bytes(sid, 648, 1'b1, 1'b0);
+      wait_drain(400, "first-beat sweep, old stream");
+      wait_cycles(20);
+      for (int i = 0; i < 6; i++) begin
+        queue_candidate(make_record(sid, 405, 16, 240, 255), STATUS_EVICTED, 0, 1000 + delay);
+      end
+      while (cand_queue.size() > 0 || cand_valid) begin
+        @(posedge clk);
+      end
+      wait_cycles(8);
+      first_beat_then_candidate(sid, delay, 1100 + delay);
+      wait_drain(800, $sformatf("first-beat sweep behind reads, delay %0d", delay));
+    end
+    report_sweep("first-beat sweep behind reads", 1100);
+  endtask
+
+  // Each engine has four free regions after a reset, so the sweep takes them
+  // in turn and resets once on the way.
+  task automatic first_beat_sweep_free();
+    int engine;
+    for (int delay = 0; delay <= 40; delay++) begin
+      if (delay == 32) begin
+        end_case("first-beat sweep on free regions");
+      end
+      engine = delay % ENGINES;
+      first_beat_then_candidate(sid_on_engine(engine, 30 + delay / ENGINES), delay, 1200 + delay);
+      wait_drain(400, $sformatf("first-beat sweep on a free region, delay %0d", delay));
+    end
+    report_sweep("first-beat sweep on free regions", 1200);
   endtask
 
   // ==========================================================================
@@ -2950,8 +3048,7 @@ module brv_tb;
     int          tally[6];
 
     // A slot that waits for bytes holds every later slot of its engine, so
-    // table checks and picks can come long after acceptance. This run accepts
-    // any table state up to the verdict.
+    // table checks and takes can come long after acceptance.
     model.lenient_eviction = 1'b1;
     model.lenient_table    = 1'b1;
     pay_idle_pct  = 15;
