@@ -7,6 +7,7 @@ package brv_model_pkg;
   import brv_pkg::*;
 
   localparam int HELD_LIMIT = 2032;
+  localparam int HOLD_REACH = 1984;
   localparam int TAKE_BAND  = 32;
 
   // ==========================================================================
@@ -384,6 +385,8 @@ package brv_model_pkg;
       longint reach;
       bit     past_end;
       bit     behind;
+      bit     edge_band;
+      int     accept_write;
       int     count;
       bit     match;
 
@@ -416,6 +419,14 @@ package brv_model_pkg;
       // held bytes at allocation
       behind = start < stream.low_before(item.accept_cycle + 1);
 
+      // A capture held at allocation but more than HOLD_REACH bytes behind W
+      // can be overwritten by the beats decided before its slot's hold acts,
+      // unless the stream closed a band before the candidate.
+      accept_write = stream.written_before(item.accept_cycle + 1);
+      edge_band    = !behind && accept_write - start > HOLD_REACH &&
+                     !(stream.closed_before(item.accept_cycle + 1) &&
+                       stream.close_cycle + TAKE_BAND <= item.accept_cycle);
+
       // The order of the capture and payload checks is not fixed, so a capture
       // behind the window may fail while the slot still waits for its payload.
       if (ready < 0) begin
@@ -444,6 +455,16 @@ package brv_model_pkg;
 
       if (past_end || behind) begin
         explore(item, stream, pos, alternative + 1, 1'b1, compares, verdict_cycle, list);
+        return;
+      end
+
+      // Inside the band the alternative may fail, or compare against whatever
+      // the region held by then.
+      if (edge_band) begin
+        explore(item, stream, pos, alternative + 1, 1'b1, compares, verdict_cycle, list);
+        add_outcome(list, STATUS_MATCH, alternative, compares + (length + 15) / 16);
+        explore(item, stream, pos, alternative + 1, failed, compares + (length + 15) / 16, verdict_cycle,
+                list);
         return;
       end
 

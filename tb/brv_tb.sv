@@ -1943,6 +1943,8 @@ module brv_tb;
     first_beat_sweep_reading(1);
     end_case("first-beat sweep behind reads");
     first_beat_sweep_free();
+    end_case("first-beat sweep on free regions");
+    burst_backlog(4);
   endtask
 
   // ==========================================================================
@@ -2320,6 +2322,115 @@ module brv_tb;
       wait_drain(400, $sformatf("first-beat sweep on a free region, delay %0d", delay));
     end
     report_sweep("first-beat sweep on free regions", 1200);
+  endtask
+
+  // ==========================================================================
+  // Burst into a deep backlog
+  // ==========================================================================
+
+  localparam int BACKLOG_SLOTS      = 32;
+  localparam int BACKLOG_BEATS      = 256;
+  localparam int BACKLOG_READS      = 11;
+  // A held beat waits only for the reads of the slots ahead of the one that
+  // holds it. Each read is given two cycles, for the capture-table resume
+  // and the cancelled read after a mismatch, plus 64 cycles of pipeline.
+  localparam int BACKLOG_GAP_LIMIT  = BACKLOG_SLOTS * BACKLOG_READS * 2 + 64;
+
+  // Alternatives 0 to 2 mismatch in their first chunk and alternative 3
+  // matches over 8 chunks, with a capture 1,100 to 1,900 bytes behind W.
+  function automatic logic [63:0] backlog_record(int sid, int written);
+    int pos;
+    int gap;
+    int length[4];
+
+    pos = written - random_range(1000, 1500);
+    gap = random_range(100, 255);
+    for (int k = 0; k < 3; k++) begin
+      do begin
+        length[k] = random_range(17, 48);
+      end while ((gap + length[k]) % 16 == 0);
+    end
+    length[3] = 128 - (gap + 128) % 16;
+    return make_record(sid, pos, gap, length[0], length[1], length[2], length[3]);
+  endfunction
+
+  // One stream bursts a beat a cycle into one engine while every slot there
+  // holds a candidate. Each capture is held at allocation and must match,
+  // and the payload port may only slow down.
+  task automatic burst_backlog(int engine);
+    int     sid;
+    longint first_beat;
+    longint last_beat;
+    longint longest_gap;
+    longint seen;
+    int     most_pending;
+    int     candidates;
+    int     matched;
+    int     first_result;
+
+    sid = sid_on_engine(engine, 11);
+    content_clear(sid);
+    content_run(sid, 2048 + 16 * BACKLOG_BEATS, 16);
+    queue_bytes(sid, 2048, 1'b1, 1'b0);
+    wait_drain(800, "backlog stream");
+    wait_cycles(20);
+
+    first_result = model.results.size();
+    candidates   = 0;
+    most_pending = 0;
+    longest_gap  = 0;
+    first_beat   = -1;
+    last_beat    = -1;
+    seen         = pay_accepted;
+    queue_bytes(sid, 16 * BACKLOG_BEATS, 1'b0, 1'b0);
+    while (pay_queue.size() > 0 || pay_valid) begin
+      @(posedge clk);
+      #(0.1);
+      if (pay_accepted != seen) begin
+        if (first_beat < 0) begin
+          first_beat = beat_edge;
+        end
+        seen      = pay_accepted;
+        last_beat = beat_edge;
+      end
+      if (first_beat >= 0 && edge_count - last_beat > longest_gap) begin
+        longest_gap = edge_count - last_beat;
+      end
+      if (longest_gap > BACKLOG_GAP_LIMIT) begin
+        fail($sformatf("burst backlog: no beat accepted for %0d cycles, above %0d", longest_gap,
+                       BACKLOG_GAP_LIMIT));
+        break;
+      end
+
+      // A candidate is queued only after the edge has set cand_ready high, so
+      // it is taken at the next edge against the W it was made from.
+      if (cand_queue.size() == 0 && cand_ready === 1'b1) begin
+        queue_candidate(backlog_record(sid, model.stream_written(sid)), STATUS_MATCH, 3, 1300);
+        candidates++;
+      end
+      if (model.pending() > most_pending) begin
+        most_pending = model.pending();
+      end
+    end
+    wait_drain(BACKLOG_SLOTS * BACKLOG_READS * 8 + 2000, "burst backlog");
+    queue_bytes(sid, 0, 1'b0, 1'b1);
+    wait_drain(200, "burst backlog close");
+
+    matched = 0;
+    for (int i = first_result; i < model.results.size(); i++) begin
+      if (model.results[i].tag == 1300 && model.results[i].status == STATUS_MATCH) begin
+        matched++;
+      end
+    end
+    $display("burst backlog: %0d beats in %0d cycles, longest gap %0d cycles, %0d candidates, %0d matched, at most %0d pending",
+             BACKLOG_BEATS, last_beat - first_beat, longest_gap, candidates, matched, most_pending);
+    if (most_pending < BACKLOG_SLOTS) begin
+      fail($sformatf("burst backlog: at most %0d candidates pending, the backlog never filled %0d slots",
+                     most_pending, BACKLOG_SLOTS));
+    end
+    if (matched != candidates) begin
+      fail($sformatf("burst backlog: %0d of %0d held captures matched", matched, candidates));
+    end
   endtask
 
   // ==========================================================================
