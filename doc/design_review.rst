@@ -225,7 +225,49 @@ its severity, the fix and the test or run that covers it.
      - ``+test=streams``, wrap phase: captures at offsets 8 and 23 give
        WINDOW and one at 24 matches.
 
-3. Not reached
+3. Surviving mutants
+====================
+
+Two mutants of the top's mutant draw survive every bench run. Each was
+applied to a copy of the RTL in the one engine that the draw names and run
+against the bench. The answers are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Mutant
+     - Effect
+     - Answer
+   * - ``eng_ingress.sv`` line 59, the condition stuck at 1 for index 0
+       and other 1 in the victim choice of ``u_eng_2``
+     - ``oldest`` never marks region 0
+     - Equivalent at the ports. The recency matrix ``older`` is a strict
+       order from reset on, because each touch makes one region the newest,
+       so a set of regions that is not empty has exactly one oldest member.
+       When that member is not region 0, its bit is 0 without the mutant.
+       When it is region 0, the mutated set is empty and ``first_index``
+       returns 0, which names region 0 again. The victim is therefore the
+       same in every reachable state. The same condition stuck at 1 for
+       every index takes region 0 in place of any other victim, and
+       ``+test=streams`` fails on it in the eviction order of engine 2.
+   * - ``eng_sched.sv`` line 271, ``active_first`` stuck at 1 in
+       ``u_eng_5``
+     - the window check of an alternative's first chunk is repeated at
+       every later chunk
+     - Not told apart by any specified outcome. The repeated check can
+       differ from the first only when the capture has fallen behind
+       ``W - HELD`` since the first pick, because the payload check covers
+       the whole length and ``W`` only grows while the slot lives. With the
+       beat hold of R13, a capture held at allocation and at most 1,984
+       bytes behind ``W`` stays held until the slot's last read, so every
+       repeated check passes. A capture further behind has a free outcome
+       (section 2.5), and the mutant only picks one of the allowed outcomes.
+       Before the hold, the mutant gave WINDOW where the design compared
+       overwritten bytes, which was also free. The mutant is left as a
+       survivor.
+
+4. Not reached
 ==============
 
 The review did not reach hold at the fast corner or clock skew across the
