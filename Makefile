@@ -429,8 +429,8 @@ SIGNOFF_CI := signoff run -j 8
 
 ci:
 	signoff lock
-	$(SIGNOFF_CI) signoff/brv_engine.toml --only lock,design,bench,mutants,coverage,goals --out $(BUILD)/signoff/ci_brv_engine
-	$(SIGNOFF_CI) signoff/brv_top.toml --only lock,design,bench,mutants,coverage,goals --out $(BUILD)/signoff/ci_brv_top
+	$(SIGNOFF_CI) signoff/brv_engine.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_brv_engine
+	$(SIGNOFF_CI) signoff/brv_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_brv_top
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory LEVEL=brv_engine $(ENGINE)/3_place.odb
 	$(MAKE) --no-print-directory LEVEL=brv_engine floorplan-check

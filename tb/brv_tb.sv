@@ -2382,6 +2382,21 @@ module brv_tb;
     first_beat   = -1;
     last_beat    = -1;
     seen         = pay_accepted;
+
+    // The backlog is filled before the burst, because a candidate is not
+    // passed ahead of beats that were accepted before it.
+    for (int cycle = 0; cycle < 2000 && model.pending() < BACKLOG_SLOTS; cycle++) begin
+      @(posedge clk);
+      #(0.1);
+      if (cand_queue.size() == 0 && cand_ready === 1'b1) begin
+        queue_candidate(backlog_record(sid, model.stream_written(sid)), STATUS_MATCH, 3, 1300);
+        candidates++;
+      end
+      if (model.pending() > most_pending) begin
+        most_pending = model.pending();
+      end
+    end
+
     queue_bytes(sid, 16 * BACKLOG_BEATS, 1'b0, 1'b0);
     while (pay_queue.size() > 0 || pay_valid) begin
       @(posedge clk);
