@@ -185,7 +185,8 @@ number of cuts. Followpin rails are M1 and M2 in parallel.
 The top is modelled as sign-off solves it. Sign-off sees an engine through
 its LEF, whose supply pins are twenty M6 straps for each rail across the
 whole engine, and it joins the engine's whole current to one node tied to
-the middle of every pin of the rail (88.18 um from the engine's origin). The
+the middle of every pin of the rail (88.18 um from the engine's origin in
+run 009, 91.42 um in the wider engine of run 010). The
 current therefore runs along each pin to the nearest M7 straps and then
 sideways through M8 to the bumps. Spreading the engines' load over their
 area, as this note did until run 009, predicted 1.16% where sign-off read
@@ -224,8 +225,8 @@ core    M6     horizontal  0.288  5.760   1.280   7.60    10.0     15.6      76 
 spine   M5     vertical    0.120  10.560  2.592   40.76   2.3      4.5       210          yes
 spine   M6     horizontal  0.288  11.520  2.560   15.21   5.0      7.8       166          yes
 top     M7     vertical    0.544  10.240  2.560   7.55    10.6     14.4      137          yes
-engine  M7     vertical    0.544  1.280   1.152   0.94    85.0     100.0     0            yes
-top     M8     horizontal  2.000  6.000   5.000   1.20    66.7     100.0     0            yes
+engine  M7     vertical    0.544  1.280   0.512   0.94    85.0     100.0     0            yes
+top     M8     horizontal  2.000  6.000   0.500   1.20    66.7     100.0     0            yes
 top     M9     vertical    1.400  4.800   4.000   1.37    58.3     100.0     0            yes
 ======  =====  ==========  =====  ======  ======  ======  =======  ========  ===========  ========
 
@@ -461,8 +462,8 @@ sram    M5     0.120  0.072    2.160   0.528   POWER
 spine   M5     0.120  0.072    10.560  2.592   POWER
 spine   M6     0.288  0.096    11.520  2.560   POWER
 top     M7     0.544  0.160    10.240  2.560   POWER
-engine  M7     0.544  0.096    1.280   1.152   POWER
-top     M8     2.000  1.000    6.000   5.000   POWER
+engine  M7     0.544  0.096    1.280   0.512   POWER
+top     M8     2.000  1.000    6.000   0.500   POWER
 top     M9     1.400  1.000    4.800   4.000   POWER
 ======  =====  =====  =======  ======  ======  ==========
 
