@@ -184,9 +184,10 @@ its severity, the fix and the test or run that covers it.
        ``W`` is registered. A slot that waits for bytes never holds a beat, so
        the wait is bounded, and only a capture more than 1,984 bytes behind
        ``W`` at allocation is free (section 2.5).
-     - ``+test=streams``, burst phase: 192 beats with a candidate accepted at
-       offset 1,040 that must match. It passes without a backlog, so it does
-       not show the hold.
+     - ``+test=streams``, burst-into-backlog phase: one stream bursts 256
+       beats into engine 4 behind a backlog of every slot with four
+       alternatives, every held capture must match, and the payload port
+       must accept a beat at least every 768 cycles.
    * - R14
      - A first beat waits in the engine for its region while a candidate of
        the same stream arrives on the candidate port. The candidate is
@@ -310,6 +311,22 @@ against the bench. The answers are given in the following table.
        Before the hold, the mutant gave WINDOW where the design compared
        overwritten bytes, which was also free. The mutant is left as a
        survivor.
+
+The mutant draws of the RTL with both review fixes (sign-off mutants at
+commit ``5097c1c``) leave further survivors. They pass the bars (engine 25
+of 31 caught in the main draw with one hung and one equivalent, top 26
+of 30), but none has been analysed
+yet, and each needs a better test or a written answer:
+
+* ``eng_slots.sv`` line 484, ``region_hold[3]`` stuck at 0 (engine draw)
+* ``eng_slots.sv`` line 439, ``slot_holds[11]`` inverted in ``u_eng_2`` (top draw)
+* ``eng_order.sv`` line 44, ``ahead[11]`` inverted in ``u_eng_2`` (top draw)
+* ``eng_order.sv`` line 50, a constant bit inverted in ``ahead_next``
+  (engine control draw)
+* ``eng_slots.sv`` line 321, ``cm_valid`` stuck at 1 for slot 27 of
+  ``u_eng_7`` (top draw)
+* ``eng_sched.sv`` line 477, the reset of ``active`` stuck at 1 (engine
+  control draw)
 
 4. Not reached
 ==============
