@@ -136,3 +136,92 @@ itself is the candidate's stream hash and the credit update, which the
 port order of R14 lengthened. The tree's depth, not the path, is the cause
 to fix: a faster trunk to the far engines (wider wire, fewer repeaters)
 would let the top's own flops run about 150 ps earlier.
+
+Sign-off on the routed databases
+================================
+
+Both levels were signed off from a checkout of commit ``3f6d87b`` on final
+databases made from ``6_eco.odb`` (final stage and GDS), the top with the
+engine views written from that engine. The engine's run
+(``signoff run -j 4 signoff/brv_engine.toml``) and the top's run of every
+check but bench, coverage, mutants, gatesim and drc (``-j 5 --only``) gave
+the following results. The CI groups (bench, coverage, mutants) passed on
+both levels at commit ``5097c1c``.
+
+===========  ==================================  ==================================
+Check        Engine                              Top
+===========  ==================================  ==================================
+slack        setup +37.4 ps, hold +4.7 ps        setup -43.5 ps at SS (27
+                                                 endpoints, ``cand_data[59]`` to
+                                                 the candidate credit counters),
+                                                 hold -6.4 ps at FF (8, engine
+                                                 ``vrd_data`` to merge queues)
+electrical   pass                                1 pin at 0.328 ns against 0.32
+                                                 (``wire6195/A``); the
+                                                 ``scan_mode`` net and the port
+                                                 buffers pass
+clocks       pass, every clock pin within 60 ps  not finished when recorded
+ir           VDD 0.41%, VSS 0.39% (0.8%)         not finished when recorded
+parasitics   pass                                32 of 17,462 nets without
+                                                 parasitics, ``scan_out[*]``
+                                                 among them
+macros       pass                                the engine LEF of the clock-tree
+                                                 stage differs from the routed
+                                                 engine's in obstruction layers
+routing      pass                                the rules check of one tile
+                                                 ended with openroad exiting
+                                                 on signal 9, so it is not
+                                                 judged
+drc, lvs     pass (drc on 50 of 247 windows)     lvs pass, drc not run
+gatesim      24 of 24 pass                       not run
+passed       size, structure, design, equiv,     size, structure, design, equiv,
+             rtl, crossings, placement, grid,    rtl, crossings, placement,
+             macros, power, corners, sdc,        corners, sdc, grid, lvs
+             constrained, exceptions
+===========  ==================================  ==================================
+
+The engine's own figures on its final database with the sign-off SPEF
+(``make figures``) are skew at registers 98.4 ps (at most 111.1 ps), flops
+from 199.3 to 236.5 ps, clock gates from 138.1 to 153.4 ps, utilization
+53.8% and SLVT 3.46%.
+
+Flat timing
+===========
+
+Flat timing of the two sign-off netlists with both SPEFs, six sessions
+side by side (``flow/flat_timing.tcl``), gave the following slack in ps.
+
+=====  ======  =============  ============  =============  ============
+Mode   Corner  Setup WNS      Failing       Hold WNS       Failing
+=====  ======  =============  ============  =============  ============
+func   SS      -84.7          53            +18.3          0
+func   FF      +183.3         0             -15.5          26
+bist   SS      -54.0          47            +18.3          0
+bist   FF      +183.3         0             -15.5          26
+shift  SS      +558.3         0             +5.1           0
+shift  FF      +731.8         0             -15.5          34
+=====  ======  =============  ============  =============  ============
+
+Paths inside the engines give setup +37.4 ps and hold +28.9 ps flat in
+func at SS, as in the engine alone. The setup misses run from the top's
+candidate port registers into the far engines' slot tracker
+(``u_steer.u_cand_port.out_data[60]_reg`` to
+``u_eng_3/u_slots.region_held_reg``, -84.7 ps), and the hold misses from
+``u_eng_6``'s verdict registers into the merge queues (-15.5 ps), the same
+paths that the top's own sign-off reads at -43.5 and -6.4 ps. Flat timing
+is worse by about 40 and 9 ps because the top's tree was balanced to the
+clock-tree views of the engine, whose insertion was about 14 ps longer
+than the routed engine's (229.8 against 216.0 ps at SS,
+``max_clock_tree_path``), and the far engines lie at the ends of the top's
+700 ps tree. The run-009 misses (-56.0 ps and -47.0 ps) came from the
+engine's root buffer behind a slow edge. The top now places a clock buffer
+beside every engine pin, but the edge it delivers was not reported by the
+time of this record, since the top's clocks check had not finished.
+
+Not done in this run
+====================
+
+The repair stage's route pass on either level, final reports and views of
+the final databases, the top's drc, gatesim and full sign-off, the scan
+shift and four-state simulations on the new netlists, the hand-off views
+of run 010, and the release.

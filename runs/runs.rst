@@ -31,4 +31,7 @@ Run   Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC       SLO
 008   top    sign-off    +41.1     0         -8.3       0          0         32     n/a          008 (run 007 flow, routed views)
 008   top    routed      +28.7     0         -8.2 shift 0          0         32     n/a          008
 009   top    sign-off    +20.5     0         -7.7 shift 0          0         32     2,322        009
+010   eng    clock tree  +1.3      0         +6.0 FF    n/a        n/a       32     5,191        010
+010   eng    sign-off    +37.4     0         +4.7 shift 0          0         32     5,313        010 (before repair stage)
+010   top    sign-off    -43.5     -658      -6.4 FF    0          0         32     n/a          010 (before repair stage)
 ====  =====  ==========  ========  ========  =========  =========  ========  =====  ===========  ================
