@@ -31,7 +31,10 @@ if {$port_buffers} {
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     if {[llength $loads] == 0} continue
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer_[$bterm getName]
+    # Bus ports give bracketed names, which the extracted SPEF and the
+    # layout then spell differently, so the brackets are left out.
+    set name port_buffer_[string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name $name -net_name ${name}_net
     puts "insert_buffer: [$bterm getName]"
   }
 }
