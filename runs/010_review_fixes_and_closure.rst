@@ -160,8 +160,11 @@ electrical   pass                                1 pin at 0.328 ns against 0.32
                                                  (``wire6195/A``); the
                                                  ``scan_mode`` net and the port
                                                  buffers pass
-clocks       pass, every clock pin within 60 ps  not finished when recorded
-ir           VDD 0.41%, VSS 0.39% (0.8%)         not finished when recorded
+clocks       pass, every clock pin within 60 ps  pass, every clock pin within 60 ps
+ir           VDD 0.41%, VSS 0.39% (0.8%)         not run: the parasitics name
+                                                 ``port_buffer_scan_out\[3\]360``,
+                                                 which sign-off could not find
+                                                 in the layout (power as well)
 parasitics   pass                                32 of 17,462 nets without
                                                  parasitics, ``scan_out[*]``
                                                  among them
@@ -215,13 +218,14 @@ than the routed engine's (229.8 against 216.0 ps at SS,
 ``max_clock_tree_path``), and the far engines lie at the ends of the top's
 700 ps tree. The run-009 misses (-56.0 ps and -47.0 ps) came from the
 engine's root buffer behind a slow edge. The top now places a clock buffer
-beside every engine pin, but the edge it delivers was not reported by the
-time of this record, since the top's clocks check had not finished.
+beside every engine pin, and the top's clocks check finds every clock pin
+within 60 ps at TT.
 
 Not done in this run
 ====================
 
 The repair stage's route pass on either level, final reports and views of
-the final databases, the top's drc, gatesim and full sign-off, the scan
-shift and four-state simulations on the new netlists, the hand-off views
-of run 010, and the release.
+the final databases, the top's drc, gatesim, power and IR, the scan shift
+and four-state simulations on the new netlists, the hand-off views of run
+010, and the release. The port buffers of bus ports are now named without
+brackets, which the next top run must confirm in sign-off's power and IR.

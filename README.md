@@ -72,7 +72,7 @@ tree by macro region with skew within 10% of the period and every clock
 pin within 60 ps (R20), the engine's views with the delivered clock edge
 and their extraction read back (R19), the top's clock buffers beside the
 engine pins with the engines' flops balanced to the top's within 9 ps at
-the clock tree, the top's port buffers and the `scan_mode` tree, the
+the clock tree and every clock pin of both levels within 60 ps, the top's port buffers and the `scan_mode` tree, the
 top's grid derived from measured maps with its model matching sign-off
 within 4% (R18, grid note), the routed repair stage as a flow stage, the
 hand-off stage with its read-back checks (`make handoff`), the integration
@@ -87,15 +87,19 @@ Open:
   and the derates on that depth take about 140 ps from the input budget.
   A faster trunk to the far engines is the next fix.
 * The top of run 010 was built on the engine views of the clock-tree stage
-  to start early; its sign-off reports the LEF difference, and 32 scan-port
-  nets without parasitics, whose cause is not yet read.
+  to start early, and its sign-off reports the LEF difference. Its port
+  buffers on the bus ports `scan_out[*]` had bracketed net names that
+  sign-off could not match between parasitics and layout, so 32 nets have
+  no parasitics and the top's power and IR did not run; the names are
+  fixed in the flow but not yet rebuilt.
 * The routed repair stage's route pass (a full reroute for one resized cell
   of the engine) did not fit run 010, so the sign-off figures come from the
   routed databases before that stage, and neither level has a full
   sign-off run of its final database.
-* The top's IR drop with the R18 grid on the rebuilt top, the top's clock
-  slew, drc of the top and flat timing of run 010 (see runs/010 for what
-  finished), and the hand-off views of run 010 (the manifest holds run 008).
+* The top's IR drop with the R18 grid on the rebuilt top (1.39% and 1.42%
+  on the routed top of run 008, grid note), drc and gatesim of the top,
+  flat timing (setup -84.7 ps at SS, hold -15.5 ps at FF, run 010), and the
+  hand-off views of run 010 (the manifest holds run 008).
 * Surviving mutants of the new logic (design review, section 3), and the
   candidate accepted before a region-taking beat, which keeps its band of
   free outcomes (decided or EVICTED), as the specification states.
