@@ -27,7 +27,7 @@ not fit the run, so the run-010 sign-off figures come from final databases
 made from the routed databases before that stage. The engine's sign-off on
 that database passes slack, electrical, clocks (slew within 60 ps now),
 LVS, equivalence and the rest that had finished when this was written
-(runs/010). The top misses setup by 57.4 ps at candidate port inputs,
+(runs/010). The top misses setup by 43.5 ps at candidate port inputs (sign-off),
 because its clock tree is 700 ps deep. Every miss is listed in
 `signoff/pending` and below. Figures come from run 010 (RTL `f7d28e3`, engine flow `b99c91c` through
 the clock tree and `9a1a3a6` from global routing on, top flow `806855a`
