@@ -50,6 +50,11 @@ module top_steer_port #(
   logic [ENGINES-1:0]      has_credit;
   logic [ENGINES-1:0]      credit_home;
   logic [ENGINES-1:0]      spend;
+  logic [ENGINES-1:0]      head_spend;
+  logic [ENGINES-1:0]      input_open;
+  logic [ENGINES-1:0]      input_spend;
+  logic [ENGINES-1:0][2:0] credit_kept;
+  logic [ENGINES-1:0][2:0] credit_spent;
   logic                    head_launch;
   logic                    input_launch;
   logic [1:0]              count_after_pop;
@@ -91,8 +96,14 @@ module top_steer_port #(
   assign head_launch  = (held_count != 2'd0) & has_credit[held_engine[0]] & head_free;
   assign input_launch = (held_count == 2'd0) & accept & has_credit[in_engine] & input_free;
 
+  // The west inputs have 400 ps of their period left at the pins, so the
+  // hash and the handshakes reach each engine's spend through its own
+  // compare and one gate; every other term comes from registers.
   for (genvar e = 0; e < ENGINES; e++) begin : g_spend
-    assign spend[e] = (head_launch & (held_engine[0] == 3'(e))) | (input_launch & (in_engine == 3'(e)));
+    assign head_spend[e]  = head_launch & (held_engine[0] == 3'(e));
+    assign input_open[e]  = (held_count == 2'd0) & has_credit[e];
+    assign input_spend[e] = accept & input_free & input_open[e] & (in_engine == 3'(e));
+    assign spend[e]       = head_spend[e] | input_spend[e];
   end
 
   assign next_valid = (held_count != 2'd0) | accept;
@@ -205,7 +216,13 @@ module top_steer_port #(
   // ----------------------------------------------------------------------------
 
   // Counters start at zero and fill from the credits each engine returns
-  // after its own reset.
+  // after its own reset. Both next values come from registers, and the
+  // spend, which depends on the pins, only selects between them.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_credit_next
+    assign credit_kept[e]  = credit[e] + {2'b00, credit_return[e]};
+    assign credit_spent[e] = credit[e] + {2'b00, credit_return[e]} - 3'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= '0;
@@ -215,7 +232,7 @@ module top_steer_port #(
     end else begin
       credit_return <= out_credit;
       for (int e = 0; e < ENGINES; e++) begin
-        credit[e] <= credit[e] + {2'b00, credit_return[e]} - {2'b00, spend[e]};
+        credit[e] <= spend[e] ? credit_spent[e] : credit_kept[e];
       end
     end
   end
