@@ -330,7 +330,7 @@ abstract: $(ENGINE)/views/brv_engine.lef $(foreach corner,$(CORNERS),$(ENGINE)/v
 ABSTRACT_STAGE ?= 6_final
 
 $(ENGINE)/abstract.key: $(ENGINE)/$(ABSTRACT_STAGE).odb FORCE
-	$(call stamp,$(ENGINE)/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/load.tcl flow/platform.tcl flow/brv_engine.settings.tcl \
+	$(call stamp,$(ENGINE)/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/view_limits.tcl flow/load.tcl flow/platform.tcl flow/brv_engine.settings.tcl \
 	  constraints/brv_engine.func.sdc constraints/brv_engine.ports.sdc)
 
 $(ENGINE)/views/brv_engine_%.lib: $(ENGINE)/abstract.key

@@ -38,6 +38,8 @@ if {$routed} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+source $::env(FLOW_DIR)/view_limits.tcl
+limit_view_inputs $views/${design}_$corner.lib {clk}
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

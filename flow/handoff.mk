@@ -42,7 +42,7 @@ handoff-level: $(HANDOFF_VIEWS)
 
 # The final database is read as it stands, so that the hand-off never
 # starts the flow again.
-HANDOFF_INPUTS := $(OUT)/6_final.odb $(HANDOFF_DEPS) flow/handoff.tcl $(SETTINGS) $(SDC)
+HANDOFF_INPUTS := $(OUT)/6_final.odb $(HANDOFF_DEPS) flow/handoff.tcl flow/view_limits.tcl $(SETTINGS) $(SDC)
 
 $(HANDOFF_OUT)/handoff.key: FORCE
 	@for file in $(HANDOFF_INPUTS); do \

@@ -100,6 +100,16 @@ sta::set_recovery_removal_checks_enabled 1
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
+# Inputs other than the clocks carry the slew that the model assumes.
+source $::env(FLOW_DIR)/view_limits.tcl
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+limit_view_inputs $view_dir/${design}_$corner.lib $clock_ports
+
 if {$corner ne "SS"} {
   exit
 }
