@@ -118,6 +118,9 @@ set delayed_branches {tck tck_regs}
 
 # Ports held by case analysis that repair still sizes for
 set repair_free_ports {scan_mode}
+# Hold margin of the routed repair (ps): engine outputs to the merge queues
+# read 9 ps worse in flat timing than through the engine's views
+set fix_hold_margin 16
 # Each data port gets a buffer of its own before placement
 set port_buffers    1
 set place_density   0.55

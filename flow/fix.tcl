@@ -18,6 +18,13 @@ set routing [expr {$::env(PASS) eq "route"}]
 set corners [expr {$routing ? {SS} : {SS FF}}]
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
+
+# Hold margin of the routed repair. A level's settings may raise it: the
+# top reads its engines through views, whose hold at FF read 9 ps better
+# than flat timing of the routed netlists.
+if {![info exists fix_hold_margin]} {
+  set fix_hold_margin 4
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -45,7 +52,7 @@ if {!$routing} {
   # Unchanged cells are locked so that only new and resized cells move.
   repair_design_free
   set_port_buffers_touchable 1
-  repair_timing -hold -hold_margin 4
+  repair_timing -hold -hold_margin $fix_hold_margin
   set_port_buffers_touchable 0
 
   set changed 0
