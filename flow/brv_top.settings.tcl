@@ -121,6 +121,9 @@ set repair_free_ports {scan_mode}
 # Hold margin of the routed repair (ps): engine outputs to the merge queues
 # read 9 ps worse in flat timing than through the engine's views
 set fix_hold_margin 16
+# Setup margin of the routed repair's func pass (ps). Spine paths to the far
+# engines read about 30 ps short at global route.
+set fix_setup_margin 10
 # Each data port gets a buffer of its own before placement
 set port_buffers    1
 set place_density   0.55

@@ -25,6 +25,13 @@ source $::env(FLOW_DIR)/load.tcl
 if {![info exists fix_hold_margin]} {
   set fix_hold_margin 4
 }
+
+# A level may also repair setup in its func pass, on the extracted wires.
+# The route pass routes every net again in any case, so sizing and new
+# buffers cost no more routing than hold buffers.
+if {![info exists fix_setup_margin]} {
+  set fix_setup_margin ""
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -52,6 +59,9 @@ if {!$routing} {
   # Unchanged cells are locked so that only new and resized cells move.
   repair_design_free
   set_port_buffers_touchable 1
+  if {$fix_setup_margin ne "" && $::env(PASS) eq "func"} {
+    repair_timing -setup -setup_margin $fix_setup_margin
+  }
   repair_timing -hold -hold_margin $fix_hold_margin
   set_port_buffers_touchable 0
 
