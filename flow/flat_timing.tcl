@@ -290,6 +290,61 @@ foreach side {max min} check {setup hold} {
 }
 
 # ---------------------------------------------------------------------------
+# Skew
+# ---------------------------------------------------------------------------
+
+# Register sinks of both levels, flops and clock gates, by clock, as each
+# level counts them alone. Each clock's spread of arrivals is held to a
+# tenth of its period. The spans of flops and gates are given apart, since
+# a gate stands ahead of its SRAM's clock by its own delay.
+set max_skew_pct [expr {[info exists ::env(FLAT_MAX_SKEW_PCT)] ? $::env(FLAT_MAX_SKEW_PCT) : 10}]
+set skew_failed 0
+set sinks [dict create]
+set gate_pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  lappend gate_pins [get_pins [get_full_name $cell]/CLK]
+}
+foreach kind {flop gate} pins [list [all_registers -clock_pins] $gate_pins] {
+  foreach pin $pins {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "no arrival at [get_full_name $pin]"
+    }
+    dict lappend sinks [get_name [lindex $clocks 0]] [list $kind $arrival]
+  }
+}
+if {![dict size $sinks]} {
+  error "no register clock pin is reached by a clock"
+}
+proc span_text {values} {
+  if {![llength $values]} {
+    return "none"
+  }
+  return [format "%d from %.1f to %.1f ps" [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+lappend lines "skew at registers (flops and clock gates), both levels"
+dict for {clock entries} $sinks {
+  set flops {}
+  set gates {}
+  foreach entry $entries {
+    lassign $entry kind arrival
+    lappend [expr {$kind eq "flop" ? "flops" : "gates"}] $arrival
+  }
+  set arrivals [concat $flops $gates]
+  set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  set limit [expr {[get_property [get_clocks $clock] period] * $max_skew_pct / 100.0}]
+  set met [expr {$skew <= $limit}]
+  lappend lines [format "  %-6s skew %6.1f ps, limit %6.1f ps, %s" $clock $skew $limit [expr {$met ? "met" : "MISSED"}]]
+  lappend lines "         flops [span_text $flops]"
+  lappend lines "         clock gates [span_text $gates]"
+  if {!$met} {
+    set skew_failed 1
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Against each level's own timing
 # ---------------------------------------------------------------------------
 
@@ -367,7 +422,7 @@ foreach level {top engine} source [list $hier_report $engine_report] \
   }
 }
 
-if {$setup_wns < 0 || $hold_wns < 0} {
+if {$setup_wns < 0 || $hold_wns < 0 || $skew_failed} {
   set failed 1
 }
 set seconds [expr {[clock seconds] - $start_time}]
