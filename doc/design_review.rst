@@ -269,6 +269,31 @@ its severity, the fix and the test or run that covers it.
        their taps. Skew stays within 10% of the period at each level and
        flat.
      - the project's skew and insertion report, sign-off clock slew
+   * - R21
+     - Flat timing misses setup by 85 ps on a candidate bit that reaches
+       engines 2, 3, 6 and 7 through one 68 fF net with 653 ps of slew,
+       while the top's sign-off passes it. The engine's timing views give
+       their inputs no slew limit and characterize every input check at one
+       edge, so neither the top's repair nor its sign-off sees the slew or
+       the delay it adds inside the engine. 1,331 engine input pins of the
+       routed top of run 010 see more than 80 ps, up to 1.13 ns.
+     - serious
+     - Every input of a timing view but the clocks carries an 80 ps
+       ``max_transition`` (the edge of the BUFx4 that the views assume), so
+       the top's repair buffers the spine to it and its sign-off judges it.
+     - sign-off electrical of the top, flat timing at SS and FF
+   * - R22
+     - A candidate launched from the pins in the cycle it is accepted
+       passes 17 gates (hash, credit lookup, spend decode, the counter's
+       adder) from ``cand_data`` to the credit counters, where the 400 ps
+       input budget and the uncertainty leave at most 681 ps. Run
+       010 missed setup there by 43.5 ps (27 endpoints).
+     - moderate
+     - Each engine's spend takes the pin terms through its own compare and
+       one gate, and both next counter values come from registers. The
+       steering port is proved equivalent to the earlier one by Yosys
+       (``equiv_simple`` and ``equiv_induct`` at both parameter sets).
+     - sign-off setup of the top in func and bist
 
 3. Surviving mutants
 ====================

@@ -69,6 +69,8 @@ Item                        Condition
 modes                       ``scan_mode``, ``scan_en`` and the BIST select are free,
                             so one model per corner serves func, bist and shift
 clock ports                 no driving cell, an edge of 25 ps set at every clock port
+other inputs                driven by a BUFx4; each carries a ``max_transition`` of
+                            80 ps, which the placing level must hold
 clock trees                 propagated, from the routed database
 resets                      recovery and removal checked, so the resets keep their arcs
 SRAM macros                 typical view at every corner, with twice the derate
@@ -79,7 +81,14 @@ parasitics                  extracted from the routed database and read back
 A driving cell on a clock port would be counted into every arc of a model,
 and the arcs of these models depend on the output load alone. An edge at a
 clock pin that is slower than 25 ps therefore adds delay that the models do
-not show (section 4.2).
+not show (section 4.2). The checks at the other inputs are characterized at
+the edge of a BUFx4 and do not follow the input slew either, so every input
+but the clocks carries an 80 ps limit in the model. A placing level that
+keeps it keeps the delay inside the block within a few picoseconds of the
+model; one that does not sees neither the limit nor the delay. Without the
+limit, the routed top of run 010 reached 1,331 engine input pins with more
+than 80 ps and up to 1.13 ns, and flat timing read 85 ps worse than the
+top's sign-off on one of those nets.
 
 The kit's extraction rules hold one process corner, so the three SPEF files
 of a level hold the same network. The top's model contains no path inside an
