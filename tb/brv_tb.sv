@@ -1508,6 +1508,104 @@ module brv_tb;
     queue_candidate(make_record(sid, 96, 24, 8), STATUS_MATCH, 0, 702);
     wait_drain(200, "candidates after the run with a waiting slot");
     show_case("BIST with a waiting slot", 700, 702);
+    bist_last_candidates(3);
+  endtask
+
+  // ==========================================================================
+  // BIST request behind the last candidates
+  // ==========================================================================
+
+  // Starts a request at an hclk edge. With a lead above 1, two candidates
+  // are queued to be taken lead - 1 and lead edges after that hclk edge.
+  // Returns the edge of the request and the last edge at which cand_ready
+  // was high.
+  task automatic bist_request_timed(input int lead, input logic [63:0] first, input logic [63:0] second,
+                                    input int tag, output longint request, output longint last_ready);
+    @(posedge hclk);
+    request    = edge_count;
+    last_ready = -1;
+    fork
+      ahb_poke(REG_BIST_CTRL, 32'h1, "BIST_CTRL");
+      begin
+        do begin
+          @(clk_sample);
+          if (lead > 1 && edge_count + 1 == request + lead - 2) begin
+            queue_candidate(first, STATUS_MATCH, 3, tag);
+            queue_candidate(second, STATUS_NOMATCH, 0, tag + 1);
+          end
+          if (cand_ready === 1'b1) begin
+            last_ready = edge_count + 1;
+          end
+        end while (cand_ready === 1'b1 && edge_count - request < 2000);
+      end
+    join
+  endtask
+
+  // The west port takes two candidates in its last two ready cycles before
+  // a request closes it, while every engine is idle. Both are still on the
+  // spine or in the engine queue when the engines first report idle to the
+  // sequencer, so only the steering's empty flag keeps the select low until
+  // they are decided. The first matches in alternative 3 after three early
+  // mismatches, and the second fails all four alternatives in their eighth
+  // chunk, where the payload crosses into the next run.
+  task automatic bist_last_candidates(int engine);
+    int          sid;
+    logic [63:0] first;
+    logic [63:0] second;
+    longint      request;
+    longint      last_ready;
+    longint      lead;
+    longint      taken;
+    int          waited;
+    logic [31:0] status;
+
+    // request latency, from a request that a core reset ends
+    bist_request_timed(0, '0, '0, 0, request, last_ready);
+    lead = last_ready - request;
+    $display("timed request: cand_ready last high %0d edges after the request edge", lead);
+    pulse_core_reset(40.0);
+    recover_core("timed request");
+    wait_cycles(40);
+    if (lead < 3) begin
+      fail($sformatf("timed request: west port closed %0d edges after the request", lead));
+      return;
+    end
+
+    sid = sid_on_engine(engine, 13);
+    content_clear(sid);
+    content_run(sid, 720, 16);
+    content_run(sid, 320, 16);
+    queue_bytes(sid, 1040, 1'b1, 1'b0);
+    wait_drain(800, "stream before the timed request");
+    wait_cycles(40);
+    first  = make_record(sid, 560, 100, 20, 21, 22, 124);
+    second = make_record(sid, 600, 112, 128, 144, 160, 176);
+    ahb_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after the core reset");
+
+    // request against the last two candidates
+    model.drain_cycle = edge_count;
+    taken             = cand_accepted;
+    bist_request_timed(int'(lead), first, second, 900, request, last_ready);
+    wait_cycles(2);
+    if (cand_accepted != taken + 2 || cand_edge != last_ready) begin
+      fail($sformatf("timed request: %0d candidates taken, the last at edge %0d, but the port was last ready at %0d",
+                     cand_accepted - taken, cand_edge, last_ready));
+    end
+    waited = 0;
+    while (model.pending() > 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.pending() > 0) begin
+      fail($sformatf("timed request: %0d verdicts missing 1,000 cycles after the request", model.pending()));
+    end
+    bist_wait_done(1'b0, status);
+    model.drain_cycle = -1;
+    ahb_expect(REG_BIST_STATUS, 32'h2, "BIST_STATUS after the timed request");
+    ahb_expect(REG_BIST_FAIL0, 32'h0, "BIST_FAIL0 after the timed request");
+    ahb_expect(REG_BIST_FAIL1, 32'h0, "BIST_FAIL1 after the timed request");
+    wait_ready(20, "timed request");
+    show_case("timed request", 900, 901);
   endtask
 
   // ==========================================================================
