@@ -2031,6 +2031,8 @@ module brv_tb;
     recover_core("slot sweep");
     wait_cycles(40);
     slot_sweep();
+    stale_compare_sweep();
+    full_queue_beat();
     pulse_core_reset(40.0);
     recover_core("victim sweep");
     wait_cycles(40);
@@ -2605,6 +2607,79 @@ module brv_tb;
       end
       wait_drain(4000, $sformatf("slot sweep shape %s", shapes[n]));
     end
+  endtask
+
+  // The compare stage keeps the slot and result of its last read while no
+  // read follows. In each pass every engine compares one slot to a match,
+  // takes 31 candidates that read nothing, and then gives the same slot a
+  // candidate that mismatches, which must not see the old match. A pass
+  // moves the slot on by one, so 32 passes cover every slot.
+  task automatic stale_compare_sweep();
+    int sids[ENGINES];
+    int absent[ENGINES];
+
+    for (int e = 0; e < ENGINES; e++) begin
+      sids[e]   = sid_on_engine(e, 15);
+      absent[e] = sid_on_engine(e, 16);
+      open_stream(sids[e], 320, 320, 1'b0);
+    end
+    wait_drain(1000, "stale compare streams");
+    wait_cycles(40);
+
+    for (int pass = 0; pass < 32; pass++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        queue_candidate(make_record(sids[e], 200, 16, 16), STATUS_MATCH, 0, 850);
+      end
+      for (int i = 0; i < 31; i++) begin
+        for (int e = 0; e < ENGINES; e++) begin
+          queue_candidate(make_record(absent[e], 40 + i, 0, 4), STATUS_NOTHELD, 0, 851);
+        end
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        queue_candidate(make_record(sids[e], 200, 8, 16), STATUS_NOMATCH, 0, 852);
+      end
+      wait_drain(1000, $sformatf("stale compare pass %0d", pass));
+    end
+  endtask
+
+  // A slot that waits for bytes heads every engine's slots, 31 more fill
+  // them, and four candidates fill the engine queue, the last with no beat
+  // ahead of it. The beat that the waiting slot needs comes later, so it must
+  // leave that candidate's count at zero, or the candidate is held for good
+  // once it heads the queue.
+  task automatic full_queue_beat();
+    int sids[ENGINES];
+    int absent[ENGINES];
+
+    for (int e = 0; e < ENGINES; e++) begin
+      sids[e]   = sid_on_engine(e, 17);
+      absent[e] = sid_on_engine(e, 18);
+      open_stream(sids[e], 320, 100, 1'b0);
+    end
+    wait_drain(1000, "full queue streams");
+    wait_cycles(40);
+
+    for (int e = 0; e < ENGINES; e++) begin
+      queue_candidate(make_record(sids[e], 96, 8, 8), STATUS_MATCH, 0, 860);
+    end
+    for (int i = 0; i < 35; i++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        queue_candidate(make_record(absent[e], 40 + i, 0, 4), STATUS_NOTHELD, 0, 861);
+      end
+    end
+    while (cand_queue.size() > 0 || cand_valid) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    if (model.pending() != 36 * ENGINES) begin
+      fail($sformatf("full queue: %0d verdicts pending before the beat, expected %0d", model.pending(),
+                     36 * ENGINES));
+    end
+
+    for (int e = 0; e < ENGINES; e++) begin
+      queue_bytes(sids[e], 16, 1'b0, 1'b0);
+    end
+    wait_drain(2000, "full queue after the beat");
   endtask
 
   // ==========================================================================
