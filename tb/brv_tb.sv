@@ -1116,6 +1116,10 @@ module brv_tb;
       if (rate < 6.0) begin
         fail($sformatf("sustained: %0.3f compares per cycle, below 6", rate));
       end
+      pulse_core_reset(40.0);
+      recover_core("hold sweep");
+      wait_cycles(40);
+      hold_sweep();
     end else begin
       busiest = 0;
       hit     = 0;
@@ -1132,6 +1136,59 @@ module brv_tb;
       $display("shortfall: the %0d streams hit %0d of 8 engines; engine %0d takes %0.1f%% of the candidates, so it needs %0.2f compares per cycle at one candidate a cycle against its one read a cycle",
                sids.size(), hit, busiest, 100.0 * real'(cand_engine[busiest]) / real'(total),
                real'(cand_engine[busiest]) * real'(offered) / real'(total) / real'(total));
+    end
+  endtask
+
+  // ==========================================================================
+  // Beat hold sweep
+  // ==========================================================================
+
+  // Each round gives every engine three slots that read 18 chunks each, one
+  // slot that reads nothing and one held slot whose capture starts 1,980
+  // bytes behind W, 16 blocks back. Only a held slot keeps the hold from
+  // that distance, because W is past the trigger block. Sixteen beats then
+  // follow on the same stream and must wait until the held slot has read
+  // its capture. Five slots a round cover every slot in 32 rounds, and the
+  // stream of engine e lies in region 3 - e % 4.
+  task automatic hold_sweep();
+    int sids[ENGINES];
+    int absent[ENGINES];
+    int written;
+    int region;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      region = 3 - e % 4;
+      for (int r = 0; r < region; r++) begin
+        open_stream(sid_on_engine(e, 20 + r), 160, 32, 1'b0);
+      end
+      wait_drain(400, "hold sweep region fill");
+      sids[e]   = sid_on_engine(e, 24);
+      absent[e] = sid_on_engine(e, 25);
+      content_clear(sids[e]);
+      content_run(sids[e], 16384, 16);
+      queue_bytes(sids[e], 2064, 1'b1, 1'b0);
+    end
+    wait_drain(4000, "hold sweep streams");
+    wait_cycles(40);
+
+    // W stays 16 bytes past a 128-byte block
+    written = 2064;
+    for (int round = 0; round < 32; round++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int i = 0; i < 3; i++) begin
+          queue_candidate(make_record(sids[e], written - 256 - i, 16, 17, 18, 19, 240), STATUS_MATCH, 3, 870);
+        end
+        queue_candidate(make_record(absent[e], 40, 0, 4), STATUS_NOTHELD, 0, 871);
+        queue_candidate(make_record(sids[e], written - 1724, 16, 240), STATUS_MATCH, 0, 872);
+      end
+      while (cand_queue.size() > 0 || cand_valid) begin
+        @(posedge clk);
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        queue_bytes(sids[e], 256, 1'b0, 1'b0);
+      end
+      written += 256;
+      wait_drain(4000, $sformatf("hold sweep round %0d", round));
     end
   endtask
 
