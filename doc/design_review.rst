@@ -273,9 +273,71 @@ its severity, the fix and the test or run that covers it.
 3. Surviving mutants
 ====================
 
-Two mutants of the top's mutant draw survive every bench run. Each was
-applied to a copy of the RTL in the one engine that the draw names and run
-against the bench. The answers are given in the following table.
+The mutant draws of the top and of the engine left survivors that no bench
+run told apart. The engine draw places its mutants in ``u_eng_0`` of the
+top bench. Each survivor was applied by hand to a copy of the RTL, in the
+one engine instance that the draw names, and the bench was run on that
+copy with its assertions left out, as the mutant check runs it. Every check
+below passes on the unchanged RTL (sign-off bench, 17 of 17).
+
+With these checks the sign-off mutant check of the top draws the same
+mutants and catches 29 of 30 and 19 of 20 in control logic. Its survivors
+are ``slot_holds[11]`` of ``u_eng_2`` (section 3.3) and ``active_first`` of
+``u_eng_5`` (section 3.2). The engine draw was not run again.
+
+3.1 Mutants caught by later checks
+----------------------------------
+
+The following table lists the mutants that the bench now catches, with the
+run and the message that fails on the mutated copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Mutant
+     - Effect
+     - Check
+   * - ``top_steer.sv`` line 123, the candidate port's ``empty`` stuck at
+       1 in ``beat_empty & cand_empty`` (top draw)
+     - The sequencer counts its four quiet cycles while candidates are on
+       the spine or in an engine queue, so the BIST select rises while they
+       are read and the region table is cleared under them.
+     - ``+test=bist``. A request is timed so that the west port takes two
+       candidates in its last two ready cycles while every engine is idle
+       (11 edges after the request's ``hclk`` edge). Both must keep their
+       verdicts and the march must pass. The mutant gives WINDOW for both,
+       against MATCH in alternative 3 and NOMATCH.
+   * - ``eng_order.sv`` line 44, ``ahead[11]`` inverted in ``u_eng_2``
+       (top draw)
+     - The count of the fourth queue entry wraps from 0 to 7 at a beat, so
+       that candidate waits for seven more beats once it heads the queue.
+     - ``+test=streams``. Every engine's slots fill behind a slot that
+       waits for bytes, four candidates fill the engine queue, and the
+       awaited beat follows. The mutant fails with "full queue after the
+       beat: not drained after 2000 cycles".
+   * - ``eng_slots.sv`` line 321, ``cm_valid`` stuck at 1 for slot 27 of
+       ``u_eng_7`` (top draw)
+     - A slot taken again with no read in between takes the held compare
+       result of its previous instance.
+     - ``+test=streams``. Each of 32 passes gives one slot of every engine
+       a match, then 31 candidates that read nothing, then a mismatch on
+       the same slot. The mutant gives MATCH in alternative 0 where
+       NOMATCH is expected.
+   * - ``eng_slots.sv`` line 484, ``region_hold[3]`` stuck at 0 (engine
+       draw)
+     - Beats of region 3 are never held, so they overwrite a capture that
+       a slot has still to read.
+     - ``+test=sustained``. Each of 32 rounds gives every engine a slot
+       whose capture starts 1,980 bytes behind W and then 16 beats on the
+       same stream. Engine 0's stream lies in region 3. The mutant gives
+       WINDOW where MATCH is expected.
+
+3.2 Mutants answered in writing
+-------------------------------
+
+The mutants in the following table stay survivors. Their answers are
+arguments, not tests.
 
 .. list-table::
    :header-rows: 1
@@ -312,19 +374,19 @@ against the bench. The answers are given in the following table.
        overwritten bytes, which was also free. The mutant is left as a
        survivor.
 
-The mutant draws of the RTL with both review fixes (sign-off mutants at
-commit ``5097c1c``) leave further survivors. They pass the bars (engine 25
-of 31 caught in the main draw with one hung and one equivalent, top 26
-of 30), but none has been analysed
-yet, and each needs a better test or a written answer:
+3.3 Mutants not yet handled
+---------------------------
 
-* ``eng_slots.sv`` line 484, ``region_hold[3]`` stuck at 0 (engine draw)
-* ``eng_slots.sv`` line 439, ``slot_holds[11]`` inverted in ``u_eng_2`` (top draw)
-* ``eng_order.sv`` line 44, ``ahead[11]`` inverted in ``u_eng_2`` (top draw)
+The following survivors have neither a test nor a written answer yet:
+
+* ``eng_slots.sv`` line 439, ``slot_holds[11]`` inverted in ``u_eng_2``
+  (top draw). The held slot releases its hold every other cycle once the
+  trigger block has passed. The beat hold sweep passes on the mutated copy.
+  The likely cause is that the beats for engine 2 wait at the west port
+  behind those of engines 0 and 1, which are held in the same round, and
+  the four beats that engine 2 can take stop short of the capture's line.
 * ``eng_order.sv`` line 50, a constant bit inverted in ``ahead_next``
   (engine control draw)
-* ``eng_slots.sv`` line 321, ``cm_valid`` stuck at 1 for slot 27 of
-  ``u_eng_7`` (top draw)
 * ``eng_sched.sv`` line 477, the reset of ``active`` stuck at 1 (engine
   control draw)
 
