@@ -1116,6 +1116,10 @@ module brv_tb;
       if (rate < 6.0) begin
         fail($sformatf("sustained: %0.3f compares per cycle, below 6", rate));
       end
+      pulse_core_reset(40.0);
+      recover_core("hold sweep");
+      wait_cycles(40);
+      hold_sweep();
     end else begin
       busiest = 0;
       hit     = 0;
@@ -1132,6 +1136,59 @@ module brv_tb;
       $display("shortfall: the %0d streams hit %0d of 8 engines; engine %0d takes %0.1f%% of the candidates, so it needs %0.2f compares per cycle at one candidate a cycle against its one read a cycle",
                sids.size(), hit, busiest, 100.0 * real'(cand_engine[busiest]) / real'(total),
                real'(cand_engine[busiest]) * real'(offered) / real'(total) / real'(total));
+    end
+  endtask
+
+  // ==========================================================================
+  // Beat hold sweep
+  // ==========================================================================
+
+  // Each round gives every engine three slots that read 18 chunks each, one
+  // slot that reads nothing and one held slot whose capture starts 1,980
+  // bytes behind W, 16 blocks back. Only a held slot keeps the hold from
+  // that distance, because W is past the trigger block. Sixteen beats then
+  // follow on the same stream and must wait until the held slot has read
+  // its capture. Five slots a round cover every slot in 32 rounds, and the
+  // stream of engine e lies in region 3 - e % 4.
+  task automatic hold_sweep();
+    int sids[ENGINES];
+    int absent[ENGINES];
+    int written;
+    int region;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      region = 3 - e % 4;
+      for (int r = 0; r < region; r++) begin
+        open_stream(sid_on_engine(e, 20 + r), 160, 32, 1'b0);
+      end
+      wait_drain(400, "hold sweep region fill");
+      sids[e]   = sid_on_engine(e, 24);
+      absent[e] = sid_on_engine(e, 25);
+      content_clear(sids[e]);
+      content_run(sids[e], 16384, 16);
+      queue_bytes(sids[e], 2064, 1'b1, 1'b0);
+    end
+    wait_drain(4000, "hold sweep streams");
+    wait_cycles(40);
+
+    // W stays 16 bytes past a 128-byte block
+    written = 2064;
+    for (int round = 0; round < 32; round++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int i = 0; i < 3; i++) begin
+          queue_candidate(make_record(sids[e], written - 256 - i, 16, 17, 18, 19, 240), STATUS_MATCH, 3, 870);
+        end
+        queue_candidate(make_record(absent[e], 40, 0, 4), STATUS_NOTHELD, 0, 871);
+        queue_candidate(make_record(sids[e], written - 1724, 16, 240), STATUS_MATCH, 0, 872);
+      end
+      while (cand_queue.size() > 0 || cand_valid) begin
+        @(posedge clk);
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        queue_bytes(sids[e], 256, 1'b0, 1'b0);
+      end
+      written += 256;
+      wait_drain(4000, $sformatf("hold sweep round %0d", round));
     end
   endtask
 
@@ -1508,6 +1565,104 @@ module brv_tb;
     queue_candidate(make_record(sid, 96, 24, 8), STATUS_MATCH, 0, 702);
     wait_drain(200, "candidates after the run with a waiting slot");
     show_case("BIST with a waiting slot", 700, 702);
+    bist_last_candidates(3);
+  endtask
+
+  // ==========================================================================
+  // BIST request behind the last candidates
+  // ==========================================================================
+
+  // Starts a request at an hclk edge. With a lead above 1, two candidates
+  // are queued to be taken lead - 1 and lead edges after that hclk edge.
+  // Returns the edge of the request and the last edge at which cand_ready
+  // was high.
+  task automatic bist_request_timed(input int lead, input logic [63:0] first, input logic [63:0] second,
+                                    input int tag, output longint request, output longint last_ready);
+    @(posedge hclk);
+    request    = edge_count;
+    last_ready = -1;
+    fork
+      ahb_poke(REG_BIST_CTRL, 32'h1, "BIST_CTRL");
+      begin
+        do begin
+          @(clk_sample);
+          if (lead > 1 && edge_count + 1 == request + lead - 2) begin
+            queue_candidate(first, STATUS_MATCH, 3, tag);
+            queue_candidate(second, STATUS_NOMATCH, 0, tag + 1);
+          end
+          if (cand_ready === 1'b1) begin
+            last_ready = edge_count + 1;
+          end
+        end while (cand_ready === 1'b1 && edge_count - request < 2000);
+      end
+    join
+  endtask
+
+  // The west port takes two candidates in its last two ready cycles before
+  // a request closes it, while every engine is idle. Both are still on the
+  // spine or in the engine queue when the engines first report idle to the
+  // sequencer, so only the steering's empty flag keeps the select low until
+  // they are decided. The first matches in alternative 3 after three early
+  // mismatches, and the second fails all four alternatives in their eighth
+  // chunk, where the payload crosses into the next run.
+  task automatic bist_last_candidates(int engine);
+    int          sid;
+    logic [63:0] first;
+    logic [63:0] second;
+    longint      request;
+    longint      last_ready;
+    longint      lead;
+    longint      taken;
+    int          waited;
+    logic [31:0] status;
+
+    // request latency, from a request that a core reset ends
+    bist_request_timed(0, '0, '0, 0, request, last_ready);
+    lead = last_ready - request;
+    $display("timed request: cand_ready last high %0d edges after the request edge", lead);
+    pulse_core_reset(40.0);
+    recover_core("timed request");
+    wait_cycles(40);
+    if (lead < 3) begin
+      fail($sformatf("timed request: west port closed %0d edges after the request", lead));
+      return;
+    end
+
+    sid = sid_on_engine(engine, 13);
+    content_clear(sid);
+    content_run(sid, 720, 16);
+    content_run(sid, 320, 16);
+    queue_bytes(sid, 1040, 1'b1, 1'b0);
+    wait_drain(800, "stream before the timed request");
+    wait_cycles(40);
+    first  = make_record(sid, 560, 100, 20, 21, 22, 124);
+    second = make_record(sid, 600, 112, 128, 144, 160, 176);
+    ahb_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after the core reset");
+
+    // request against the last two candidates
+    model.drain_cycle = edge_count;
+    taken             = cand_accepted;
+    bist_request_timed(int'(lead), first, second, 900, request, last_ready);
+    wait_cycles(2);
+    if (cand_accepted != taken + 2 || cand_edge != last_ready) begin
+      fail($sformatf("timed request: %0d candidates taken, the last at edge %0d, but the port was last ready at %0d",
+                     cand_accepted - taken, cand_edge, last_ready));
+    end
+    waited = 0;
+    while (model.pending() > 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.pending() > 0) begin
+      fail($sformatf("timed request: %0d verdicts missing 1,000 cycles after the request", model.pending()));
+    end
+    bist_wait_done(1'b0, status);
+    model.drain_cycle = -1;
+    ahb_expect(REG_BIST_STATUS, 32'h2, "BIST_STATUS after the timed request");
+    ahb_expect(REG_BIST_FAIL0, 32'h0, "BIST_FAIL0 after the timed request");
+    ahb_expect(REG_BIST_FAIL1, 32'h0, "BIST_FAIL1 after the timed request");
+    wait_ready(20, "timed request");
+    show_case("timed request", 900, 901);
   endtask
 
   // ==========================================================================
@@ -1933,6 +2088,8 @@ module brv_tb;
     recover_core("slot sweep");
     wait_cycles(40);
     slot_sweep();
+    stale_compare_sweep();
+    full_queue_beat();
     pulse_core_reset(40.0);
     recover_core("victim sweep");
     wait_cycles(40);
@@ -2507,6 +2664,79 @@ module brv_tb;
       end
       wait_drain(4000, $sformatf("slot sweep shape %s", shapes[n]));
     end
+  endtask
+
+  // The compare stage keeps the slot and result of its last read while no
+  // read follows. In each pass every engine compares one slot to a match,
+  // takes 31 candidates that read nothing, and then gives the same slot a
+  // candidate that mismatches, which must not see the old match. A pass
+  // moves the slot on by one, so 32 passes cover every slot.
+  task automatic stale_compare_sweep();
+    int sids[ENGINES];
+    int absent[ENGINES];
+
+    for (int e = 0; e < ENGINES; e++) begin
+      sids[e]   = sid_on_engine(e, 15);
+      absent[e] = sid_on_engine(e, 16);
+      open_stream(sids[e], 320, 320, 1'b0);
+    end
+    wait_drain(1000, "stale compare streams");
+    wait_cycles(40);
+
+    for (int pass = 0; pass < 32; pass++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        queue_candidate(make_record(sids[e], 200, 16, 16), STATUS_MATCH, 0, 850);
+      end
+      for (int i = 0; i < 31; i++) begin
+        for (int e = 0; e < ENGINES; e++) begin
+          queue_candidate(make_record(absent[e], 40 + i, 0, 4), STATUS_NOTHELD, 0, 851);
+        end
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        queue_candidate(make_record(sids[e], 200, 8, 16), STATUS_NOMATCH, 0, 852);
+      end
+      wait_drain(1000, $sformatf("stale compare pass %0d", pass));
+    end
+  endtask
+
+  // A slot that waits for bytes heads every engine's slots, 31 more fill
+  // them, and four candidates fill the engine queue, the last with no beat
+  // ahead of it. The beat that the waiting slot needs comes later, so it must
+  // leave that candidate's count at zero, or the candidate is held for good
+  // once it heads the queue.
+  task automatic full_queue_beat();
+    int sids[ENGINES];
+    int absent[ENGINES];
+
+    for (int e = 0; e < ENGINES; e++) begin
+      sids[e]   = sid_on_engine(e, 17);
+      absent[e] = sid_on_engine(e, 18);
+      open_stream(sids[e], 320, 100, 1'b0);
+    end
+    wait_drain(1000, "full queue streams");
+    wait_cycles(40);
+
+    for (int e = 0; e < ENGINES; e++) begin
+      queue_candidate(make_record(sids[e], 96, 8, 8), STATUS_MATCH, 0, 860);
+    end
+    for (int i = 0; i < 35; i++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        queue_candidate(make_record(absent[e], 40 + i, 0, 4), STATUS_NOTHELD, 0, 861);
+      end
+    end
+    while (cand_queue.size() > 0 || cand_valid) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    if (model.pending() != 36 * ENGINES) begin
+      fail($sformatf("full queue: %0d verdicts pending before the beat, expected %0d", model.pending(),
+                     36 * ENGINES));
+    end
+
+    for (int e = 0; e < ENGINES; e++) begin
+      queue_bytes(sids[e], 16, 1'b0, 1'b0);
+    end
+    wait_drain(2000, "full queue after the beat");
   endtask
 
   // ==========================================================================
