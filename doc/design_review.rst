@@ -308,7 +308,7 @@ below passes on the unchanged RTL (sign-off bench, 17 of 17).
 With these checks the sign-off mutant check of the top draws the same
 mutants and catches 29 of 30 and 19 of 20 in control logic. Its survivors
 are ``slot_holds[11]`` of ``u_eng_2`` (section 3.3) and ``active_first`` of
-``u_eng_5`` (section 3.2). The engine draw was not run again.
+``u_eng_5`` (section 3.2). The engine draw is given in section 3.3.
 
 3.1 Mutants caught by later checks
 ----------------------------------
@@ -414,6 +414,20 @@ The following survivors have neither a test nor a written answer yet:
   (engine control draw)
 * ``eng_sched.sv`` line 477, the reset of ``active`` stuck at 1 (engine
   control draw)
+* ``eng_captab.sv`` line 86 and ``eng_window.sv`` line 62, one bit of the
+  BIST address inverted at a bank's address mux (engine draw, bits 4 and
+  2). The march then visits the words of that bank in another order. The
+  planted faults of ``+test=bist_fault`` are stuck bits, which are found
+  in any order, so no run tells the order apart.
+* ``brv_clkgate.sv`` line 12, the test enable inverted at the SE pin of
+  one bank's clock gate (engine draw). In func and bist mode that bank's
+  clock then runs every cycle. The SRAM still acts only on its own enable,
+  so only the power differs.
+
+The engine draw above is the sign-off mutant check of the engine with the
+present bench. It catches 26 of 31 in the main draw (one equivalent, one
+hung, three survivors) and 18 of 21 in control logic (one equivalent, two
+survivors), which passes its bars.
 
 4. Not reached
 ==============
