@@ -1,24 +1,24 @@
 name,figure,value
-brv_engine,bench_bist_cycles,10512
+brv_engine,bench_bist_cycles,10432
 brv_engine,bench_compares_per_cycle,6.264
 brv_engine,bench_latency_cycles,11
-brv_engine,bench_peak_compares_per_cycle,6.978
+brv_engine,bench_peak_compares_per_cycle,6.971
 brv_engine,bench_peak_end_ns,6735.2
 brv_engine,bench_peak_start_ns,3402.2
 brv_engine,bench_random_compares_per_cycle,2.741
-brv_engine,cell_area_um2,4677.91
-brv_engine,core_area_um2,19788.5
-brv_engine,die_area_um2,21047.3
+brv_engine,cell_area_um2,5190.47
+brv_engine,core_area_um2,20967.6
+brv_engine,die_area_um2,22264.9
 brv_engine,excepted_endpoints,16
 brv_engine,exceptions,12
-brv_engine,hold_slack_ns,0.005145
+brv_engine,hold_slack_ns,0.005495
 brv_engine,max_delays_ns,0.5
 brv_engine,period_ns,1.111
-brv_engine,power_mw,49.1871
-brv_engine,setup_slack_ns,0.029537
-brv_engine,synth_cells,31960
-brv_engine,timed_endpoints,28808
-brv_engine,wire_length_um,289806
+brv_engine,power_mw,50.2948
+brv_engine,setup_slack_ns,0.03756
+brv_engine,synth_cells,36186
+brv_engine,timed_endpoints,31130
+brv_engine,wire_length_um,313198
 brv_top,bench_bist_cycles,10512
 brv_top,bench_compares_per_cycle,6.264
 brv_top,bench_latency_cycles,11
