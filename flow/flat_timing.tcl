@@ -306,6 +306,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 }
 foreach kind {flop gate} pins [list [all_registers -clock_pins] $gate_pins] {
   foreach pin $pins {
+    # SRAM clock pins are macro sinks, not registers, as at each level
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} continue
     set arrival [get_property $pin arrival_max_rise]
