@@ -230,7 +230,11 @@ proc span {values} {
 
 # Register sinks: flops and clock gates, by clock
 set sinks [dict create]
+# A hardened block's view and an SRAM carry register arcs at their clock
+# pins, so those pins are counted as macro sinks below, not as flops.
 foreach pin [all_registers -clock_pins] {
+  set reference [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match fakeram* $reference] || $reference eq "brv_engine"} continue
   dict lappend sinks [pin_clock $pin] [list flop $pin]
 }
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
