@@ -13,25 +13,28 @@ extracted, with hold the worst of SS and FF. DRC counts the router's
 markers and is not counted before routing, and area is the cell area
 without macros and fill.
 
-====  =====  ==========  ========  ========  =========  =========  ========  =====  ===========  ================
-Run   Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC       SLOTS  Area (um2)   Record
-====  =====  ==========  ========  ========  =========  =========  ========  =====  ===========  ================
-001   eng    synthesis   n/a       n/a       n/a        n/a        n/a       48/32  n/a          001
-002   eng    placement   -262.4    -20,363   +22.1      0          n/a       32     4,423        002
-002   top    placement   -213.9    -10,026   +21.5      0          n/a       32     2,351        002
-003   eng    placement   -12.9     -18.6     +21.0      0          n/a       32     4,391        003
-003   top    placement   +9.9      0         +27.5      0          n/a       32     2,306        003
-004   eng    clock tree  +1.1      0         +6.0 FF    n/a        n/a       32     4,618        004
-005   eng    placement   +15.8     0         n/a        0          n/a       32     n/a          005
-005   top    placement   +5.2      0         n/a        0          n/a       32     n/a          005
-006   eng    sign-off    -137.7    -2,897    +2.1       0          0         32     4,522        006
-007   eng    sign-off    +9.9      0         +1.6       0          0         32     4,525        007
-007   top    routed      +34.3     0         -106.1     0          0         32     2,599        007
-008   eng    sign-off    +29.5     0         +5.1       0          0         32     4,678        008
-008   top    sign-off    +41.1     0         -8.3       0          0         32     n/a          008 (run 007 flow, routed views)
-008   top    routed      +28.7     0         -8.2 shift 0          0         32     n/a          008
-009   top    sign-off    +20.5     0         -7.7 shift 0          0         32     2,322        009
-010   eng    clock tree  +1.3      0         +6.0 FF    n/a        n/a       32     5,191        010
-010   eng    sign-off    +37.4     0         +4.7 shift 0          0         32     5,313        010 (before repair stage)
-010   top    sign-off    -43.5     -658      -6.4 FF    0          0         32     n/a          010 (before repair stage)
-====  =====  ==========  ========  ========  =========  =========  ========  =====  ===========  ================
+===  =====  ==========  ========  ========  ==========  ========  ===  =====  ==========  ================================
+Run  Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  SLOTS  Area (um2)  Record
+===  =====  ==========  ========  ========  ==========  ========  ===  =====  ==========  ================================
+001  eng    synthesis   n/a       n/a       n/a         n/a       n/a  48/32  n/a         001
+002  eng    placement   -262.4    -20,363   +22.1       0         n/a  32     4,423       002
+002  top    placement   -213.9    -10,026   +21.5       0         n/a  32     2,351       002
+003  eng    placement   -12.9     -18.6     +21.0       0         n/a  32     4,391       003
+003  top    placement   +9.9      0         +27.5       0         n/a  32     2,306       003
+004  eng    clock tree  +1.1      0         +6.0 FF     n/a       n/a  32     4,618       004
+005  eng    placement   +15.8     0         n/a         0         n/a  32     n/a         005
+005  top    placement   +5.2      0         n/a         0         n/a  32     n/a         005
+006  eng    sign-off    -137.7    -2,897    +2.1        0         0    32     4,522       006
+007  eng    sign-off    +9.9      0         +1.6        0         0    32     4,525       007
+007  top    routed      +34.3     0         -106.1      0         0    32     2,599       007
+008  eng    sign-off    +29.5     0         +5.1        0         0    32     4,678       008
+008  top    sign-off    +41.1     0         -8.3        0         0    32     n/a         008 (run 007 flow, routed views)
+008  top    routed      +28.7     0         -8.2 shift  0         0    32     n/a         008
+009  top    sign-off    +20.5     0         -7.7 shift  0         0    32     2,322       009
+010  eng    clock tree  +1.3      0         +6.0 FF     n/a       n/a  32     5,191       010
+010  eng    sign-off    +37.4     0         +4.7 shift  0         0    32     5,313       010 (before repair stage)
+010  top    sign-off    -43.5     -658      -6.4 FF     0         0    32     n/a         010 (before repair stage)
+011  eng    sign-off    +37.6     0         +5.5 shift  0         0    32     5,190       011
+011  top    global rte  -29.1     -7,657    +12.1       0         n/a  32     n/a         011
+011  top    final       +41.1     0         +10.2       0         0    32     3,268       011 (hold in shift)
+===  =====  ==========  ========  ========  ==========  ========  ===  =====  ==========  ================================
