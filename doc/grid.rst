@@ -404,7 +404,9 @@ each pad, so a pad has four to nine feed points.
 
 The network's prediction is given against sign-off's ir check at peak
 (403.5 mW) in the following table. The run-009 grid was measured on run 009.
-The R18 grid was measured on the routed top of run 008 with its M1 to M9 grid
+Run 011 is the whole sign-off of the top rebuilt with the R18 grid (its
+prediction is the same, since the network model does not see the new
+placement). The R18 grid was first measured on the routed top of run 008 with its M1 to M9 grid
 rebuilt by the floorplan's grid commands and its signal routing kept, by
 ``signoff run signoff/brv_top.toml --only ir`` with the feed points of the
 new grid.
@@ -416,6 +418,8 @@ run 009 grid  VDD   720          16.90         2.414        u_eng_0  16.92      
 run 009 grid  VSS   720          18.13         2.590        u_eng_4  17.96        2.566       u_eng_4  1.01
 R18 grid      VDD   392          10.18         1.454        u_eng_0  9.76         1.394       u_eng_0  1.04
 R18 grid      VSS   450          10.08         1.440        u_eng_1  9.97         1.424       u_eng_1  1.01
+R18, run 011  VDD   392          10.18         1.454        u_eng_0  9.62         1.375       u_eng_6  1.06
+R18, run 011  VSS   450          10.08         1.440        u_eng_1  10.30        1.472       u_eng_1  0.98
 ============  ====  ===========  ============  ===========  =======  ===========  ==========  =======  =====
 
 The drop of each level and rail is given against the 3% budget in the
@@ -434,6 +438,12 @@ top     VDD   R18 grid               1.394      1.743         2.0
 top     VSS   R18 grid               1.424      1.780         2.0
 sum     VDD   run 008 and R18 grid   1.844      2.305         3.0
 sum     VSS   run 008 and R18 grid   2.137      2.671         3.0
+engine  VDD   run 011                0.412      0.515         1.0
+engine  VSS   run 011                0.389      0.486         1.0
+top     VDD   R18 grid, run 011      1.375      1.718         2.0
+top     VSS   R18 grid, run 011      1.472      1.839         2.0
+sum     VDD   run 011                1.787      2.233         3.0
+sum     VSS   run 011                1.861      2.325         3.0
 ======  ====  =====================  =========  ============  ==================
 
 With the run-009 grid the sums at 1.25 times peak were 3.58% and 4.10%.
@@ -483,6 +493,22 @@ as follows.
 ::
 
     python3 scripts/ir_map.py build/signoff/brv_top/ir --run 010 --level brv_top --out runs/ir/010
+
+.. figure:: ../runs/ir/011/ir_brv_top_VDD.png
+
+   Top, VDD, run 011 (R18 grid)
+
+.. figure:: ../runs/ir/011/ir_brv_top_VSS.png
+
+   Top, VSS, run 011 (R18 grid)
+
+.. figure:: ../runs/ir/011/ir_brv_engine_VDD.png
+
+   Engine, VDD, run 011
+
+.. figure:: ../runs/ir/011/ir_brv_engine_VSS.png
+
+   Engine, VSS, run 011
 
 .. figure:: ../runs/ir/009/ir_brv_top_VDD.png
 
@@ -543,12 +569,9 @@ The engine's layer model still reads its own sign-off about half as high,
 because the local load at the worst spot is well above the twice-average
 that the model takes.
 
-The R18 grid has been measured only by sign-off's ir check on a copy of the
-routed top of run 008. The flow has not been rerun with it, and drc,
-routing and lvs have not been run on the rebuilt grid. Its straps follow the
-kit's width and spacing rules on the track grid, and its cut pitches are
-those of the run-009 grid, which passed drc. The pending row of the top's ir
-check stands until a whole run of the top with this grid signs it off.
+The R18 grid is built by the flow from run 010 on. Run 011's whole
+sign-off of the top measures it at 1.375% (VDD) and 1.472% (VSS) at peak,
+within 6% of the model, and its ir check passes.
 
 The figures rest on the estimates in the following table.
 
