@@ -37,4 +37,5 @@ Run  Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  SLOTS  Ar
 011  eng    sign-off    +37.6     0         +5.5 shift  0         0    32     5,190       011
 011  top    global rte  -29.1     -7,657    +12.1       0         n/a  32     n/a         011
 011  top    final       +41.1     0         +10.2       0         0    32     3,268       011 (hold in shift)
+011  top    sign-off    +40.2     0         +14.0 FF    0         n/a  32     3,268       011 (clocks fail at one pin; drc not finished)
 ===  =====  ==========  ========  ========  ==========  ========  ===  =====  ==========  ================================

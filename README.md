@@ -10,33 +10,29 @@ twice, capture tables and a slot tracker, eight SRAM macros each) and the top
 `brv_top` (steering, verdict merge, AHB-Lite registers, memory BIST, IEEE
 1149.1 TAP), 64 SRAM macros in all.
 
-![Routed top with its eight engines (run 010)](runs/brv_top_final.png)
+![Routed top with its eight engines (run 011)](runs/brv_top_final.png)
 
-![Routed engine partition (run 010)](runs/brv_engine_final.png)
+![Routed engine partition (run 011)](runs/brv_engine_final.png)
 
-**Status: not signed off.** Both levels were rebuilt in run 010 on the RTL
-with the fixes of design review R13 (a beat waits while it would overwrite
-a line that a slot has still to read) and R14 (a candidate is looked up
-only after every beat accepted with or before it), with the engine's clock
-tree by macro region, views that carry the delivered clock edge, the
-top's clock buffers beside the engine pins, the top's grid derived again
-from measured maps and port buffers at the top. Both levels routed with
-0 violations. The routed repair stage of the flow (`make fix`) found 4 slew
-violations on the engine and would have routed every net again, which did
-not fit the run, so the run-010 sign-off figures come from final databases
-made from the routed databases before that stage. The engine's sign-off on
-that database passes slack, electrical, clocks (slew within 60 ps now),
-LVS, equivalence and the rest that had finished when this was written
-(runs/010). The top misses setup by 43.5 ps at candidate port inputs (sign-off),
-because its clock tree is 700 ps deep. Every miss is listed in
-`signoff/pending` and below. Figures come from run 010 (RTL `f7d28e3`, engine flow `b99c91c` through
-the clock tree and `9a1a3a6` from global routing on, top flow `806855a`
-with `9a1a3a6` from global routing on) unless a row names another run.
+**Status: the engine is signed off; the top is not, because of one clock pin.** Run 011
+rebuilt the top on the RTL with the fix of design review R22 (a candidate
+launched from the pins reaches the credit counters through one compare and
+one gate) and on engine views that hold every input to 80 ps of slew
+(R21), and took both levels through the routed repair stage (a full
+reroute, 0 violations at each level). The engine's final database ends in
+SIGNOFF PASS (`signoff run --record`, 28 checks). The top's sign-off of its final database passes slack (setup +40.2 ps, hold +14.0 ps), electrical, parasitics, power, macros, gatesim and the rest, and fails clocks at one pin (`u_tap.tdo_en_reg/CLK`, 131.4 ps of slew at TT against 60 ps) (its routing, drc and mutant checks were still running when these figures were taken, so the run has no verdict here). Flat timing
+of both final netlists misses setup by 2.2 ps at one endpoint in func at SS
+and misses the flat skew at SS (134.3 ps against 111.1 ps, counting the
+engines' SRAM clock gates); hold is met at SS and FF. Every miss is listed
+in `signoff/pending` and below. Figures come from run 011 (RTL `2b4eba0`,
+engine flow `e961b5f` from the routed repair stage on and run 010's flow
+before it, top flow `e961b5f`) unless a row names another run.
 
-**RTL freeze:** the RTL is frozen again at commit `f7d28e3`, which adds the
-fixes of design review R13 and R14 to the RTL frozen at `87a701b`. Later
-RTL changes need a reason from a report, a review or a failing test. The
-engine synthesizes to 36,194 cells (31,588 before the fixes) at SLOTS 32.
+**RTL freeze:** the RTL is frozen again at commit `2b4eba0`, which changes
+only the west port's steering logic (design review R22) of the RTL frozen
+at `f7d28e3`; the change is proved equivalent by Yosys. Later RTL changes
+need a reason from a report, a review or a failing test. The engine
+synthesizes to 36,186 cells at SLOTS 32.
 
 ## Targets
 
@@ -45,65 +41,63 @@ the following table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | slack >= 0 | engine +37.4 ps (sign-off); top -43.5 ps at SS in func and bist, 27 endpoints from `cand_data` to the candidate credit counters (miss); flat -84.7 ps at SS in func, 53 endpoints (miss) | runs/010 |
-| Hold at SS and FF, every mode | slack >= 0 | engine +4.7 ps at FF in shift, +6.0 ps in func (sign-off); top -6.4 ps at FF in func, 8 endpoints from engine `vrd_data` to the merge queues (miss); flat -15.5 ps at FF, 26 endpoints in func (miss) | runs/010 |
-| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | engine 0.41% VDD, 0.39% VSS at peak (run 010); top 2.42% VDD, 2.57% VSS (run 009, miss); R18 grid on the routed top of run 008, 1.39% VDD, 1.42% VSS (sign-off ir check only) | runs/009, 010, grid note |
+| Setup at SS with OCV, every mode | slack >= 0 | engine +37.6 ps (sign-off); top +40.2 ps at SS in func and bist, `pay_valid` to the beat port (sign-off); flat -2.2 ps at SS in func, 1 endpoint, `u_steer.u_cand_port.out_valid[7]_reg` to `u_eng_7/u_slots.region_held_reg` (miss) | runs/011 |
+| Hold at SS and FF, every mode | slack >= 0 | engine +5.5 ps at FF in shift (sign-off); top +14.0 ps at FF (sign-off); flat +6.2 ps at FF in func and bist | runs/011 |
+| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | engine 0.41% VDD, 0.39% VSS at peak, 0.52% and 0.49% at 1.25 x; top 1.37% VDD, 1.47% VSS at peak (limit 1.6%), 1.72% and 1.84% at 1.25 x; sums at 1.25 x 2.23% and 2.33% | runs/011, grid note |
 | Candidate to verdict, span up to 16 bytes | at most 12 cycles | 11 | bench `+test=latency` |
 | Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
-| SLVT share | at most 32% | engine 3.46% (run 010), top 2.9% (run 007) | runs/007, 010 |
+| SLVT share | at most 32% | engine 3.46%, top 5.60% | runs/011, `make figures` |
 | Memory BIST, parallel march | under 50,000 cycles | 10,432 | bench `+test=bist` |
 | Sustained throughput | at least 6.0 compares a cycle | 6.264 | bench `+test=sustained` |
 | Peak workload compare rate | at least 6.9 a cycle (ceiling 7.0) | 6.971 | bench `+test=peak` |
-| Engine utilization | 52% +/- 5 (floorplan) | 53.8% routed, in the largest 3:2 outline within the die limit | runs/010, `make figures` |
+| Engine utilization | 52% +/- 5 (floorplan) | 53.8% routed, in the largest 3:2 outline within the die limit | runs/011, `make figures` |
 | Engine die area | at most 22,300 um2 | 22,265 um2 | floorplan note section 1 |
-| Top die area | at most 236,000 um2 | 234,866 um2 (775.98 x 302.67 um) | runs/010 |
-| Clock skew at registers, engine | at most 111.1 ps | 98.4 ps routed at SS, flops 199.3 to 236.5 ps (197.4 ps in run 008) | runs/010, `make figures` |
-| Engine size | about 31,500 instances | 38,401 routed cells and 4,211 taps at SLOTS 32, 36,194 synthesized (over plan at the low end of the range) | runs/010 |
-| Top size | about 15,000 own instances | 15,967 routed cells | runs/007 |
-| Mutants caught (bench) | 26 of 30, 14 of 20 in control | both pass sign-off's bars; engine 25 of 31 caught with one hung and one equivalent (18 of 21 in control, one equivalent), top 26 of 30 (19 of 20); survivors listed in the design review | sign-off mutants at `5097c1c` |
+| Top die area | at most 236,000 um2 | 234,866 um2 (775.98 x 302.67 um) | runs/011 |
+| Clock skew at registers | at most 111.1 ps (10% of the period) | engine 98.4 ps at SS (flops 198.5 to 236.7 ps, SRAM clock gates 138.2 to 153.6 ps); top 62.1 ps at SS (flops 641.8 to 703.9 ps), 92.1 ps with the engines' registers from their views; flat 134.3 ps at SS (flops 629.8 to 703.9 ps, clock gates 569.6 to 601.5 ps, miss), 94.7 ps at FF | runs/011, `make figures`, flat timing |
+| Engine size | about 31,500 instances | 38,402 routed cells and 4,211 taps at SLOTS 32, 36,186 synthesized (over plan at the low end of the range) | runs/011 |
+| Top size | about 15,000 own instances | 19,717 routed cells and 12,337 taps (15,551 after placement, of which 1,620 buffers hold the engine inputs to 80 ps of slew; the routed repair added 429 hold buffers) | runs/011 |
+| Mutants caught (bench) | 26 of 30, 14 of 20 in control | both pass sign-off's bars; engine 26 of 31 (one equivalent, one hung) and 18 of 21 in control; top 29 of 30 and 19 of 20; survivors answered or listed in the design review | sign-off mutants, run 011 |
 | Coverage | 90% of lines and branches | engine 100% and 100%, top 99.7% and 96.9% | sign-off coverage |
 
 Closed: the specification and three reviews of the plan, the RTL with the
-fixes of design review R13 and R14 and its testbench (12 runs, with phases
-for both fixes that fail on the RTL before them), the peak figure of 6.9
-(R17), both levels through scan, clock trees, routing and GDS on that RTL
-(run 010), the engine's outline within its die limit, the engine's clock
-tree by macro region with skew within 10% of the period and every clock
-pin within 60 ps (R20), the engine's views with the delivered clock edge
-and their extraction read back (R19), the top's clock buffers beside the
-engine pins with the engines' flops balanced to the top's within 9 ps at
-the clock tree and every clock pin of both levels within 60 ps, the top's port buffers and the `scan_mode` tree, the
-top's grid derived from measured maps with its model matching sign-off
-within 4% (R18, grid note), the routed repair stage as a flow stage, the
-hand-off stage with its read-back checks (`make handoff`), the integration
-notes, coverage and mutants in CI.
+fixes of design review R13, R14 and R22 and its testbench (12 runs, with
+phases for R13 and R14 that fail on the RTL before them and checks that
+catch four former survivors of the mutant draws), the peak figure of 6.9
+(R17), both levels through scan, clock trees, routing, the routed repair
+stage and GDS (run 011), the engine's outline within its die limit, the
+engine's clock tree by macro region with skew within 10% of the period
+(R20), the engine's views with the delivered clock edge, their extraction
+read back and an 80 ps slew limit at every input (R19, R21), the engine's
+SIGNOFF PASS on its final database, the top's clock buffers beside the
+engine pins, its port buffers and `scan_mode` tree, the top's grid derived
+from measured maps (R18, grid note), flat hold at SS and FF in every mode,
+the hand-off views of both final databases with their read-back checks
+and manifest (run 011), the integration notes, the scan shift and
+four-state simulations and gate-level BIST on the final netlists, coverage
+and mutants in CI.
 
 Open:
 
-* The top misses setup by 43.5 ps at 27 candidate-port endpoints and hold
-  by 6.4 ps at 8 engine-to-merge endpoints (run 010). Its clock tree is
-  about 700 ps deep, because the engines at both ends of the spine are
-  470 ps from the clock port and the top's flops were delayed to meet them,
-  and the derates on that depth take about 140 ps from the input budget.
-  A faster trunk to the far engines is the next fix.
-* The top of run 010 was built on the engine views of the clock-tree stage
-  to start early, and its sign-off reports the LEF difference. Its port
-  buffers on the bus ports `scan_out[*]` had bracketed net names that
-  sign-off could not match between parasitics and layout, so 32 nets have
-  no parasitics and the top's power and IR did not run; the names are
-  fixed in the flow but not yet rebuilt.
-* The routed repair stage's route pass (a full reroute for one resized cell
-  of the engine) did not fit run 010, so the sign-off figures come from the
-  routed databases before that stage, and neither level has a full
-  sign-off run of its final database.
-* The top's IR drop with the R18 grid on the rebuilt top (1.39% and 1.42%
-  on the routed top of run 008, grid note), drc and gatesim of the top,
-  flat timing (setup -84.7 ps at SS, hold -15.5 ps at FF, run 010), and the
-  hand-off views of run 010 (the manifest holds run 008).
-* Surviving mutants of the new logic (design review, section 3), and the
-  candidate accepted before a region-taking beat, which keeps its band of
-  free outcomes (decided or EVICTED), as the specification states.
-* Release 1.0 is not made.
+* The top's clock pin `u_tap.tdo_en_reg/CLK` reads 131.4 ps of slew at TT
+  against 60 ps (1 of 2,441 pins): the two falling-edge TAP output registers
+  hang on a max-length buffer off a level-4 net of the `tck` register tree,
+  with no leaf buffer beside them. A leaf buffer beside them on the routed
+  database is the fix; it needs a reroute and a new sign-off run.
+* Flat timing misses setup by 2.2 ps at one endpoint in func at SS
+  (`u_steer.u_cand_port.out_valid[7]_reg` to `u_eng_7/u_slots.region_held_reg`,
+  bist meets it by 1.7 ps) and misses the flat skew at SS, 134.3 ps against
+  111.1 ps, because the engines' SRAM clock gates stand about 60 ps ahead of
+  the flops (flops of both levels alone span 74.1 ps). Both are in
+  `signoff/pending`.
+* Surviving mutants not yet answered (design review, section 3.3), among
+  them `slot_holds[11]` of the top draw, and the candidate accepted before
+  a region-taking beat, which keeps its band of free outcomes (decided or
+  EVICTED), as the specification states.
+* Release 1.0 is not made: the release run from a clean checkout (both
+  levels rebuilt, about five hours on this machine) and the `v1.0` tag are
+  still to do. The engine database of run 011 was resumed from run 010's
+  routed database (placed before commit `679a7f9`, which renamed only the
+  top's port buffers), so a clean rebuild also checks that.
 
 ## Layout of the repository
 
@@ -134,10 +128,12 @@ signed off.
     make signoff                          # every level from the checkout, sign-off and own checks
     make floorplan-check LEVEL=brv_engine # floorplan targets on the placed database
     make scan scan-sim LEVEL=brv_engine   # scan stitching and the shift simulation
-    make fourstate LEVEL=brv_top          # four-state simulation after reset (Icarus)
+    make fourstate LEVEL=brv_top          # four-state simulation after reset (Icarus), synthesized netlists
+    python3 scripts/fourstate_sim.py --level brv_top --netlist brv_top=build/signoff/brv_top/layout/final.v \
+      --netlist brv_engine=build/signoff/brv_engine/layout/final.v   # the same on the final netlists
     make figures LEVEL=brv_engine FIGURES_ODB=build/brv_engine/6_final.odb   # utilization, SLVT, skew
     make flat-timing                      # both levels flat in OpenSTA, after sign-off
-    make handoff HANDOFF_RUN=008          # views of both levels for the chip, read back, runs/handoff_manifest.csv
+    make handoff HANDOFF_RUN=011          # views of both levels for the chip, read back, runs/handoff_manifest.csv
     make handoff-check-bad                # the read-back refuses a moved pin, a changed outline, a missing pin
     signoff run signoff/brv_top.toml      # sign-off of a level
 
