@@ -20,7 +20,7 @@ launched from the pins reaches the credit counters through one compare and
 one gate) and on engine views that hold every input to 80 ps of slew
 (R21), and took both levels through the routed repair stage (a full
 reroute, 0 violations at each level). The engine's final database ends in
-SIGNOFF PASS (`signoff run --record`, 28 checks). The top's sign-off of its final database passes slack (setup +40.2 ps, hold +14.0 ps), electrical, parasitics, power, macros, gatesim and the rest, and fails clocks at one pin (`u_tap.tdo_en_reg/CLK`, 131.4 ps of slew at TT against 60 ps) (its routing, drc and mutant checks were still running when these figures were taken, so the run has no verdict here). Flat timing
+SIGNOFF PASS (`signoff run --record`, 28 checks). The top's sign-off of its final database passes slack (setup +40.2 ps, hold +14.0 ps), electrical, parasitics, IR (1.37% and 1.47%), power, macros, LVS, gatesim and every other check that had finished, and fails clocks at one pin (`u_tap.tdo_en_reg/CLK`, 131.4 ps of slew at TT against 60 ps). Its routing, drc and mutant checks were still running when these figures were taken, so that run has no verdict here. Flat timing
 of both final netlists misses setup by 2.2 ps at one endpoint in func at SS
 and misses the flat skew at SS (134.3 ps against 111.1 ps, counting the
 engines' SRAM clock gates); hold is met at SS and FF. Every miss is listed
