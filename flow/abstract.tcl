@@ -11,6 +11,8 @@ set routed      [string match 6_* $::env(ABSTRACT_STAGE)]
 # Port budgets count from the tree's mean arrival, and the view carries the
 # engine's own insertion delay in every clock arc.
 set ::clock_tree_built 1
+source $::env(FLOW_DIR)/view_limits.tcl
+view_drop_driving_cells
 source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
 
@@ -23,11 +25,13 @@ file mkdir $views
 unset_case_analysis [get_ports {scan_mode scan_en bist_sel}]
 sta::set_recovery_removal_checks_enabled 1
 
-# The mode SDC sets no driving cell on clk, which would otherwise be counted
-# into every arc of the model. The edge that the top's buffer beside the pin
-# delivers is set instead, so that the root buffer's delay in the arcs is
-# the one seen in the block.
+# The view session drops the SDC's driving cells: one on clk would be
+# counted into every arc of the model. The edge that the top's buffer beside
+# the pin delivers is set instead, so that the root buffer's delay in the
+# arcs is the one seen in the block. Data inputs are written at the model's
+# edge, from which view_check_tables makes each check a table over the edge.
 set_input_transition $clk_pin_transition_ps [get_ports clk]
+set_input_transition $view_model_slew_ps [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
 if {$routed} {
   # The extraction reaches the timer only through a SPEF read back.
   define_process_corner -ext_model_index 0 X
@@ -38,8 +42,8 @@ if {$routed} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-source $::env(FLOW_DIR)/view_limits.tcl
 limit_view_inputs $views/${design}_$corner.lib {clk}
+view_check_tables $views/${design}_$corner.lib {clk}
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

@@ -56,6 +56,76 @@ if {!$routing} {
     dict set footprints [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  # A register placed far from the rest of its clock cluster hangs on a long
+  # wire from its leaf, or from the buffer that the tree's wire repair put
+  # there: in run 011 the top's u_tap.tdo_en_reg sat 149 um from its driver
+  # with 131 ps of clock slew at TT, against 60 ps. Each such register gets a
+  # clock buffer of its own beside it, so that the long wire ends on a
+  # buffer's input and the register sees a sharp edge. Registers within the
+  # reach of each other share one buffer. The engine's registers lie within
+  # 23 um of their drivers, so this adds nothing there.
+  if {$::env(PASS) eq "func"} {
+    if {![info exists clock_sink_reach_um]} {
+      set clock_sink_reach_um 80
+    }
+    set reach [expr {round($clock_sink_reach_um * [$block getDbUnitsPerMicron])}]
+    set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_[lindex $vt_flavours 0]]
+    set far_index 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] getMaster] eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set far {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+          lappend far $iterm
+        }
+      }
+      while {[llength $far]} {
+        lassign [[[lindex $far 0] getInst] getLocation] seed_x seed_y
+        set group {}
+        set rest {}
+        foreach iterm $far {
+          lassign [[$iterm getInst] getLocation] x y
+          if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach / 2} {
+            lappend group $iterm
+          } else {
+            lappend rest $iterm
+          }
+        }
+        set far $rest
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set leaf [odb::dbInst_create $block $leaf_master clock_far_leaf_$far_index]
+        set leaf_net [odb::dbNet_create $block clock_far_leaf_${far_index}_net]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $net
+        [$leaf findITerm Y] connect $leaf_net
+        set names {}
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $leaf_net
+          lappend names [[$iterm getInst] getName]
+        }
+        $leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $leaf setPlacementStatus PLACED
+        puts [format "clock far leaf %d on %s: %s" $far_index [$net getName] [join $names " "]]
+        incr far_index
+      }
+    }
+    puts "clock far leaves: $far_index"
+  }
+
   # Unchanged cells are locked so that only new and resized cells move.
   repair_design_free
   set_port_buffers_touchable 1
