@@ -294,6 +294,33 @@ its severity, the fix and the test or run that covers it.
        steering port is proved equivalent to the earlier one by Yosys
        (``equiv_simple`` and ``equiv_induct`` at both parameter sets).
      - sign-off setup of the top in func and bist
+   * - R23
+     - The engine's timing views read 43 ps better than flat timing on a
+       spine path into ``u_eng_7`` (+41.1 ps against -2.2 ps, run 011).
+       ``write_timing_model`` ignores ``set_timing_derate``: its models
+       came out the same at late derates of 1.00, 1.05 and 1.20, so the
+       views leave out the engine's 5% on the data behind each pin and on
+       its clock tree. Each input check is also one value at the BUFx4
+       edge, while the top delivered 40.5 ps there, which cost 24 ps more
+       in the engine's input buffer.
+     - serious
+     - Each setup and hold check of a view is a table over the edge at the
+       pin (5, 20, 40 and 80 ps), raised by the difference of the level's
+       worst slack at the pin with its derates at each edge against
+       without them at the model's edge. The run-011 top timed with such
+       views reads +1.2 ps at that pin; derates raise the engine's setup
+       checks by up to 40.7 ps and its hold checks by up to 19.5 ps at SS.
+     - the top's sign-off against flat timing at SS and FF
+   * - R24
+     - The top's ``u_tap.tdo_en_reg`` is placed by its pin at the south
+       edge, 149 um from the rest of the TAP, and the clock tree left it on
+       a long wire from the buffer that the tree's wire repair put by the
+       other TAP registers: 131.4 ps of clock slew at TT against 60 ps.
+     - moderate
+     - The routed repair stage gives each register more than 80 um from
+       its clock driver a clock buffer beside it (the engine's registers
+       lie within 23 um of theirs).
+     - sign-off clocks of the top
 
 3. Surviving mutants
 ====================

@@ -69,8 +69,12 @@ Item                        Condition
 modes                       ``scan_mode``, ``scan_en`` and the BIST select are free,
                             so one model per corner serves func, bist and shift
 clock ports                 no driving cell, an edge of 25 ps set at every clock port
-other inputs                driven by a BUFx4; each carries a ``max_transition`` of
-                            80 ps, which the placing level must hold
+other inputs                no driving cell; each check is a table over the edge at
+                            the pin (5 to 80 ps), and each pin carries a
+                            ``max_transition`` of 80 ps, which the placing level
+                            must hold
+derates                     the level's own (5% early and late) in every setup and
+                            hold check
 clock trees                 propagated, from the routed database
 resets                      recovery and removal checked, so the resets keep their arcs
 SRAM macros                 typical view at every corner, with twice the derate
@@ -81,14 +85,22 @@ parasitics                  extracted from the routed database and read back
 A driving cell on a clock port would be counted into every arc of a model,
 and the arcs of these models depend on the output load alone. An edge at a
 clock pin that is slower than 25 ps therefore adds delay that the models do
-not show (section 4.2). The checks at the other inputs are characterized at
-the edge of a BUFx4 and do not follow the input slew either, so every input
-but the clocks carries an 80 ps limit in the model. A placing level that
-keeps it keeps the delay inside the block within a few picoseconds of the
-model; one that does not sees neither the limit nor the delay. Without the
-limit, the routed top of run 010 reached 1,331 engine input pins with more
-than 80 ps and up to 1.13 ns, and flat timing read 85 ps worse than the
-top's sign-off on one of those nets.
+not show (section 4.2).
+
+OpenSTA's ``write_timing_model`` leaves out ``set_timing_derate`` and gives
+each input check as one value at one edge. Each setup and hold check is
+therefore written again as a table over the edge at the constrained pin,
+at 5, 20, 40 and 80 ps. Each point is the model's own value raised by what
+the level's timer finds at that edge with the level's derates, against the
+same timer without derates at the 20 ps edge that the model is written at.
+At SS the derates raise the engine's setup checks by up to 40.7 ps and its
+hold checks by up to 19.5 ps. The placing level must keep every input but
+the clocks within the 80 ps of the tables' last point, which each model
+gives as a ``max_transition``. Without the limit, the routed top of run 010
+reached 1,331 engine input pins with more than 80 ps and up to 1.13 ns.
+With single-value checks and no derates, the routed top of run 011 timed a
+spine path into ``u_eng_7`` at +41.1 ps through the models and at -2.2 ps
+flat. Timed with the tables, the same database reads +1.2 ps there.
 
 The kit's extraction rules hold one process corner, so the three SPEF files
 of a level hold the same network. The top's model contains no path inside an

@@ -39,10 +39,13 @@ if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
 # Load for the timing model
 # ---------------------------------------------------------------------------
 
-# The constraints leave the clock ports without a driving cell, which
-# write_timing_model would count into every arc of the model.
+# The view session drops the SDC's driving cells: one on a clock port would
+# be counted into every arc of the model, and the data inputs' edges are set
+# for the checks' tables (view_limits.tcl).
 set ::clock_tree_built 1
 set ::timing_view      1
+source $::env(FLOW_DIR)/view_limits.tcl
+view_drop_driving_cells
 
 read_libraries [list $corner] $repair_flavours $view_libs
 read_db $out_dir/6_final.odb
@@ -69,6 +72,13 @@ foreach clock [all_clocks] {
   }
 }
 set_input_transition $clk_pin_transition_ps [get_ports $clock_ports]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+set_input_transition $view_model_slew_ps $data_inputs
 
 # Edge at each engine's clk pin in func mode, against the edge that the
 # engine's model assumes
@@ -100,8 +110,8 @@ sta::set_recovery_removal_checks_enabled 1
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
-# Inputs other than the clocks carry the slew that the model assumes.
-source $::env(FLOW_DIR)/view_limits.tcl
+# Inputs other than the clocks carry the slew limit of the checks' tables,
+# and each check is raised by the level's derates at each edge.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -109,6 +119,7 @@ foreach clock [all_clocks] {
   }
 }
 limit_view_inputs $view_dir/${design}_$corner.lib $clock_ports
+view_check_tables $view_dir/${design}_$corner.lib $clock_ports
 
 if {$corner ne "SS"} {
   exit

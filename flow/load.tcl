@@ -83,6 +83,9 @@ proc repair_design_free {args} {
   }
   # Repair buffers ahead of a dont_touch port buffer (RSZ-3006), and it
   # resizes but never removes one, so the port buffers are freed for it.
+  if {[info exists ::max_wire_length_um] && $::max_wire_length_um ne ""} {
+    lappend args -max_wire_length $::max_wire_length_um
+  }
   set_port_buffers_touchable 1
   repair_design {*}$args
   set_port_buffers_touchable 0
