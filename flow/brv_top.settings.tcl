@@ -126,11 +126,11 @@ set fix_hold_margin 16
 set fix_setup_margin 10
 # Each data port gets a buffer of its own before placement
 set port_buffers    1
-# Longest wire between repeaters (um). Without it, repair left spine
-# segments of 121 and 177 um on a candidate bit into u_eng_7 (93 and 109 ps
-# a stage), and placement with derated engine views missed by 23.5 ps
-# against +0.5 ps with it.
-set max_wire_length_um 100
+# Longest wire between repeaters (um). Without it, repair left a spine
+# segment of 177 um on a candidate bit into u_eng_7. At 100 um the BUFx6f
+# repeaters of the east ports stood 50 to 60 um apart and cost 40 ps
+# between vrd_ready and the merge.
+set max_wire_length_um 150
 set place_density   0.55
 set welltap_spacing 25
 
