@@ -1143,13 +1143,18 @@ module brv_tb;
   // Beat hold sweep
   // ==========================================================================
 
-  // Each round gives every engine three slots that read 18 chunks each, one
+  // Each round gives one engine three slots that read 17 chunks each, one
   // slot that reads nothing and one held slot whose capture starts 1,980
   // bytes behind W, 16 blocks back. Only a held slot keeps the hold from
   // that distance, because W is past the trigger block. Sixteen beats then
   // follow on the same stream and must wait until the held slot has read
   // its capture. Five slots a round cover every slot in 32 rounds, and the
   // stream of engine e lies in region 3 - e % 4.
+  //
+  // The engines take their rounds in turn, because the held beats of one
+  // engine stop the west port for the beats of the others. The stream has a
+  // period of 48 bytes, so a line rewritten 2 KB on holds other bytes, and a
+  // hold that lapses early gives WINDOW or NOMATCH.
   task automatic hold_sweep();
     int sids[ENGINES];
     int absent[ENGINES];
@@ -1165,30 +1170,28 @@ module brv_tb;
       sids[e]   = sid_on_engine(e, 24);
       absent[e] = sid_on_engine(e, 25);
       content_clear(sids[e]);
-      content_run(sids[e], 16384, 16);
+      content_run(sids[e], 16384, 48);
       queue_bytes(sids[e], 2064, 1'b1, 1'b0);
     end
     wait_drain(4000, "hold sweep streams");
     wait_cycles(40);
 
     // W stays 16 bytes past a 128-byte block
-    written = 2064;
-    for (int round = 0; round < 32; round++) begin
-      for (int e = 0; e < ENGINES; e++) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      written = 2064;
+      for (int round = 0; round < 32; round++) begin
         for (int i = 0; i < 3; i++) begin
-          queue_candidate(make_record(sids[e], written - 256 - i, 16, 17, 18, 19, 240), STATUS_MATCH, 3, 870);
+          queue_candidate(make_record(sids[e], written - 256 - i, 16, 17, 18, 19, 224), STATUS_MATCH, 3, 870);
         end
         queue_candidate(make_record(absent[e], 40, 0, 4), STATUS_NOTHELD, 0, 871);
-        queue_candidate(make_record(sids[e], written - 1724, 16, 240), STATUS_MATCH, 0, 872);
-      end
-      while (cand_queue.size() > 0 || cand_valid) begin
-        @(posedge clk);
-      end
-      for (int e = 0; e < ENGINES; e++) begin
+        queue_candidate(make_record(sids[e], written - 1740, 0, 240), STATUS_MATCH, 0, 872);
+        while (cand_queue.size() > 0 || cand_valid) begin
+          @(posedge clk);
+        end
         queue_bytes(sids[e], 256, 1'b0, 1'b0);
+        written += 256;
+        wait_drain(4000, $sformatf("hold sweep, engine %0d round %0d", e, round));
       end
-      written += 256;
-      wait_drain(4000, $sformatf("hold sweep round %0d", round));
     end
   endtask
 
