@@ -2093,6 +2093,12 @@ module brv_tb;
     slot_sweep();
     stale_compare_sweep();
     full_queue_beat();
+    for (int e = 0; e < ENGINES; e++) begin
+      end_case($sformatf("queue order, engine %0d", e));
+      held_queue_order(e);
+    end
+    show_case("queue order", 880, 880);
+    show_case("queue order", 885, 885);
     pulse_core_reset(40.0);
     recover_core("victim sweep");
     wait_cycles(40);
@@ -2740,6 +2746,72 @@ module brv_tb;
       queue_bytes(sids[e], 16, 1'b0, 1'b0);
     end
     wait_drain(2000, "full queue after the beat");
+  endtask
+
+  // The second entry of the engine queue must count the beats ahead of its
+  // own candidate, not those of the entry in front. Every slot of the engine
+  // is taken behind a slot that reads for 64 cycles, and a held slot at the
+  // end of the ring keeps the beats of its stream in ingress. A candidate
+  // then waits for a slot with no beat ahead of it, a beat of the held
+  // stream and the first beat of a new stream follow, and a last candidate
+  // on the new stream takes the second entry. It must wait until that first
+  // beat has left ingress, so it matches, where a count copied from the entry
+  // in front lets it look the table up as soon as a slot frees and gives
+  // NOTHELD.
+  task automatic held_queue_order(int engine);
+    int     long_sid;
+    int     held_sid;
+    int     absent;
+    int     fresh;
+    int     written;
+    longint start;
+    longint waiting_edge;
+
+    long_sid = sid_on_engine(engine, 26);
+    held_sid = sid_on_engine(engine, 27);
+    absent   = sid_on_engine(engine, 28);
+    fresh    = sid_on_engine(engine, 29);
+    content_clear(long_sid);
+    content_run(long_sid, 600, 16);
+    content_run(long_sid, 200, 16);
+    queue_bytes(long_sid, 800, 1'b1, 1'b0);
+    written = 2064;
+    content_clear(held_sid);
+    content_run(held_sid, written + 64, 16);
+    queue_bytes(held_sid, written, 1'b1, 1'b0);
+    wait_drain(1000, "queue order streams");
+    wait_cycles(40);
+
+    // 32 slots: 64 reads, four readers, 26 without reads, the held slot
+    queue_candidate(make_record(long_sid, 360, 1, 255, 255, 255, 255), STATUS_NOMATCH, 0, 880);
+    for (int i = 0; i < 4; i++) begin
+      queue_candidate(make_record(held_sid, written - 256 - i, 16, 240), STATUS_MATCH, 0, 881);
+    end
+    for (int i = 0; i < 26; i++) begin
+      queue_candidate(make_record(absent, 40 + i, 0, 4), STATUS_NOTHELD, 0, 882);
+    end
+    queue_candidate(make_record(held_sid, written - 1724, 16, 240), STATUS_MATCH, 0, 883);
+    queue_candidate(make_record(absent, 99, 0, 4), STATUS_NOTHELD, 0, 884);
+    while (cand_queue.size() > 0 || cand_valid) begin
+      @(posedge clk);
+    end
+    waiting_edge = cand_edge;
+
+    content_clear(fresh);
+    content_run(fresh, 64, 4);
+    start = pay_accepted;
+    queue_bytes(held_sid, 16, 1'b0, 1'b0);
+    queue_bytes(fresh, 16, 1'b1, 1'b0);
+    while (pay_accepted < start + 2) begin
+      @(posedge clk);
+    end
+    queue_candidate(make_record(fresh, 8, 0, 4), STATUS_MATCH, 0, 885);
+    while (cand_queue.size() > 0 || cand_valid) begin
+      @(posedge clk);
+    end
+    $display("queue order, engine %0d: waiting candidate at edge %0d, new stream at %0d, its candidate at %0d",
+             engine, waiting_edge, beat_edge, cand_edge);
+    wait_drain(2000, $sformatf("queue order, engine %0d", engine));
   endtask
 
   // ==========================================================================
