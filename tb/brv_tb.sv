@@ -3256,7 +3256,10 @@ module brv_tb;
     // 1. The reset comes a few cycles into a candidate whose four alternatives
     // read 16 chunks each, in slot 0. The first candidate after the reset
     // lands in slot 0 again, and its outcome must not show the reads that the
-    // reset cut off.
+    // reset cut off. That candidate and its stream's first beat are queued
+    // before the west ports open again, so slot 0 is taken a few cycles after
+    // the reset, while a read context that survived the reset would still
+    // run. Such a context fails every alternative of the new slot.
     traffic_on = 1'b0;
     wait_drain(3000, "traffic before long reads");
     pulse_core_reset(40.0);
@@ -3287,7 +3290,19 @@ module brv_tb;
     end
     wait_cycles(4);
     pulse_core_reset(40.0);
-    recover_core("reset in long reads");
+    flush_sources();
+
+    // alternatives 0 to 2 mismatch and alternative 3 matches
+    for (int e = 0; e < ENGINES; e++) begin
+      content_clear(short_sids[e]);
+      content_run(short_sids[e], 64, 4);
+      queue_bytes(short_sids[e], 16, 1'b1, 1'b0);
+      queue_candidate(make_record(short_sids[e], 8, 0, 3, 5, 6, 4), STATUS_MATCH, 3, 91);
+    end
+    wait_ready(200, "reset in long reads");
+    traffic_restart();
+    wait_drain(1500, "candidates after the reset in long reads");
+    show_case("reset in long reads", 91, 91);
 
     // closed stream, every alternative mismatching
     for (int e = 0; e < ENGINES; e++) begin
@@ -3297,9 +3312,9 @@ module brv_tb;
     end
     wait_cycles(12);
     for (int e = 0; e < ENGINES; e++) begin
-      queue_candidate(make_record(short_sids[e], 120, 3, 5, 6, 7, 9), -1, 0, 91);
+      queue_candidate(make_record(short_sids[e], 120, 3, 5, 6, 7, 9), -1, 0, 92);
     end
-    wait_drain(1500, "candidates after the reset in long reads");
+    wait_drain(1500, "closed streams after the reset in long reads");
 
     // all resets together
     traffic_on = 1'b1;
