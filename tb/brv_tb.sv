@@ -1672,6 +1672,31 @@ module brv_tb;
   // Test: BIST with stuck bits
   // ==========================================================================
 
+  // A watched run must start from an idle block, so that the march makes
+  // every access that the SRAM models see until done. Each macro then has
+  // the whole march in the specified address order.
+  function automatic void check_march(string what);
+    int depth;
+    int macros;
+
+    brv_fault_pkg::end_march();
+    foreach (brv_fault_pkg::march_errors[i]) begin
+      fail($sformatf("BIST order, %s: %s", what, brv_fault_pkg::march_errors[i]));
+    end
+    macros = 0;
+    foreach (brv_fault_pkg::march_steps[path]) begin
+      depth = brv_fault_pkg::contains(path, "u_bank_alt") ? 64 : 256;
+      if (brv_fault_pkg::march_steps[path] >= 0 && brv_fault_pkg::march_steps[path] != 40 * depth) begin
+        fail($sformatf("BIST order, %s: %s made %0d operations, the march has %0d", what, path,
+                       brv_fault_pkg::march_steps[path], 40 * depth));
+      end
+      macros++;
+    end
+    if (macros != 8 * ENGINES) begin
+      fail($sformatf("BIST order, %s: %0d macros accessed, %0d expected", what, macros, 8 * ENGINES));
+    end
+  endfunction
+
   task automatic test_bist_fault();
     string       macro_names[8];
     int          window_macro;
@@ -1698,9 +1723,11 @@ module brv_tb;
       $display("stuck bits in u_eng_%0d.%s and u_eng_%0d.%s", e, macro_names[window_macro], e,
                macro_names[capture_macro]);
     end
+    brv_fault_pkg::watch_march();
     ahb_poke(REG_BIST_CTRL, 32'h1, "BIST_CTRL");
     bist_start_edge = edge_count;
     bist_wait_done(1'b0, status);
+    check_march("run with faults");
     wait_cycles(20);
     brv_fault_pkg::clear_stuck();
 
@@ -1711,9 +1738,11 @@ module brv_tb;
     tap_expect_status(tap_status_word(expected, 1'b1, 1'b0, 1'b0, 1'b1), "with faults");
 
     // clean run from the TAP
+    brv_fault_pkg::watch_march();
     tap_start_bist();
     wait_cycles(100);
     bist_wait_done(1'b0, status);
+    check_march("clean run");
     ahb_expect(REG_BIST_STATUS, 32'h2, "BIST_STATUS after a clean run");
     ahb_expect(REG_BIST_FAIL0, 32'h0, "BIST_FAIL0 after a clean run");
     ahb_expect(REG_BIST_FAIL1, 32'h0, "BIST_FAIL1 after a clean run");

@@ -17,6 +17,11 @@ module fakeram_256x128 (
   bit           stuck_value[$];
   int           stuck_address[$];
   int unsigned  plan_seen = 0;
+  string        path;
+
+  initial begin
+    path = $sformatf("%m");
+  end
 
   always @(posedge clk) begin
     // fault plan, looked up again only when the bench changes it
@@ -36,6 +41,9 @@ module fakeram_256x128 (
 
     // read before write; the output holds while ce_in is low
     if (ce_in) begin
+      if (brv_fault_pkg::march_watch) begin
+        brv_fault_pkg::march_access(path, 256, int'(addr_in), we_in);
+      end
       word = mem[addr_in];
       foreach (stuck_bit[i]) begin
         if (stuck_address[i] < 0 || stuck_address[i] == int'(addr_in)) begin
