@@ -303,12 +303,16 @@ run told apart. The engine draw places its mutants in ``u_eng_0`` of the
 top bench. Each survivor was applied by hand to a copy of the RTL, in the
 one engine instance that the draw names, and the bench was run on that
 copy with its assertions left out, as the mutant check runs it. Every check
-below passes on the unchanged RTL (sign-off bench, 17 of 17).
+below fails on its mutated copy and passes on the unchanged RTL (sign-off
+bench, 17 of 17).
 
 With these checks the sign-off mutant check of the top draws the same
-mutants and catches 29 of 30 and 19 of 20 in control logic. Its survivors
-are ``slot_holds[11]`` of ``u_eng_2`` (section 3.3) and ``active_first`` of
-``u_eng_5`` (section 3.2). The engine draw is given in section 3.3.
+mutants and catches 30 of 30, and 19 of 20 in control logic. Its one
+survivor is ``active_first`` of ``u_eng_5`` (section 3.2). The mutant check
+of the engine catches 29 of 30 and 20 of 20 in control logic, with one
+mutant of each draw proved equivalent. Its one survivor is the test enable
+of a window bank's clock gate (section 3.2). The messages below are those
+of the sign-off runs.
 
 3.1 Mutants caught by later checks
 ----------------------------------
@@ -353,10 +357,61 @@ run and the message that fails on the mutated copy.
        draw)
      - Beats of region 3 are never held, so they overwrite a capture that
        a slot has still to read.
-     - ``+test=sustained``. Each of 32 rounds gives every engine a slot
-       whose capture starts 1,980 bytes behind W and then 16 beats on the
-       same stream. Engine 0's stream lies in region 3. The mutant gives
-       WINDOW where MATCH is expected.
+     - ``+test=sustained``. Each engine takes 32 rounds of its own, each
+       with a slot whose capture starts 1,980 bytes behind W and then 16
+       beats on the same stream. Engine 0's stream lies in region 3. The
+       mutant gives WINDOW where MATCH is expected.
+   * - ``eng_slots.sv`` line 439, ``slot_holds[11]`` inverted in
+       ``u_eng_2`` (top draw)
+     - The held slot releases its hold every other cycle once the trigger
+       block has passed, so beats of its stream pass at half rate while
+       it has still to read.
+     - ``+test=sustained``. The beat hold sweep gave every engine the same
+       round, and the beats reached the engines one engine after another
+       behind held beats. Each engine now takes its 32 rounds alone, and the
+       stream has a period of 48 bytes, so a line rewritten 2 KB later
+       holds other bytes. The mutant fails with "record 0xc11c4400000000f0
+       accepted at edge 14333 gave WINDOW/0, allowed: MATCH/0".
+   * - ``eng_order.sv`` line 50, bit 0 of the constant 1 inverted in
+       ``3'(i) == count - 3'(alloc_valid)`` (engine control draw)
+     - The second queue entry takes its count only when the queue is
+       empty, so a candidate written there keeps the count of the entry
+       in front and can be looked up before a beat accepted ahead of it.
+     - ``+test=streams``, in each engine in turn. Every slot is taken
+       behind a slot that reads for 64 cycles, with a held slot last, and a
+       candidate with no beat ahead of it waits for a slot. A beat of the
+       held stream, the first beat of a new stream and a candidate on the
+       new stream follow, and that candidate must wait for the first beat.
+       The mutant fails with "record 0xee00080000000004 accepted at edge
+       36100 gave NOTHELD/0, allowed: MATCH/0".
+   * - ``eng_sched.sv`` line 477, the reset of ``active`` stuck at 1
+       (engine control draw)
+     - The active read context stays valid through a core reset, so reads
+       that the reset cut off resume afterwards and land on the new slot
+       with the same number.
+     - ``+test=resets``, core reset during long reads. The first stream
+       and candidate after the reset are queued before the west ports open
+       again, so slot 0 is taken while such a context would still run. The
+       candidate matches in alternative 3. The mutant fails with "record
+       0x7e00080004060503 accepted at edge 13186 gave WINDOW/0, allowed:
+       MATCH/3".
+   * - ``eng_captab.sv`` line 86 and ``eng_window.sv`` line 62, bit 4 and
+       bit 2 of the BIST address inverted at one bank's address mux
+       (engine draw)
+     - The march visits the words of that bank in another order.
+     - ``+test=bist_fault``. Both runs start from an idle block, and in
+       each the SRAM models compare every access with the March C- of
+       section 6 over their own depth. All 64 macros must make the whole
+       march, 40 operations per word. The mutants fail with "BIST order,
+       run with faults: brv_tb.dut.u_eng_0.u_captab.u_bank_alt2.u_ram:
+       operation 0 writes address 16, the march writes address 0", and
+       with address 4 at ``u_window.u_bank_a_odd``. The four capture
+       banks share one address net, and the sign-off run reports the first
+       wrong operation at ``u_bank_alt2``. Planted faults cannot
+       tell the orders apart, because March C- detects stuck-at,
+       transition, address decoder and coupling faults in any address
+       order whose down elements reverse its up elements, and the inverted
+       bit permutes both alike.
 
 3.2 Mutants answered in writing
 -------------------------------
@@ -398,36 +453,25 @@ arguments, not tests.
        Before the hold, the mutant gave WINDOW where the design compared
        overwritten bytes, which was also free. The mutant is left as a
        survivor.
+   * - ``brv_clkgate.sv`` line 12, the test enable inverted at pin SE of
+       the clock gate of ``u_window.u_bank_a_odd`` (engine draw)
+     - In func and bist mode the bank's clock runs every cycle, and in
+       shift mode it follows the bank's enable.
+     - Equivalent at the ports. The wrapper drives the gate's ENA and the
+       macro's ``ce_in`` from the same net, and the macro reads or writes
+       only at an edge where ``ce_in`` is high, with its output held
+       otherwise. The mutant adds edges, or in shift mode removes them,
+       only in cycles where ``ce_in`` is low, so the bank's words and its
+       read data are the same in every cycle. Only the clock power of one
+       bank differs. The unmutated design itself clocks the bank with
+       ``ce_in`` low in shift mode, so an SRAM model that rejected such
+       edges would reject legal use of the macro.
 
 3.3 Mutants not yet handled
 ---------------------------
 
-The following survivors have neither a test nor a written answer yet:
-
-* ``eng_slots.sv`` line 439, ``slot_holds[11]`` inverted in ``u_eng_2``
-  (top draw). The held slot releases its hold every other cycle once the
-  trigger block has passed. The beat hold sweep passes on the mutated copy.
-  The likely cause is that the beats for engine 2 wait at the west port
-  behind those of engines 0 and 1, which are held in the same round, and
-  the four beats that engine 2 can take stop short of the capture's line.
-* ``eng_order.sv`` line 50, a constant bit inverted in ``ahead_next``
-  (engine control draw)
-* ``eng_sched.sv`` line 477, the reset of ``active`` stuck at 1 (engine
-  control draw)
-* ``eng_captab.sv`` line 86 and ``eng_window.sv`` line 62, one bit of the
-  BIST address inverted at a bank's address mux (engine draw, bits 4 and
-  2). The march then visits the words of that bank in another order. The
-  planted faults of ``+test=bist_fault`` are stuck bits, which are found
-  in any order, so no run tells the order apart.
-* ``brv_clkgate.sv`` line 12, the test enable inverted at the SE pin of
-  one bank's clock gate (engine draw). In func and bist mode that bank's
-  clock then runs every cycle. The SRAM still acts only on its own enable,
-  so only the power differs.
-
-The engine draw above is the sign-off mutant check of the engine with the
-present bench. It catches 26 of 31 in the main draw (one equivalent, one
-hung, three survivors) and 18 of 21 in control logic (one equivalent, two
-survivors), which passes its bars.
+Every survivor of both draws has a check in section 3.1 or an answer in
+section 3.2.
 
 4. Not reached
 ==============
