@@ -1143,13 +1143,18 @@ module brv_tb;
   // Beat hold sweep
   // ==========================================================================
 
-  // Each round gives every engine three slots that read 18 chunks each, one
+  // Each round gives one engine three slots that read 17 chunks each, one
   // slot that reads nothing and one held slot whose capture starts 1,980
   // bytes behind W, 16 blocks back. Only a held slot keeps the hold from
   // that distance, because W is past the trigger block. Sixteen beats then
   // follow on the same stream and must wait until the held slot has read
   // its capture. Five slots a round cover every slot in 32 rounds, and the
   // stream of engine e lies in region 3 - e % 4.
+  //
+  // The engines take their rounds in turn, because the held beats of one
+  // engine stop the west port for the beats of the others. The stream has a
+  // period of 48 bytes, so a line rewritten 2 KB on holds other bytes, and a
+  // hold that lapses early gives WINDOW or NOMATCH.
   task automatic hold_sweep();
     int sids[ENGINES];
     int absent[ENGINES];
@@ -1165,30 +1170,28 @@ module brv_tb;
       sids[e]   = sid_on_engine(e, 24);
       absent[e] = sid_on_engine(e, 25);
       content_clear(sids[e]);
-      content_run(sids[e], 16384, 16);
+      content_run(sids[e], 16384, 48);
       queue_bytes(sids[e], 2064, 1'b1, 1'b0);
     end
     wait_drain(4000, "hold sweep streams");
     wait_cycles(40);
 
     // W stays 16 bytes past a 128-byte block
-    written = 2064;
-    for (int round = 0; round < 32; round++) begin
-      for (int e = 0; e < ENGINES; e++) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      written = 2064;
+      for (int round = 0; round < 32; round++) begin
         for (int i = 0; i < 3; i++) begin
-          queue_candidate(make_record(sids[e], written - 256 - i, 16, 17, 18, 19, 240), STATUS_MATCH, 3, 870);
+          queue_candidate(make_record(sids[e], written - 256 - i, 16, 17, 18, 19, 224), STATUS_MATCH, 3, 870);
         end
         queue_candidate(make_record(absent[e], 40, 0, 4), STATUS_NOTHELD, 0, 871);
-        queue_candidate(make_record(sids[e], written - 1724, 16, 240), STATUS_MATCH, 0, 872);
-      end
-      while (cand_queue.size() > 0 || cand_valid) begin
-        @(posedge clk);
-      end
-      for (int e = 0; e < ENGINES; e++) begin
+        queue_candidate(make_record(sids[e], written - 1740, 0, 240), STATUS_MATCH, 0, 872);
+        while (cand_queue.size() > 0 || cand_valid) begin
+          @(posedge clk);
+        end
         queue_bytes(sids[e], 256, 1'b0, 1'b0);
+        written += 256;
+        wait_drain(4000, $sformatf("hold sweep, engine %0d round %0d", e, round));
       end
-      written += 256;
-      wait_drain(4000, $sformatf("hold sweep round %0d", round));
     end
   endtask
 
@@ -1669,6 +1672,31 @@ module brv_tb;
   // Test: BIST with stuck bits
   // ==========================================================================
 
+  // A watched run must start from an idle block, so that the march makes
+  // every access that the SRAM models see until done. Each macro then has
+  // the whole march in the specified address order.
+  function automatic void check_march(string what);
+    int depth;
+    int macros;
+
+    brv_fault_pkg::end_march();
+    foreach (brv_fault_pkg::march_errors[i]) begin
+      fail($sformatf("BIST order, %s: %s", what, brv_fault_pkg::march_errors[i]));
+    end
+    macros = 0;
+    foreach (brv_fault_pkg::march_steps[path]) begin
+      depth = brv_fault_pkg::contains(path, "u_bank_alt") ? 64 : 256;
+      if (brv_fault_pkg::march_steps[path] >= 0 && brv_fault_pkg::march_steps[path] != 40 * depth) begin
+        fail($sformatf("BIST order, %s: %s made %0d operations, the march has %0d", what, path,
+                       brv_fault_pkg::march_steps[path], 40 * depth));
+      end
+      macros++;
+    end
+    if (macros != 8 * ENGINES) begin
+      fail($sformatf("BIST order, %s: %0d macros accessed, %0d expected", what, macros, 8 * ENGINES));
+    end
+  endfunction
+
   task automatic test_bist_fault();
     string       macro_names[8];
     int          window_macro;
@@ -1695,9 +1723,11 @@ module brv_tb;
       $display("stuck bits in u_eng_%0d.%s and u_eng_%0d.%s", e, macro_names[window_macro], e,
                macro_names[capture_macro]);
     end
+    brv_fault_pkg::watch_march();
     ahb_poke(REG_BIST_CTRL, 32'h1, "BIST_CTRL");
     bist_start_edge = edge_count;
     bist_wait_done(1'b0, status);
+    check_march("run with faults");
     wait_cycles(20);
     brv_fault_pkg::clear_stuck();
 
@@ -1708,9 +1738,11 @@ module brv_tb;
     tap_expect_status(tap_status_word(expected, 1'b1, 1'b0, 1'b0, 1'b1), "with faults");
 
     // clean run from the TAP
+    brv_fault_pkg::watch_march();
     tap_start_bist();
     wait_cycles(100);
     bist_wait_done(1'b0, status);
+    check_march("clean run");
     ahb_expect(REG_BIST_STATUS, 32'h2, "BIST_STATUS after a clean run");
     ahb_expect(REG_BIST_FAIL0, 32'h0, "BIST_FAIL0 after a clean run");
     ahb_expect(REG_BIST_FAIL1, 32'h0, "BIST_FAIL1 after a clean run");
@@ -2090,6 +2122,12 @@ module brv_tb;
     slot_sweep();
     stale_compare_sweep();
     full_queue_beat();
+    for (int e = 0; e < ENGINES; e++) begin
+      end_case($sformatf("queue order, engine %0d", e));
+      held_queue_order(e);
+    end
+    show_case("queue order", 880, 880);
+    show_case("queue order", 885, 885);
     pulse_core_reset(40.0);
     recover_core("victim sweep");
     wait_cycles(40);
@@ -2739,6 +2777,72 @@ module brv_tb;
     wait_drain(2000, "full queue after the beat");
   endtask
 
+  // The second entry of the engine queue must count the beats ahead of its
+  // own candidate, not those of the entry in front. Every slot of the engine
+  // is taken behind a slot that reads for 64 cycles, and a held slot at the
+  // end of the ring keeps the beats of its stream in ingress. A candidate
+  // then waits for a slot with no beat ahead of it, a beat of the held
+  // stream and the first beat of a new stream follow, and a last candidate
+  // on the new stream takes the second entry. It must wait until that first
+  // beat has left ingress, so it matches, where a count copied from the entry
+  // in front lets it look the table up as soon as a slot frees and gives
+  // NOTHELD.
+  task automatic held_queue_order(int engine);
+    int     long_sid;
+    int     held_sid;
+    int     absent;
+    int     fresh;
+    int     written;
+    longint start;
+    longint waiting_edge;
+
+    long_sid = sid_on_engine(engine, 26);
+    held_sid = sid_on_engine(engine, 27);
+    absent   = sid_on_engine(engine, 28);
+    fresh    = sid_on_engine(engine, 29);
+    content_clear(long_sid);
+    content_run(long_sid, 600, 16);
+    content_run(long_sid, 200, 16);
+    queue_bytes(long_sid, 800, 1'b1, 1'b0);
+    written = 2064;
+    content_clear(held_sid);
+    content_run(held_sid, written + 64, 16);
+    queue_bytes(held_sid, written, 1'b1, 1'b0);
+    wait_drain(1000, "queue order streams");
+    wait_cycles(40);
+
+    // 32 slots: 64 reads, four readers, 26 without reads, the held slot
+    queue_candidate(make_record(long_sid, 360, 1, 255, 255, 255, 255), STATUS_NOMATCH, 0, 880);
+    for (int i = 0; i < 4; i++) begin
+      queue_candidate(make_record(held_sid, written - 256 - i, 16, 240), STATUS_MATCH, 0, 881);
+    end
+    for (int i = 0; i < 26; i++) begin
+      queue_candidate(make_record(absent, 40 + i, 0, 4), STATUS_NOTHELD, 0, 882);
+    end
+    queue_candidate(make_record(held_sid, written - 1724, 16, 240), STATUS_MATCH, 0, 883);
+    queue_candidate(make_record(absent, 99, 0, 4), STATUS_NOTHELD, 0, 884);
+    while (cand_queue.size() > 0 || cand_valid) begin
+      @(posedge clk);
+    end
+    waiting_edge = cand_edge;
+
+    content_clear(fresh);
+    content_run(fresh, 64, 4);
+    start = pay_accepted;
+    queue_bytes(held_sid, 16, 1'b0, 1'b0);
+    queue_bytes(fresh, 16, 1'b1, 1'b0);
+    while (pay_accepted < start + 2) begin
+      @(posedge clk);
+    end
+    queue_candidate(make_record(fresh, 8, 0, 4), STATUS_MATCH, 0, 885);
+    while (cand_queue.size() > 0 || cand_valid) begin
+      @(posedge clk);
+    end
+    $display("queue order, engine %0d: waiting candidate at edge %0d, new stream at %0d, its candidate at %0d",
+             engine, waiting_edge, beat_edge, cand_edge);
+    wait_drain(2000, $sformatf("queue order, engine %0d", engine));
+  endtask
+
   // ==========================================================================
   // Test: registers, TAP and capture parity
   // ==========================================================================
@@ -3181,7 +3285,10 @@ module brv_tb;
     // 1. The reset comes a few cycles into a candidate whose four alternatives
     // read 16 chunks each, in slot 0. The first candidate after the reset
     // lands in slot 0 again, and its outcome must not show the reads that the
-    // reset cut off.
+    // reset cut off. That candidate and its stream's first beat are queued
+    // before the west ports open again, so slot 0 is taken a few cycles after
+    // the reset, while a read context that survived the reset would still
+    // run. Such a context fails every alternative of the new slot.
     traffic_on = 1'b0;
     wait_drain(3000, "traffic before long reads");
     pulse_core_reset(40.0);
@@ -3212,7 +3319,19 @@ module brv_tb;
     end
     wait_cycles(4);
     pulse_core_reset(40.0);
-    recover_core("reset in long reads");
+    flush_sources();
+
+    // alternatives 0 to 2 mismatch and alternative 3 matches
+    for (int e = 0; e < ENGINES; e++) begin
+      content_clear(short_sids[e]);
+      content_run(short_sids[e], 64, 4);
+      queue_bytes(short_sids[e], 16, 1'b1, 1'b0);
+      queue_candidate(make_record(short_sids[e], 8, 0, 3, 5, 6, 4), STATUS_MATCH, 3, 91);
+    end
+    wait_ready(200, "reset in long reads");
+    traffic_restart();
+    wait_drain(1500, "candidates after the reset in long reads");
+    show_case("reset in long reads", 91, 91);
 
     // closed stream, every alternative mismatching
     for (int e = 0; e < ENGINES; e++) begin
@@ -3222,9 +3341,9 @@ module brv_tb;
     end
     wait_cycles(12);
     for (int e = 0; e < ENGINES; e++) begin
-      queue_candidate(make_record(short_sids[e], 120, 3, 5, 6, 7, 9), -1, 0, 91);
+      queue_candidate(make_record(short_sids[e], 120, 3, 5, 6, 7, 9), -1, 0, 92);
     end
-    wait_drain(1500, "candidates after the reset in long reads");
+    wait_drain(1500, "closed streams after the reset in long reads");
 
     // all resets together
     traffic_on = 1'b1;
