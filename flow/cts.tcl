@@ -142,7 +142,11 @@ if {$build_tree} {
 
   # The gate and its buffer add about 100 ps at SS, so each gate then moves
   # up its branch to the net from which its SRAM clock arrives nearest the
-  # registers' mean.
+  # registers' mean, or that mean plus a level's SRAM clock lag. The gates
+  # then stand that much less ahead of the flops.
+  if {![info exists sram_clock_lag_ps]} {
+    set sram_clock_lag_ps 0
+  }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set arrivals {}
@@ -166,7 +170,7 @@ if {$build_tree} {
       }
     }
     set gate_delay [expr {$sram_arrival - [get_property [get_pins $name/CLK] arrival_max_rise]}]
-    set target [expr {$register_mean - $gate_delay}]
+    set target [expr {$register_mean + $sram_clock_lag_ps - $gate_delay}]
 
     set net [[$gate findITerm CLK] getNet]
     set best_net $net
