@@ -38,4 +38,11 @@ Run  Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  SLOTS  Ar
 011  top    global rte  -29.1     -7,657    +12.1       0         n/a  32     n/a         011
 011  top    final       +41.1     0         +10.2       0         0    32     3,268       011 (hold in shift)
 011  top    sign-off    +40.2     0         +14.0 FF    0         n/a  32     3,268       011 (clocks fail at one pin; drc not finished)
+012  top    final       +41.0     0         +9.3 shift  0         0    32     3,268       012 (views of run 011)
+012  top    sign-off    +1.2      0         +14.5 FF    0         2    32     3,268       012 (derated engine views; drc fails)
+013  top    global rte  -78.5     n/a       n/a         0         n/a  32     n/a         012, section 4 (013a, stopped)
+013  top    global rte  -75.2     n/a       n/a         0         n/a  32     n/a         012, section 4 (013b, stopped)
+013  top    global rte  -80.8     -1,784    +12.0       0         n/a  32     n/a         012, section 4 (013c)
+013  top    routed      -8.5      -54       +0.5        0         2    32     n/a         012, section 4 (013c)
+013  top    final       +0.2      0         +2.7 shift  0         0    32     n/a         012, section 4 (013c, not signed off)
 ===  =====  ==========  ========  ========  ==========  ========  ===  =====  ==========  ================================

@@ -19,23 +19,23 @@ brv_engine,setup_slack_ns,0.03756
 brv_engine,synth_cells,36186
 brv_engine,timed_endpoints,31130
 brv_engine,wire_length_um,313198
-brv_top,bench_bist_cycles,10512
+brv_top,bench_bist_cycles,10432
 brv_top,bench_compares_per_cycle,6.264
 brv_top,bench_latency_cycles,11
-brv_top,bench_peak_compares_per_cycle,6.978
+brv_top,bench_peak_compares_per_cycle,6.971
 brv_top,bench_peak_end_ns,6735.2
 brv_top,bench_peak_start_ns,3402.2
 brv_top,bench_random_compares_per_cycle,2.741
-brv_top,cell_area_um2,2321.5
-brv_top,core_area_um2,218867
-brv_top,die_area_um2,223375
+brv_top,cell_area_um2,2907.78
+brv_top,core_area_um2,230225
+brv_top,die_area_um2,234866
 brv_top,excepted_endpoints,796
 brv_top,exceptions,17
-brv_top,hold_slack_ns,-0.007654
-brv_top,max_delays_ns,8.76975
+brv_top,hold_slack_ns,0.014496
+brv_top,max_delays_ns,8.99223
 brv_top,period_ns,1.111
-brv_top,power_mw,403.505
-brv_top,setup_slack_ns,0.020511
-brv_top,synth_cells,11151
-brv_top,timed_endpoints,19819
-brv_top,wire_length_um,359359
+brv_top,power_mw,416.025
+brv_top,setup_slack_ns,0.001249
+brv_top,synth_cells,10879
+brv_top,timed_endpoints,19849
+brv_top,wire_length_um,365998
