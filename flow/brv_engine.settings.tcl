@@ -115,3 +115,10 @@ set abstract_lefs   {}
 set clk_pin_transition_ps 25
 # Layer of the supply pins in the abstract
 set supply_pin_layer      M6
+
+# SRAM clock lag: each SRAM clock gate is aimed 40 ps after the registers'
+# mean arrival rather than at it. Flat timing reads the engines' SRAM clock
+# pins as the early end of the skew; run 016 (the same engine with this
+# lag) read 39.2 ps of engine skew after the tree, setup +37.6 ps and hold
+# +6.4 ps at FF after routing, and a flat skew of 90.4 ps at FF.
+set sram_clock_lag_ps 40
