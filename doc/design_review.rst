@@ -324,8 +324,12 @@ its severity, the fix and the test or run that covers it.
        registers 62 to 75 um from their leaf buffer. At 55 um the rule
        also took four ``u_bist.idle`` registers whose slew was within the
        limit (55 to 57 ps), and their buffers put them 30 ps after the
-       top's other registers, which widened the flat skew (run 015). Open:
-       a rule that adds a buffer only where the sink's slew needs one.
+       top's other registers, which widened the flat skew (run 015). A rule
+       by slew does not separate them: at SS the stage reads 46 to 63 ps at
+       those four and 61 to 64 ps at the synchronizers that fail, and no
+       other clk leaf lies within 60 um of them. Since run 017 the buffer
+       hangs on the net above the leaf, beside the leaf buffer, instead of
+       below it.
      - sign-off clocks of the top
    * - R25
      - Between the south-east engine's macro grid and the core's east edge
@@ -358,6 +362,21 @@ its severity, the fix and the test or run that covers it.
        -1.8 ps, so the short branches need delay cells of their own
        (``insert_buffer -load_pins``).
      - flat timing at SS (runs/014, section 4)
+   * - R27
+     - The engine's timing views give each clock-to-output arc as the late
+       path and without the engine's derates (``write_timing_model`` writes
+       one table an arc). The top reads the same table for hold, less its
+       5% early derate. At FF the engine's derated early paths to its
+       outputs read 0.895 to 0.94 of the view's arcs (run 016's engine, 45
+       output pins): ``u_eng_5/bist_fail[3]`` reads 173.1 ps through the
+       view and 159.8 ps flat, and the path into ``u_bist.fail[43]`` met
+       hold by 10.6 ps at the top alone and missed by 1.6 ps flat (run 017).
+     - moderate
+     - The top's constraints give the engine views' arcs an early derate
+       of 0.89 instead of 0.95 where the views are loaded; flat, the
+       engines are netlists and it is not applied. Not done: a view of each
+       corner's early arcs of its own.
+     - flat timing at FF (runs/017)
 
 3. Surviving mutants
 ====================

@@ -59,20 +59,27 @@ if {!$routing} {
   # A register placed far from the rest of its clock cluster hangs on a long
   # wire from its leaf, or from the buffer that the tree's wire repair put
   # there: in run 011 the top's u_tap.tdo_en_reg sat 149 um from its driver
-  # with 131 ps of clock slew at TT, against 60 ps. Each such register gets a
-  # clock buffer of its own beside it, so that the long wire ends on a
-  # buffer's input and the register sees a sharp edge. Registers within the
-  # reach of each other share one buffer. The reach was 80 um until run 014,
-  # whose top read 58.8 to 61.9 ps at TT at five hclk synchronizer registers
-  # 62 to 75 um from their BUFx12f leaf; at 55 um the stage also takes
-  # those (no register of that top lies between 54 and 60 um from its
+  # with 131 ps of clock slew at TT, against 60 ps. The reach was 80 um until
+  # run 014, whose top read 58.8 to 61.9 ps at TT at hclk synchronizer
+  # registers 62 to 75 um from their BUFx12f leaf; at 55 um the stage also
+  # takes those (no register of that top lies between 54 and 60 um from its
   # driver). The engine's registers lie within 23 um of their drivers, so
-  # this adds nothing there.
+  # this changes nothing there.
+  #
+  # Such registers get a clock buffer beside them, shared with far registers
+  # within half the reach of each other, so that the long wire ends on a
+  # buffer's input. The buffer hangs on the net above the leaf, beside the
+  # leaf buffer rather than below it, so that its registers keep about their
+  # cluster's arrival: in run 015 the buffer stood below the leaf, and four
+  # u_bist.idle registers, 61 to 75 um from their leaf with no other clk leaf
+  # within 60 um, arrived 22 to 27 ps after every other clk register of the
+  # top, which bound the flat skew.
   if {$::env(PASS) eq "func"} {
     if {![info exists clock_sink_reach_um]} {
       set clock_sink_reach_um 55
     }
-    set reach [expr {round($clock_sink_reach_um * [$block getDbUnitsPerMicron])}]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($clock_sink_reach_um * $dbu)}]
     set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_[lindex $vt_flavours 0]]
     set far_index 0
     foreach net [$block getNets] {
@@ -89,6 +96,14 @@ if {!$routing} {
         if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
           lappend far $iterm
         }
+      }
+      # The net above a leaf that a clock buffer drives; the leaf's own net
+      # where its driver is anything else
+      set source_net $net
+      set driver_input [[$driver getInst] findITerm A]
+      if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]] && $driver_input ne "NULL" \
+            && [$driver_input getNet] ne "NULL"} {
+        set source_net [$driver_input getNet]
       }
       while {[llength $far]} {
         lassign [[[lindex $far 0] getInst] getLocation] seed_x seed_y
@@ -113,7 +128,7 @@ if {!$routing} {
         set leaf [odb::dbInst_create $block $leaf_master clock_far_leaf_$far_index]
         set leaf_net [odb::dbNet_create $block clock_far_leaf_${far_index}_net]
         $leaf_net setSigType CLOCK
-        [$leaf findITerm A] connect $net
+        [$leaf findITerm A] connect $source_net
         [$leaf findITerm Y] connect $leaf_net
         set names {}
         foreach iterm $group {
@@ -123,7 +138,7 @@ if {!$routing} {
         }
         $leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $leaf setPlacementStatus PLACED
-        puts [format "clock far leaf %d on %s: %s" $far_index [$net getName] [join $names " "]]
+        puts [format "clock far leaf %d on %s (leaf %s): %s" $far_index [$source_net getName] [$net getName] [join $names " "]]
         incr far_index
       }
     }
