@@ -122,8 +122,10 @@ set repair_free_ports {scan_mode}
 # read 9 ps worse in flat timing than through the engine's views
 set fix_hold_margin 16
 # Setup margin of the routed repair's func pass (ps). Spine paths to the far
-# engines read about 30 ps short at global route.
-set fix_setup_margin 10
+# engines read about 30 ps short at global route, and the full reroute after
+# the repair cost the vrd_ready paths to the merge skid up to 12.7 ps (run 017:
+# worst setup +12.0 ps after the func pass, -0.7 ps on the final database).
+set fix_setup_margin 20
 # Each data port gets a buffer of its own before placement
 set port_buffers    1
 # Longest wire between repeaters (um). Without it, repair left a spine
