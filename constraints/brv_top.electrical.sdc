@@ -18,10 +18,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # The engines' timing views give each clock-to-output arc as its late path
 # and without the engine's derates (write_timing_model). In the engine alone
 # at FF, its derated early paths to the outputs read 0.895 to 0.94 of the
-# view's arcs (run 016's engine, 45 output pins), so at this level those
-# arcs carry an early derate of 0.89 instead of 0.95; the late derate stays
-# 1.05. Flat, the engines are netlists with no such cell, and this is not
-# applied.
+# view's arcs (run 016's engine, 43 output pins, scan outputs aside), so
+# at this level those arcs carry an early derate of 0.89 instead of 0.95; the
+# late derate stays 1.05. Flat, the engines are netlists with no such cell,
+# and this is not applied.
 set engine_views [get_lib_cells -quiet */brv_engine]
 if {[llength $engine_views]} {
   set_timing_derate -early 0.89 -cell_delay $engine_views

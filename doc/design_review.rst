@@ -367,8 +367,8 @@ its severity, the fix and the test or run that covers it.
        path and without the engine's derates (``write_timing_model`` writes
        one table an arc). The top reads the same table for hold, less its
        5% early derate. At FF the engine's derated early paths to its
-       outputs read 0.895 to 0.94 of the view's arcs (run 016's engine, 45
-       output pins): ``u_eng_5/bist_fail[3]`` reads 173.1 ps through the
+       outputs read 0.895 to 0.94 of the view's arcs (run 016's engine, 43
+       output pins, scan outputs aside): ``u_eng_5/bist_fail[3]`` reads 173.1 ps through the
        view and 159.8 ps flat, and the path into ``u_bist.fail[43]`` met
        hold by 10.6 ps at the top alone and missed by 1.6 ps flat (run 017).
      - moderate
