@@ -50,4 +50,6 @@ Run  Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  SLOTS  Ar
 015  top    sign-off    +1.8      0         +8.2 FF     0         0    32     2,870       014, section 3 (SIGNOFF PASS)
 016  eng    clock tree  +1.0      0         +6.0 FF     n/a       n/a  32     5,258       014, section 6 (SRAM clock lag 40 ps)
 016  eng    final       +37.6     0         +6.4 FF     0         0    32     n/a         014, section 6 (not signed off; flat with top 015: +23.2 ps, hold -0.5 ps FF)
+017  top    final       +0.9      0         +3.1 shift  0         0    32     n/a         017, section 2 (views of run 016; far leaves beside their leaf; flat hold -1.6 ps FF)
+017  top    final       -0.7      -1.4      +3.5 shift  0         0    32     n/a         017, section 3 (017b, views' early derate 0.89; flat met in every mode)
 ===  =====  ==========  ========  ========  ==========  ========  ===  =====  ==========  ================================

@@ -14,7 +14,7 @@ twice, capture tables and a slot tracker, eight SRAM macros each) and the top
 
 ![Routed engine partition (run 011)](runs/brv_engine_final.png)
 
-**Status: both levels are signed off; flat timing misses setup by 1.5 ps at one endpoint and misses the flat skew.**
+**Status: both levels are signed off (engine run 011, top run 015); flat timing of that pair misses setup by 1.5 ps at one endpoint and misses the flat skew. Run 017 meets flat timing in every mode at SS and FF, on a pair that is not signed off; the release run that rebuilds both levels with its changes (run 018) is in progress.**
 The engine's final database of run 011 ends in SIGNOFF PASS (28 checks).
 The top of run 015 ends in SIGNOFF PASS (29 checks): it is the top of run
 013c, synthesized against engine views whose setup and hold checks carry
@@ -27,8 +27,15 @@ drc, LVS, routing, gate-level simulation and mutants. Flat timing of both
 final netlists misses setup by 1.5 ps at one endpoint in func at SS (the
 candidate valid bit into `u_eng_7`, 3.3 ps worse than the top's sign-off
 through the views) and misses the flat skew (175.4 ps at SS, 117.0 ps at
-FF, against 111.1 ps); hold is met at SS and FF. Every miss is listed in
-`signoff/pending` and below. Figures come from run 011 for the engine (RTL
+FF, against 111.1 ps); hold is met at SS and FF. Run 017 paired the
+engine of run 016 (SRAM clock gates aimed 40 ps after the registers' mean)
+with run 015's top repaired again against that engine's views, with far
+registers' clock buffers beside their leaf instead of below it (R24) and an
+early derate of 0.89 on the views' clock-to-output arcs (R27): flat timing
+meets setup (+23.2 ps at SS), hold (+6.4 ps at FF) and skew (97.2 ps at SS,
+73.2 ps at FF) in every mode, but neither level of that pair is signed off
+and its top misses its own setup by 0.7 ps at `vrd_ready` (runs/017).
+Every miss is listed in `signoff/pending` and below. Figures come from run 011 for the engine (RTL
 `2b4eba0`, flow `e961b5f`) and run 015 for the top (flow `cda7e65`, RTL
 `2b4eba0`) unless a row names another run.
 
@@ -45,8 +52,8 @@ the following table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | slack >= 0 | engine +37.6 ps (sign-off, run 011); top +1.8 ps at SS in func and bist, at `u_eng_7/cand_valid` through the derated views (sign-off, run 015); flat -1.5 ps at SS in func, 1 endpoint, `u_steer.u_cand_port.out_valid[7]_reg` to `u_eng_7/u_slots.region_held_reg` (miss) | runs/011, runs/014 |
-| Hold at SS and FF, every mode | slack >= 0 | engine +5.5 ps at FF in shift (sign-off); top +8.2 ps at FF in every mode, +28.8 ps at SS (sign-off, run 015); flat +3.6 ps at FF | runs/011, runs/014 |
+| Setup at SS with OCV, every mode | slack >= 0 | engine +37.6 ps (sign-off, run 011); top +1.8 ps at SS in func and bist, at `u_eng_7/cand_valid` through the derated views (sign-off, run 015); flat -1.5 ps at SS in func, 1 endpoint, `u_steer.u_cand_port.out_valid[7]_reg` to `u_eng_7/u_slots.region_held_reg` (miss); flat of run 017b's pair (not signed off) +23.2 ps in func and bist, top alone -0.7 ps | runs/011, runs/014, runs/017 |
+| Hold at SS and FF, every mode | slack >= 0 | engine +5.5 ps at FF in shift (sign-off); top +8.2 ps at FF in every mode, +28.8 ps at SS (sign-off, run 015); flat +3.6 ps at FF; flat of run 017b's pair +6.4 ps at FF (inside the engines) | runs/011, runs/014, runs/017 |
 | Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | engine 0.41% VDD, 0.39% VSS at peak, 0.52% and 0.49% at 1.25 x; top 1.37% VDD, 1.47% VSS at peak (limit 1.6%, sign-off run 015), 1.72% and 1.84% at 1.25 x (run 011); sums at 1.25 x 2.23% and 2.33% | runs/011, runs/014, grid note |
 | Candidate to verdict, span up to 16 bytes | at most 12 cycles | 11 | bench `+test=latency` |
 | Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
@@ -57,7 +64,7 @@ the following table.
 | Engine utilization | 52% +/- 5 (floorplan) | 53.8% routed, in the largest 3:2 outline within the die limit | runs/011, `make figures` |
 | Engine die area | at most 22,300 um2 | 22,265 um2 | floorplan note section 1 |
 | Top die area | at most 236,000 um2 | 234,866 um2 (775.98 x 302.67 um) | runs/011 |
-| Clock skew at registers | at most 111.1 ps (10% of the period) | engine 98.4 ps at SS (flops 198.5 to 236.7 ps, SRAM clock gates 138.2 to 153.6 ps); top 94.7 ps at SS (flops 645.8 to 740.5 ps), 78.2 ps at FF (run 015); flat 175.4 ps at SS (flops 625.3 to 740.5 ps, clock gates 565.1 to 603.9 ps, miss), 117.0 ps at FF (miss) | runs/011, runs/014, flat timing |
+| Clock skew at registers | at most 111.1 ps (10% of the period) | engine 98.4 ps at SS (flops 198.5 to 236.7 ps, SRAM clock gates 138.2 to 153.6 ps); top 94.7 ps at SS (flops 645.8 to 740.5 ps), 78.2 ps at FF (run 015); flat 175.4 ps at SS (flops 625.3 to 740.5 ps, clock gates 565.1 to 603.9 ps, miss), 117.0 ps at FF (miss); flat of run 017b's pair 97.2 ps at SS (flops 626.0 to 710.4 ps, gates 613.3 to 644.2 ps) and 73.2 ps at FF, met | runs/011, runs/014, runs/017, flat timing |
 | Clock pin slew at TT | at most 60 ps | met at both levels (sign-off clocks; top at most 51.3 ps, run 015) | sign-off |
 | Engine size | about 31,500 instances | 38,402 routed cells and 4,211 taps at SLOTS 32, 36,186 synthesized (over plan at the low end of the range) | runs/011 |
 | Top size | about 15,000 own instances | 19,540 routed cells and 12,337 taps (the routed repair of run 015 added 280 hold buffers in func and 103 in shift, and 5 clock leaf buffers) | runs/014 |
@@ -87,27 +94,25 @@ CI.
 
 Open:
 
-* Flat timing misses setup by 1.5 ps at one endpoint in func at SS (the
-  candidate valid bit into `u_eng_7`; bist meets it by 2.4 ps). The top's
-  part of that path is 504.7 ps against its 450 ps spine budget, and the
-  engine's hold repair put a 35.6 ps hold buffer at the pin, on the long
-  path too, where the engine alone has +24.8 ps of hold at FF through it
-  and flat timing +175.7 ps; 151 engine inputs have such a buffer (design
-  review R26). Hold repair behind the port buffer needs an engine run from
-  the clock tree.
-* Flat skew misses: 175.4 ps at SS and 117.0 ps at FF against 111.1 ps.
-  The early end is each engine's SRAM clock gates (565 to 604 ps at SS),
-  about 60 ps ahead of the flops; a trial of the engine's tree with the
-  SRAM clocks aimed 40 ps later brought the engine's skew from 94.2 to
-  39.2 ps after the tree (runs/012, section 6). The late end is four
-  `u_bist.idle` registers that the 55 um far-leaf rule gave a buffer though
-  their slew was within the limit (735 to 740.5 ps, 30 ps after the rest);
-  the rule should add a buffer only where the slew needs one (R24). An
-  engine run with the SRAM clock lag (run 016, settings not in the flow,
-  not signed off) timed flat with run 015's top reads setup +23.2 ps at
-  SS, skew 124.1 ps at SS and 90.4 ps at FF, and hold -0.5 ps at FF at
-  three paths from `u_eng_6` into the merge queue (runs/014, section 6).
-  Both flat misses are in `signoff/pending`.
+* Flat timing of the signed-off pair (engine run 011, top run 015) misses
+  setup by 1.5 ps at one endpoint in func at SS (the candidate valid bit
+  into `u_eng_7`, behind a 35.6 ps hold buffer at the engine's pin, design
+  review R26) and misses the flat skew (175.4 ps at SS, 117.0 ps at FF,
+  against 111.1 ps). Run 017b's pair meets flat timing in every mode at SS
+  and FF (setup +23.2 ps, hold +6.4 ps, skew 97.2 and 73.2 ps), with the
+  engine's SRAM clock lag, far registers' clock buffers beside their leaf
+  (R24) and the views' early derate of 0.89 (R27), but its engine (run
+  016, built at four threads) and top (-0.7 ps of its own setup at
+  `vrd_ready`, since the full reroute cost those paths 12.7 ps; the func
+  pass's setup margin is now 20 ps) are not signed off. The release run
+  (run 018) rebuilds both levels from the checkout with these changes.
+  Listed in `signoff/pending`.
+* The engine's timing views give each clock-to-output arc as its late path,
+  so the top reads hold through them up to 10% late; the early derate of
+  0.89 stands in for views of the early arcs (R27).
+* The engine's hold repair puts hold buffers at its input pins, on the long
+  paths too (151 pins in run 011; R26); buffering the short branches
+  behind the port buffer is not built.
 * Global route reads the spine paths into the far engines 70 to 90 ps worse
   than the routed database (run 013), and a repeater limit on all nets
   slows the east ports, so the spine needs its own repeater rule.
