@@ -103,6 +103,16 @@ spine path into ``u_eng_7`` at +41.1 ps through the models and at -2.2 ps
 flat. Timed with the tables, the same database reads +1.2 ps there, and the
 signed-off top of run 015 reads +1.8 ps through them and -1.5 ps flat.
 
+Each clock-to-output arc of a model is the late path, without derates, and
+one table serves both the late and the early analysis. In the engine alone
+at FF the early paths to its outputs, with the engine's derates, read 0.895
+to 0.94 of the model's arcs (run 016's engine, 43 output pins, scan outputs
+aside), so a level that places a model and reads hold through it with a 5%
+early derate reads those paths up to about 10% late. The top therefore
+gives the engine models' arcs an early derate of 0.89 (Singleton-BRV
+design review, R27); a chip that places ``brv_top`` by its model should do
+the same for the top's outputs, or time them flat.
+
 The kit's extraction rules hold one process corner, so the three SPEF files
 of a level hold the same network. The top's model contains no path inside an
 engine. Flat timing reads the netlists of both levels and each engine's SPEF
@@ -592,6 +602,9 @@ scan order                         each chain runs through its engine before the
                                    place the segment ahead of the engine chain
 engine model's supply pins         the engine's model carries VDD and VSS as signal inputs
                                    without arcs rather than as supply pins
+early arcs of the models          the models carry no early clock-to-output arcs of their
+                                   own; the early derate of 0.89 stands in for them
+                                   (section 2, design review R27)
 =================================  ==========================================================
 
 Since run 008 the following have been closed: the edge at the engines'
