@@ -268,11 +268,14 @@ GDS_LEFS  := $(CELL_LEFS) $(VIEWS)/brv_engine.lef
 GDS_FILES := $(CELL_GDS) $(ENGINE)/6_final.gds
 endif
 
-$(OUT)/6_final.gds: $(OUT)/6_final.odb $(filter $(ENGINE)/6_final.gds,$(GDS_FILES))
+# The stream reads a copy of the DEF without the router's short wire stubs,
+# which KLayout's DEF reader draws short (flow/def_stream.py).
+$(OUT)/6_final.gds: $(OUT)/6_final.odb flow/def_stream.py $(filter $(ENGINE)/6_final.gds,$(GDS_FILES))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(OUT)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(OUT)
+	python3 flow/def_stream.py $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(OUT)/6_final.def $(OUT)/6_final.stream.def
 	$(call run,6_gds,env GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -rd design_name=$(LEVEL) \
-	  -rd in_def=$(OUT)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
+	  -rd in_def=$(OUT)/6_final.stream.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
 	  -rd out_file=$(OUT)/6_final.gds -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 

@@ -195,9 +195,15 @@ if {!$routing} {
 set channel [open $out_dir/6_fix_shift.changes]
 set changed [string trim [read $channel]]
 close $channel
+# The repair passes extract parasitics, which drops the router's patch wires
+# from the database that they write. With no cell changed, the stage's
+# output is therefore the ECO database itself, patches and all. Run 018's
+# engine, written from the shift pass, had lost every patch, and sign-off
+# routing read 15,772 Min_Area markers on M2; run 016's engine took the
+# same path.
 if {$changed == 0} {
-  puts "fix: no cell changed, the routed database stands"
-  write_db $out_dir/$stage_output
+  puts "fix: no cell changed, the ECO database stands"
+  file copy -force $out_dir/6_eco.odb $out_dir/$stage_output
   exit
 }
 
