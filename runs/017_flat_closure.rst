@@ -98,6 +98,13 @@ bist    -0.7                +7.5
 shift   +405.9              +3.5
 ======  ==================  ==================
 
+Sign-off's own extraction reads this database otherwise: ``signoff run -j 4
+signoff/brv_top.toml --only clocks,slack,electrical`` passes all three
+(clocks 27 of 27, slack 66 of 66 with setup +12.7 ps and hold +7.5 ps,
+electrical 19 of 19), so the far-leaf buffers on the nets above the leaves
+keep every clock pin within the slew limit at TT. The flow's own final
+report reads the miss below.
+
 The setup miss is the input port ``vrd_ready`` into
 ``u_merge.skid_data[24]_reg`` and ``[5]``, whose budget counts from the
 mean register arrival: the func pass left +12.0 ps as the worst setup, and
@@ -130,8 +137,15 @@ to 553 s at two threads.
 ==============================
 
 * Neither level of this pair is signed off. Run 016's engine was built at
-  four threads on the stages of run 011 up to scan stitching, and run
-  017b's top misses its own setup by 0.7 ps; the release run rebuilds
+  four threads on the stages of run 011 up to scan stitching, and its
+  routed repair changed no cell, so its final database came from the
+  shift pass, whose extraction had dropped the router's patch wires; the
+  same happened to run 018's engine, whose sign-off then failed routing
+  (15,772 Min_Area markers on M2) and lvs (8 wire ends that KLayout drew
+  short), both since fixed in the flow (runs/018). Flat timing reads the
+  flow's SPEF, from which the extraction leaves patches out in any case.
+  Run 017b's top misses the flow's own setup figure by 0.7 ps; the
+  release run rebuilds
   both from the checkout with the SRAM clock lag, the far-leaf rule, the
   views' early derate and the 20 ps setup margin.
 * The top's placement and clock tree are those of run 015, balanced

@@ -1,0 +1,64 @@
+.. ===========================================================================
+.. 018_release.rst : release run from a clean checkout (in progress)
+.. ===========================================================================
+
+=========================================
+Run 018: release run from a clean checkout
+=========================================
+
+Run 018 is the release run: a clean clone of the repository with an empty
+build folder, built by ``make all`` and then signed off at each level. It
+started from ``983dcc9`` (the engine's SRAM clock lag as a setting) and
+follows main: at each later commit the clone was brought up to date
+between stages, and make redid each stage whose inputs' content had
+changed. Thread counts are those of the settings (8 at the engine, 12 at
+the top). The run is not finished; this record says what it has reached.
+
+1. Engine to GDS
+================
+
+The engine's stages took 47 s (synthesis), 14 s (floorplan), 377 s and
+90 s (placement), 279 + 74 + 73 + 72 s (clock tree and its mode passes),
+842 + 137 s and more (global route), 3,180 s (detailed route), 117 s (ECO)
+and 167 + 150 + 146 s (routed repair, which changed no cell). The final
+reports read:
+
+======  ===================  ===================
+Mode    Setup at SS (ps)     Hold at FF (ps)
+======  ===================  ===================
+func    +43.5                +7.8
+bist    +43.5                +8.0
+shift   +5,170.1             +10.1
+======  ===================  ===================
+
+Like run 016's engine, this engine has no hold buffer at ``cand_valid``:
+the pin's first cell is the port buffer ``_63689_``.
+
+2. The engine's first sign-off: two flow faults
+===============================================
+
+``signoff run -j 4 signoff/brv_engine.toml`` on this database passed size,
+structure, design, placement, equiv, grid and crossings, and failed two
+checks before it was stopped:
+
+* routing, with 15,772 Min_Area markers on M2, 1,349 on M3, 1,173 on M4
+  and 366 on M5, 4,785 Corner_Spacing markers on M2 to M5 and 4
+  end-of-line markers on M4, and the note that no wire had a patch. The routed repair extracts parasitics in each
+  of its passes, which drops the router's patch wires from the database
+  that the pass writes; when no pass changes a cell, the route pass wrote
+  the shift pass's database as the stage's output. With no cell changed,
+  the stage's output is now the ECO database itself (``flow/fix.tcl``).
+* lvs, gds/wires: 8 wires of the database missing from the GDS, on M2. The
+  router ends some wires with a stub shorter than half a width and an
+  extension of 0 (``( 152760 * ) ( 152757 * 0 )``); the database's boxes
+  give the segment before it its full extension, while KLayout's DEF reader
+  joins the stub to that segment and ends the joined path at the stub's
+  point, 6 nm short. The GDS is now streamed from a copy of the DEF in
+  which each such end stub is folded into the point before it, with the
+  extension that gives the database's reach (``flow/def_stream.py``: 9
+  stubs on this engine). Streamed so, the same database passes sign-off's
+  lvs (7 of 7, ``--only lvs``). One path that KLayout still joins, where a
+  stub follows a via mid-path, lies under the via's metal and is not
+  reported.
+
+The engine's stages from the routed repair on were then run again.

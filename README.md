@@ -116,11 +116,16 @@ Open:
 * Global route reads the spine paths into the far engines 70 to 90 ps worse
   than the routed database (run 013), and a repeater limit on all nets
   slows the east ports, so the spine needs its own repeater rule.
-* Release 1.0 is not made. A release run from a clean checkout rebuilds
-  both levels (about three hours each on this machine at the pinned thread
-  counts) and signs them off (80 minutes at the top with `-j 12`, 47 at the
-  engine), which is longer than one working session here, so it must run
-  in stages that the content keys resume. The `v1.0` tag is still to do.
+* Release 1.0 is not made. The release run (run 018) started from a clean
+  clone of `983dcc9` with an empty build folder and follows main's commits
+  stage by stage, each stage redone where its inputs' content changed. Its
+  engine reached GDS (setup +43.5 ps at SS, hold +7.8 ps at FF) and its
+  first sign-off found two flow faults, both fixed since: the routed repair
+  wrote a database without the router's patches when it changed no cell
+  (sign-off routing: 15,772 Min_Area markers), and KLayout drew 8 wire
+  stubs short in the GDS (lvs gds/wires). Its top and both sign-offs, flat
+  timing and `signoff run --release` are still to run; the `v1.0` tag is
+  still to do (runs/018).
 
 ## Layout of the repository
 
