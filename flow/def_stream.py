@@ -4,17 +4,20 @@
 #                 that KLayout's DEF reader cuts short
 # ============================================================================
 #
-# The detailed router sometimes ends a wire with a stub shorter than half the
-# wire's width and an extension of 0, as in "( 152760 * ) ( 152757 * 0 )".
-# The database's shapes give the segment before the stub its full
-# half-width extension, so the metal reaches up to 6 nm past the stub's end
-# point.
-# KLayout joins such a stub to the path before it ("Joining path ... because
-# of short-edged begin or end segments") and ends the joined path at the
-# stub's point with no extension, so the GDS lacks those 6 nm, and sign-off
-# lvs finds the database's wire missing from the GDS there (run 018's engine:
-# 8 places on M2). Each stub that ends a routed path is therefore folded into
-# the point before it, with the extension that gives the database's reach.
+# A routed wire can end with a stub shorter than half the wire's width and
+# an extension of 0, as in "( 152760 * ) ( 152757 * 0 )". The database's
+# shapes give the segment before the stub its full half-width extension, so
+# the metal reaches up to 6 nm past the stub's end point. KLayout joins such
+# a stub to the path before it ("Joining path ... because of short-edged
+# begin or end segments") and ends the joined path at the stub's point with
+# no extension, so the GDS lacks those nanometres, and sign-off lvs finds
+# the database's wire missing from the GDS there. Such stubs were seen in
+# run 018's first engine database, whose wires the routed repair had
+# written back without their patches (9 stubs, 8 lvs markers on M2); the
+# router's own databases have shown none (the final databases of runs 011
+# and 015, and run 018's final engine).
+# Each stub that ends a routed path is folded into the point before it,
+# with the extension that gives the database's reach.
 #
 # usage: def_stream.py TECH_LEF IN_DEF OUT_DEF
 

@@ -61,4 +61,9 @@ checks before it was stopped:
   stub follows a via mid-path, lies under the via's metal and is not
   reported.
 
-The engine's stages from the routed repair on were then run again.
+The engine's stages from the routed repair on were then run again. The
+stage's output is now the ECO database, and its DEF writes each routed
+segment as the router left it: the copy for streaming found no stub in it,
+and KLayout joined no path. The stubs were thus a trait of the wires that
+the repair passes had written back, as in run 016's engine (7 joined
+paths); the fold stays in the stream as a guard.
