@@ -52,4 +52,5 @@ Run  Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  SLOTS  Ar
 016  eng    final       +37.6     0         +6.4 FF     0         0    32     n/a         014, section 6 (not signed off; flat with top 015: +23.2 ps, hold -0.5 ps FF)
 017  top    final       +0.9      0         +3.1 shift  0         0    32     n/a         017, section 2 (views of run 016; far leaves beside their leaf; flat hold -1.6 ps FF)
 017  top    final       -0.7      -1.4      +3.5 shift  0         0    32     n/a         017, section 3 (017b, views' early derate 0.89; flat met in every mode)
+018  eng    final       +43.5     0         +7.8 FF     0         0    32     n/a         018, section 1 (release run; first sign-off: routing and lvs faults, fixed)
 ===  =====  ==========  ========  ========  ==========  ========  ===  =====  ==========  ================================
