@@ -67,3 +67,32 @@ segment as the router left it: the copy for streaming found no stub in it,
 and KLayout joined no path. The stubs were thus a trait of the wires that
 the repair passes had written back, as in run 016's engine (7 joined
 paths); the fold stays in the stream as a guard.
+
+3. The engine's sign-off
+========================
+
+``signoff run -j 4 signoff/brv_engine.toml`` on the engine rebuilt from
+the routed repair on (flow of ``f81f56d``) ends in SIGNOFF PASS, 28 checks
+(lock is N/A in a clone outside the project's folder; ``signoff lock`` in
+the project passes on the same files). Its figures, with ``make figures``
+on the final database and sign-off's SPEF:
+
+============================  ==============================================
+Figure                        Run 018's engine
+============================  ==============================================
+setup at SS                   +43.5 ps (func and bist)
+hold                          +5.4 ps at FF (bist and shift), +7.8 ps in func
+skew at registers (SS)        45.3 ps: flops 201.0 to 229.8 ps, SRAM clock
+                              gates 184.5 to 198.1 ps (run 011: 98.4 ps)
+skew at registers (FF)        31.5 ps
+SRAM clock pins (SS)          265.3 to 281.4 ps, 51.7 to 67.8 ps after the
+                              register mean
+IR drop at peak               0.41% (2.9 mV)
+power at peak                 50.3 mW (36.5 mW in the SRAMs)
+cells                         39,211 placed and 4,211 taps; 36,186 synthesized
+utilization                   54.1% (cells and macros)
+SLVT share                    3.07%
+wire length                   311,785 um; 0 router violations, drc 0
+coverage                      100% of lines, 99.6% of branches
+mutants                       96.7%, 100% in control logic
+============================  ==============================================
