@@ -12,10 +12,12 @@ twice, capture tables and a slot tracker, eight SRAM macros each) and the top
 
 ![Routed top with its eight engines (run 015)](runs/brv_top_final.png)
 
-![Routed engine partition (run 011)](runs/brv_engine_final.png)
+![Routed engine partition (run 018, release run)](runs/brv_engine_final.png)
 
 **Status: both levels are signed off (engine run 011, top run 015); flat timing of that pair misses setup by 1.5 ps at one endpoint and misses the flat skew. Run 017 meets flat timing in every mode at SS and FF, on a pair that is not signed off; the release run that rebuilds both levels with its changes (run 018) is in progress.**
-The engine's final database of run 011 ends in SIGNOFF PASS (28 checks).
+The engine's final database of run 011 ends in SIGNOFF PASS (28 checks),
+and so does the engine of the release run 018, rebuilt from a clean clone
+with the SRAM clock lag (setup +43.5 ps, hold +5.4 ps, skew 45.3 ps at SS).
 The top of run 015 ends in SIGNOFF PASS (29 checks): it is the top of run
 013c, synthesized against engine views whose setup and hold checks carry
 the engine's derates and follow the edge at the pin (design review R23),
@@ -52,19 +54,19 @@ the following table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | slack >= 0 | engine +37.6 ps (sign-off, run 011); top +1.8 ps at SS in func and bist, at `u_eng_7/cand_valid` through the derated views (sign-off, run 015); flat -1.5 ps at SS in func, 1 endpoint, `u_steer.u_cand_port.out_valid[7]_reg` to `u_eng_7/u_slots.region_held_reg` (miss); flat of run 017b's pair (not signed off) +23.2 ps in func and bist, top alone -0.7 ps | runs/011, runs/014, runs/017 |
-| Hold at SS and FF, every mode | slack >= 0 | engine +5.5 ps at FF in shift (sign-off); top +8.2 ps at FF in every mode, +28.8 ps at SS (sign-off, run 015); flat +3.6 ps at FF; flat of run 017b's pair +6.4 ps at FF (inside the engines) | runs/011, runs/014, runs/017 |
+| Setup at SS with OCV, every mode | slack >= 0 | engine +37.6 ps (sign-off, run 011), +43.5 ps (sign-off, run 018); top +1.8 ps at SS in func and bist, at `u_eng_7/cand_valid` through the derated views (sign-off, run 015); flat -1.5 ps at SS in func, 1 endpoint, `u_steer.u_cand_port.out_valid[7]_reg` to `u_eng_7/u_slots.region_held_reg` (miss); flat of run 017b's pair (not signed off) +23.2 ps in func and bist, top alone -0.7 ps | runs/011, runs/014, runs/017 |
+| Hold at SS and FF, every mode | slack >= 0 | engine +5.5 ps at FF in shift (sign-off, run 011), +5.4 ps at FF in bist and shift (sign-off, run 018); top +8.2 ps at FF in every mode, +28.8 ps at SS (sign-off, run 015); flat +3.6 ps at FF; flat of run 017b's pair +6.4 ps at FF (inside the engines) | runs/011, runs/014, runs/017 |
 | Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | engine 0.41% VDD, 0.39% VSS at peak, 0.52% and 0.49% at 1.25 x; top 1.37% VDD, 1.47% VSS at peak (limit 1.6%, sign-off run 015), 1.72% and 1.84% at 1.25 x (run 011); sums at 1.25 x 2.23% and 2.33% | runs/011, runs/014, grid note |
 | Candidate to verdict, span up to 16 bytes | at most 12 cycles | 11 | bench `+test=latency` |
 | Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
-| SLVT share | at most 32% | engine 3.46%, top 5.41% | runs/011, runs/014, `make figures` |
+| SLVT share | at most 32% | engine 3.46% (run 011), 3.07% (run 018), top 5.41% | runs/011, runs/014, runs/018, `make figures` |
 | Memory BIST, parallel march | under 50,000 cycles | 10,432 | bench `+test=bist` |
 | Sustained throughput | at least 6.0 compares a cycle | 6.264 | bench `+test=sustained` |
 | Peak workload compare rate | at least 6.9 a cycle (ceiling 7.0) | 6.971 | bench `+test=peak` |
 | Engine utilization | 52% +/- 5 (floorplan) | 53.8% routed, in the largest 3:2 outline within the die limit | runs/011, `make figures` |
 | Engine die area | at most 22,300 um2 | 22,265 um2 | floorplan note section 1 |
 | Top die area | at most 236,000 um2 | 234,866 um2 (775.98 x 302.67 um) | runs/011 |
-| Clock skew at registers | at most 111.1 ps (10% of the period) | engine 98.4 ps at SS (flops 198.5 to 236.7 ps, SRAM clock gates 138.2 to 153.6 ps); top 94.7 ps at SS (flops 645.8 to 740.5 ps), 78.2 ps at FF (run 015); flat 175.4 ps at SS (flops 625.3 to 740.5 ps, clock gates 565.1 to 603.9 ps, miss), 117.0 ps at FF (miss); flat of run 017b's pair 97.2 ps at SS (flops 626.0 to 710.4 ps, gates 613.3 to 644.2 ps) and 73.2 ps at FF, met | runs/011, runs/014, runs/017, flat timing |
+| Clock skew at registers | at most 111.1 ps (10% of the period) | engine 98.4 ps at SS (run 011: flops 198.5 to 236.7 ps, SRAM clock gates 138.2 to 153.6 ps), 45.3 ps at SS and 31.5 ps at FF (run 018: flops 201.0 to 229.8 ps, gates 184.5 to 198.1 ps); top 94.7 ps at SS (flops 645.8 to 740.5 ps), 78.2 ps at FF (run 015); flat 175.4 ps at SS (flops 625.3 to 740.5 ps, clock gates 565.1 to 603.9 ps, miss), 117.0 ps at FF (miss); flat of run 017b's pair 97.2 ps at SS (flops 626.0 to 710.4 ps, gates 613.3 to 644.2 ps) and 73.2 ps at FF, met | runs/011, runs/014, runs/017, flat timing |
 | Clock pin slew at TT | at most 60 ps | met at both levels (sign-off clocks; top at most 51.3 ps, run 015) | sign-off |
 | Engine size | about 31,500 instances | 38,402 routed cells and 4,211 taps at SLOTS 32, 36,186 synthesized (over plan at the low end of the range) | runs/011 |
 | Top size | about 15,000 own instances | 19,540 routed cells and 12,337 taps (the routed repair of run 015 added 280 hold buffers in func and 103 in shift, and 5 clock leaf buffers) | runs/014 |
