@@ -96,3 +96,20 @@ wire length                   311,785 um; 0 router violations, drc 0
 coverage                      100% of lines, 99.6% of branches
 mutants                       96.7%, 100% in control logic
 ============================  ==============================================
+
+On the same final database, ``make LEVEL=brv_engine scan-sim
+SIM_STAGE=6_final`` passes (2 chains of 2,423 flops, 512 pseudo-random bits
+flushed through each) and ``make LEVEL=brv_engine fourstate`` passes (no
+control output unknown after reset).
+
+4. The top (in progress)
+========================
+
+The top's stages to the clock tree were run at ``c4d12df`` (setup margin of
+the routed repair 20 ps) and again at ``7cb38cc`` (the constraints' early
+derate on the engine views, which changes the SDC that every stage reads);
+the engine's views written again at ``f81f56d`` came out the same, so the
+top's keys stood and it went on from its clock tree. When this record was
+written it was in detailed routing. Its routed repair, final stage,
+sign-off, flat timing with this engine, the own checks and
+``signoff run --release`` at both levels are still to run.
