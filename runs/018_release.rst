@@ -106,8 +106,9 @@ control output unknown after reset).
 ========================
 
 The top's stages to the clock tree were run at ``c4d12df`` (setup margin of
-the routed repair 20 ps) and again at ``7cb38cc`` (the constraints' early
-derate on the engine views, which changes the SDC that every stage reads);
+the routed repair 20 ps) and again from global placement at ``7cb38cc``
+(the constraints' early derate on the engine views, in the SDC that the
+stages from placement on read);
 the engine's views written again at ``f81f56d`` came out the same, so the
 top's keys stood and it went on from its clock tree. When this record was
 written it was in detailed routing. Its routed repair, final stage,
