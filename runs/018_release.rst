@@ -110,7 +110,25 @@ the routed repair 20 ps) and again from global placement at ``7cb38cc``
 (the constraints' early derate on the engine views, in the SDC that the
 stages from placement on read);
 the engine's views written again at ``f81f56d`` came out the same, so the
-top's keys stood and it went on from its clock tree. When this record was
-written it was in detailed routing. Its routed repair, final stage,
-sign-off, flat timing with this engine, the own checks and
-``signoff run --release`` at both levels are still to run.
+top's keys stood and it went on from its clock tree. Global route took
+984 + 108 + 96 + 180 s and detailed routing 2,735 s.
+
+The routed repair's func pass read setup -46.6 ps at SS before and after
+its repair (hold -6.8 ps before, +16.1 ps after). The worst paths are the
+candidate port into the far engines: ``u_eng_7/cand_data[62]`` -46.6 ps,
+``u_eng_3/cand_data[62]`` -41.4 ps, ``u_eng_7/cand_valid`` -8.6 ps,
+``u_eng_7/cand_data[58]`` -6.7 ps and ``u_eng_3/cand_data[58]`` -0.8 ps.
+On the worst, the launch register ``u_steer.u_cand_port.out_data[62]_reg``
+is clocked at 684.5 ps and the engine's ``clk`` pin at 387.4 ps (1,498.4
+less the period); the top's part of the path is 558.6 ps, against its
+450 ps spine budget, in six repeaters of 71 to 103 ps each. The top's own
+register tree carries nine delay buffers (``delaybuf_0_clk`` to ``_8``)
+and the engine's pin buffer none, where run 015's top had seven, and four
+before ``u_eng_5``'s pin (run 017's flat path). The repair pass adds no cell that helps: the
+path is wire, not logic. The setup margin of 20 ps therefore did not act
+on these paths, and the top of this run cannot pass its sign-off as it
+stands; the route pass was still running when this record was written.
+
+Still to run: the rest of the top's flow, its sign-off, flat timing with
+this engine, the own checks and ``signoff run --release`` at both levels
+(the engine's release run was started on ``ad5b100``).

@@ -121,13 +121,17 @@ Open:
 * Release 1.0 is not made. The release run (run 018) started from a clean
   clone of `983dcc9` with an empty build folder and follows main's commits
   stage by stage, each stage redone where its inputs' content changed. Its
-  engine reached GDS (setup +43.5 ps at SS, hold +7.8 ps at FF) and its
-  first sign-off found two flow faults, both fixed since: the routed repair
-  wrote a database without the router's patches when it changed no cell
-  (sign-off routing: 15,772 Min_Area markers), and KLayout drew 8 wire
-  stubs short in the GDS (lvs gds/wires). Its top and both sign-offs, flat
-  timing and `signoff run --release` are still to run; the `v1.0` tag is
-  still to do (runs/018).
+  engine ends in SIGNOFF PASS (setup +43.5 ps, hold +5.4 ps, skew 45.3 ps
+  at SS), after its first sign-off found two flow faults, both fixed: the
+  routed repair wrote a database without the router's patches when it
+  changed no cell (sign-off routing: 15,772 Min_Area markers), and KLayout
+  drew 8 wire stubs of that database short in the GDS (lvs gds/wires). Its
+  top misses setup by 46.6 ps at SS in the routed repair, on the candidate
+  port into `u_eng_7` and `u_eng_3`: the top's part of the path is 558.6 ps
+  against its 450 ps spine budget, in long-wire repeaters, and the tree
+  puts nine delay buffers on the top's registers and none before those
+  engines' pins. The top's sign-off, flat timing, `signoff run --release`
+  and the `v1.0` tag are still to do (runs/018).
 
 ## Layout of the repository
 
