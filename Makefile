@@ -26,7 +26,7 @@ LEVEL_DEPS :=
 else
 RTL_FILES  := $(SHARED_RTL) $(TOP_RTL) $(ENGINE_RTL)
 VIEWS      := $(ENGINE)/views
-LEVEL_DEPS := $(VIEWS)/brv_engine.lef $(foreach corner,$(CORNERS),$(VIEWS)/brv_engine_$(corner).lib)
+LEVEL_DEPS := $(VIEWS)/brv_engine.lef $(foreach corner,$(CORNERS),$(VIEWS)/brv_engine_$(corner).lib $(VIEWS)/brv_engine_$(corner).insertion)
 endif
 
 SETTINGS := flow/platform.tcl flow/$(LEVEL).settings.tcl
@@ -340,6 +340,9 @@ $(ENGINE)/views/brv_engine_%.lib: $(ENGINE)/abstract.key
 	$(MAKE) --no-print-directory LEVEL=brv_engine abstract-corner CORNER=$*
 
 $(ENGINE)/views/brv_engine.lef: $(ENGINE)/views/brv_engine_SS.lib
+
+# The registers' mean insertion delay, written with each corner's model
+$(ENGINE)/views/brv_engine_%.insertion: $(ENGINE)/views/brv_engine_%.lib ;
 
 abstract-corner:
 	$(call run,abstract_$(CORNER),$(ENV) CORNER=$(CORNER) ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) flow/abstract.tcl)

@@ -377,6 +377,22 @@ its severity, the fix and the test or run that covers it.
        engines are netlists and it is not applied. Not done: a view of each
        corner's early arcs of its own.
      - flat timing at FF (runs/017)
+   * - R28
+     - The top's clock tree balanced each engine's ``clk`` pin by the
+       view's ``max_clock_tree_path``, the latest clock sink inside. With
+       the engine's SRAM clock lag that sink is an SRAM clock pin: 258.5 ps
+       at SS in run 018's view, against a registers' mean of 194.1 ps from
+       the pin. The tree then clocked every engine's registers about 64 ps
+       before the top's, and the routed top of run 018 missed setup by
+       46.6 ps on the candidate port into ``u_eng_7``.
+     - serious
+     - Each corner's view session writes the registers' mean arrival from
+       the ``clk`` pin beside the model (``brv_engine_SS.insertion``), and
+       the top's tree balances against it. On run 018's placed top the
+       engines' registers then stand at 734.1 to 748.0 ps against the top's
+       739.1 ps (before: 781.9 to 792.8 ps as the tree counted them, about
+       64 ps later than they arrive).
+     - clock tree report of the top (runs/018)
 
 3. Surviving mutants
 ====================

@@ -45,6 +45,26 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 limit_view_inputs $views/${design}_$corner.lib {clk}
 view_check_tables $views/${design}_$corner.lib {clk}
 
+# The model's max_clock_tree_path is its latest clock sink, which since the
+# SRAM clock lag is an SRAM clock pin, 52 to 68 ps after the registers' mean
+# at SS (run 018). The placing level balances the block's registers against
+# its own, so the registers' mean arrival from the clk pin is written beside
+# the model: flops and clock gates, SRAM macros left out.
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+if {![llength $arrivals]} {
+  error "no register clock pin of clk in $design"
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set channel [open $views/${design}_$corner.insertion w]
+puts $channel [format "register_mean_ps %.2f" $register_mean]
+puts $channel [format "registers %d" [llength $arrivals]]
+close $channel
+puts [format "view insertion: %d registers of clk, mean arrival %.1f ps at %s" [llength $arrivals] $register_mean $corner]
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -326,12 +326,22 @@ if {$build_tree} {
     foreach inst [$block getInsts] {
       set master_name [[$inst getMaster] getName]
       if {$master_name ni $clock_pin_masters} continue
+      # The block's registers' mean arrival from its clk pin, written beside
+      # its view. The view's max_clock_tree_path is its latest sink, an SRAM
+      # clock pin since the engine's SRAM clock lag: balanced against it,
+      # run 018's top clocked its engines about 45 ps early and missed setup
+      # into the far engines by 46.6 ps.
       set view [string map {CORNER SS} [lsearch -inline $abstract_libs *$master_name*]]
-      set text [read [set channel [open $view]]]
-      close $channel
-      if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
-        error "no max_clock_tree_path in $view"
+      set insertion_file [file rootname $view].insertion
+      if {![file exists $insertion_file]} {
+        error "no $insertion_file beside the view"
       }
+      set text [read [set channel [open $insertion_file]]]
+      close $channel
+      if {![regexp {register_mean_ps\s+([0-9.]+)} $text -> insertion]} {
+        error "no register_mean_ps in $insertion_file"
+      }
+      puts [format "block %s: registers' mean insertion %.1f ps (%s)" [$inst getName] $insertion $insertion_file]
       set pin [$inst findITerm clk]
       set parent [$pin getNet]
       set index [llength $blocks]
