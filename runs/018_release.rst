@@ -129,6 +129,28 @@ path is wire, not logic. The setup margin of 20 ps therefore did not act
 on these paths, and the top of this run cannot pass its sign-off as it
 stands; the route pass was still running when this record was written.
 
-Still to run: the rest of the top's flow, its sign-off, flat timing with
-this engine, the own checks and ``signoff run --release`` at both levels
-(the engine's release run was started on ``ad5b100``).
+The cause is the top's clock tree, not the spine: it balanced each
+engine's ``clk`` pin by the view's ``max_clock_tree_path``, which since the
+SRAM clock lag is an SRAM clock pin (258.5 ps at SS), while the engine's
+registers arrive at 194.1 ps on average from the pin. The tree counted the
+engines' registers at 781.9 to 792.8 ps against the top's 789.3 ps, so
+they stood about 64 ps early (design review R28). Each view session now
+writes the registers' mean arrival beside the model, and the tree balances
+against it; the models themselves came out the same. Run on this run's
+placed top (``5_cts`` func pass, in a copy), the tree then puts the
+engines' registers at 734.1 to 748.0 ps against the top's 739.1 ps, with
+one to four delay buffers before each engine's pin and none on the top's
+register branch.
+
+The top was stopped in its routed repair's route pass and started again at
+``e95a1ea``. The change to the tree script also changed the engine's clock
+tree key, although the changed code runs only where a level places hardened
+blocks, which the engine doesn't (``clock_pin_masters`` is empty in its
+settings); the engine's stage outputs, unchanged since ``983dcc9``, were
+stamped again in stage order, so that the engine's final database and its
+sign-off stand. Its views were written again with the new files beside
+them, and the top runs again from synthesis.
+
+Still to run: the top's flow, its sign-off, flat timing with this engine,
+the own checks and ``signoff run --release`` at both levels (the engine's
+release run was started on ``ad5b100``).
