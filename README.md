@@ -126,12 +126,13 @@ Open:
   routed repair wrote a database without the router's patches when it
   changed no cell (sign-off routing: 15,772 Min_Area markers), and KLayout
   drew 8 wire stubs of that database short in the GDS (lvs gds/wires). Its
-  top misses setup by 46.6 ps at SS in the routed repair, on the candidate
-  port into `u_eng_7` and `u_eng_3`: the top's part of the path is 558.6 ps
-  against its 450 ps spine budget, in long-wire repeaters, and the tree
-  puts nine delay buffers on the top's registers and none before those
-  engines' pins. The top's sign-off, flat timing, `signoff run --release`
-  and the `v1.0` tag are still to do (runs/018).
+  top missed setup by 46.6 ps at SS in the routed repair, on the candidate
+  port into `u_eng_7` and `u_eng_3`, because the top's tree balanced the
+  engines by the views' latest clock sink, which the SRAM clock lag made an
+  SRAM pin 64 ps after the registers (design review R28); the tree now
+  balances by the registers' mean insertion written beside each view, and
+  the top is being rebuilt from synthesis. The top's sign-off, flat timing,
+  `signoff run --release` and the `v1.0` tag are still to do (runs/018).
 
 ## Layout of the repository
 
