@@ -113,6 +113,14 @@ gives the engine models' arcs an early derate of 0.89 (Singleton-BRV
 design review, R27); a chip that places ``brv_top`` by its model should do
 the same for the top's outputs, or time them flat.
 
+A model's ``max_clock_tree_path`` is its latest clock sink. In the engine,
+with its SRAM clock gates aimed 40 ps after the registers' mean, that is an
+SRAM clock pin, 52 to 68 ps after the registers at SS. The flow therefore
+writes each engine model's registers' mean arrival from ``clk`` beside it
+(``brv_engine_CORNER.insertion``), and the top's tree balances by that
+(design review R28). A chip that balances ``brv_top`` by its model's clock
+tree path reads the same latest sink.
+
 The kit's extraction rules hold one process corner, so the three SPEF files
 of a level hold the same network. The top's model contains no path inside an
 engine. Flat timing reads the netlists of both levels and each engine's SPEF
