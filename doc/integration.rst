@@ -118,8 +118,10 @@ with its SRAM clock gates aimed 40 ps after the registers' mean, that is an
 SRAM clock pin, 52 to 68 ps after the registers at SS. The flow therefore
 writes each engine model's registers' mean arrival from ``clk`` beside it
 (``brv_engine_CORNER.insertion``), and the top's tree balances by that
-(design review R28). A chip that balances ``brv_top`` by its model's clock
-tree path reads the same latest sink.
+(design review R28). The top's own models give their clock tree path the
+same way, and no such file is written for them; which sink that path ends
+on has not been read, so a chip that balances ``brv_top`` by it should
+check it first.
 
 The kit's extraction rules hold one process corner, so the three SPEF files
 of a level hold the same network. The top's model contains no path inside an
