@@ -151,6 +151,16 @@ stamped again in stage order, so that the engine's final database and its
 sign-off stand. Its views were written again with the new files beside
 them, and the top runs again from synthesis.
 
-Still to run: the top's flow, its sign-off, flat timing with this engine,
-the own checks and ``signoff run --release`` at both levels (the engine's
-release run was started on ``ad5b100``).
+``signoff run -j 4 --release signoff/brv_engine.toml`` on the engine's
+final database (clone at ``ad5b100``, after its GDS was streamed again
+with the commented stream script) ends in SIGNOFF PASS, 28 checks, under
+the release bars.
+
+The restarted top's tree reads as on the copy: the engines' registers at
+734.1 to 748.0 ps against the top's 739.1 ps. After the tree, with
+placement parasitics, setup reads -22.6 ps at SS and hold +6.1 ps; the top
+was in detailed routing when the session stopped.
+
+Still to run: the rest of the top's flow, its sign-off, flat timing with
+this engine, the own checks on the top and ``signoff run --release`` at
+the top.

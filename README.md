@@ -121,8 +121,8 @@ Open:
 * Release 1.0 is not made. The release run (run 018) started from a clean
   clone of `983dcc9` with an empty build folder and follows main's commits
   stage by stage, each stage redone where its inputs' content changed. Its
-  engine ends in SIGNOFF PASS (setup +43.5 ps, hold +5.4 ps, skew 45.3 ps
-  at SS), after its first sign-off found two flow faults, both fixed: the
+  engine ends in SIGNOFF PASS, also under `signoff run --release` (setup
+  +43.5 ps, hold +5.4 ps, skew 45.3 ps at SS), after its first sign-off found two flow faults, both fixed: the
   routed repair wrote a database without the router's patches when it
   changed no cell (sign-off routing: 15,772 Min_Area markers), and KLayout
   drew 8 wire stubs of that database short in the GDS (lvs gds/wires). Its
