@@ -391,8 +391,10 @@ its severity, the fix and the test or run that covers it.
        the top's tree balances against it. On run 018's placed top the
        engines' registers then stand at 734.1 to 748.0 ps against the top's
        739.1 ps (before: 781.9 to 792.8 ps as the tree counted them, about
-       64 ps later than they arrive).
-     - clock tree report of the top (runs/018)
+       64 ps later than they arrive). The top rebuilt so ends in SIGNOFF
+       PASS (setup +5.3 ps at SS), and flat timing with the engine reads
+       +1.4 ps at SS (run 018).
+     - clock tree report, sign-off and flat timing of the top (runs/018)
 
 3. Surviving mutants
 ====================

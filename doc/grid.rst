@@ -420,6 +420,8 @@ R18 grid      VDD   392          10.18         1.454        u_eng_0  9.76       
 R18 grid      VSS   450          10.08         1.440        u_eng_1  9.97         1.424       u_eng_1  1.01
 R18, run 011  VDD   392          10.18         1.454        u_eng_0  9.62         1.375       u_eng_6  1.06
 R18, run 011  VSS   450          10.08         1.440        u_eng_1  10.30        1.472       u_eng_1  0.98
+R18, run 018  VDD   392          10.18         1.454        u_eng_0  9.63         1.375       u_eng_6  1.06
+R18, run 018  VSS   450          10.08         1.440        u_eng_1  10.30        1.472       u_eng_1  0.98
 ============  ====  ===========  ============  ===========  =======  ===========  ==========  =======  =====
 
 The drop of each level and rail is given against the 3% budget in the
@@ -444,9 +446,18 @@ top     VDD   R18 grid, run 011      1.375      1.718         2.0
 top     VSS   R18 grid, run 011      1.472      1.839         2.0
 sum     VDD   run 011                1.787      2.233         3.0
 sum     VSS   run 011                1.861      2.325         3.0
+engine  VDD   run 018                0.412      0.515         1.0
+engine  VSS   run 018                0.389      0.486         1.0
+top     VDD   R18 grid, run 018      1.375      1.719         2.0
+top     VSS   R18 grid, run 018      1.472      1.840         2.0
+sum     VDD   run 018                1.787      2.234         3.0
+sum     VSS   run 018                1.861      2.326         3.0
 ======  ====  =====================  =========  ============  ==================
 
 With the run-009 grid the sums at 1.25 times peak were 3.58% and 4.10%.
+Run 018, the release run, rebuilt both levels with the same grids: its
+drops equal run 011's to the stated digits (top at 416.1 mW of peak
+power, engine at 50.3 mW).
 
 9. Values for the grid scripts
 ==============================
@@ -501,7 +512,23 @@ as follows.
 
 ::
 
-    python3 scripts/ir_map.py build/signoff/brv_top/ir --run 010 --level brv_top --out runs/ir/010
+    python3 scripts/ir_map.py build/signoff/brv_top/ir --run 018 --level brv_top --out runs/ir/018
+
+.. figure:: ../runs/ir/018/ir_brv_top_VDD.png
+
+   Top, VDD, run 018 (release run)
+
+.. figure:: ../runs/ir/018/ir_brv_top_VSS.png
+
+   Top, VSS, run 018 (release run)
+
+.. figure:: ../runs/ir/018/ir_brv_engine_VDD.png
+
+   Engine, VDD, run 018 (release run)
+
+.. figure:: ../runs/ir/018/ir_brv_engine_VSS.png
+
+   Engine, VSS, run 018 (release run)
 
 .. figure:: ../runs/ir/011/ir_brv_top_VDD.png
 

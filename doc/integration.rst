@@ -12,8 +12,8 @@ Singleton-BRV integration notes
 Singleton-BRV is delivered as one hard block, ``brv_top``, with an outline
 of 775.98 by 302.67 um. It contains eight placements of the hardened engine
 partition ``brv_engine`` and the logic between them, with 64 SRAM macros in
-all. Each engine holds 38,402 routed cells and 4,211 taps (run 011) and the
-top 19,540 cells and 12,337 taps of its own (run 015). A chip holds four copies, one for each regex
+all. Each engine holds 39,211 routed cells and 4,211 taps and the
+top 19,550 cells and 12,337 taps of its own (run 018). A chip holds four copies, one for each regex
 cluster. The copies are identical, including their ID register and IDCODE,
 so the chip tells them apart by their AHB-Lite base addresses and their
 places in its own TAP arrangement.
@@ -24,8 +24,9 @@ at a distance. The north edge connects to the AHB-Lite fabric and the south
 edge to the chip's test controller.
 
 The figures in these notes name the run they come from. The hand-off views
-were written from the final databases of run 011 (engine) and run 015
-(top), each of which ends in SIGNOFF PASS at its own level.
+were written from the final databases of the release run, run 018, whose
+engine and top each end in SIGNOFF PASS at their own level and whose flat
+timing has no negative slack in any mode at SS and FF.
 
 2. Views
 ========
@@ -101,7 +102,9 @@ reached 1,331 engine input pins with more than 80 ps and up to 1.13 ns.
 With single-value checks and no derates, the routed top of run 011 timed a
 spine path into ``u_eng_7`` at +41.1 ps through the models and at -2.2 ps
 flat. Timed with the tables, the same database reads +1.2 ps there, and the
-signed-off top of run 015 reads +1.8 ps through them and -1.5 ps flat.
+signed-off top of run 015 reads +1.8 ps through them and -1.5 ps flat. The
+signed-off top of run 018 reads +5.3 ps through the models on its worst
+path, into ``u_eng_7``, and +1.4 ps flat.
 
 Each clock-to-output arc of a model is the late path, without derates, and
 one table serves both the late and the early analysis. In the engine alone
@@ -139,18 +142,18 @@ LEF and Liberty models are linked with a few cells of the kit in a small
 netlist that places both macros between flops, and one path into and one
 out of each macro is timed for setup and for hold. Each GDS is held
 to its LEF for the outline, the name, layer and shape of every pin, and the
-fill. The results on the final databases of run 011 (engine) and run 015
-(top) are given in the following table.
+fill. The results on the final databases of run 018 are given in the
+following table.
 
 ============================  ========  ==============================================
-Check                         Tool      Result (runs 011 and 015)
+Check                         Tool      Result (run 018)
 ============================  ========  ==============================================
 LEF and Liberty at SS         OpenROAD  pins of LEF, model and netlist agree, 8 paths
 Liberty at SS, TT and FF      OpenSTA   pins of model and netlist agree, 8 paths each
 engine GDS against its LEF    KLayout   outline 182.844 x 121.770 um, 282 pins,
-                                        272,282 fill cells
+                                        270,422 fill cells
 top GDS against its LEF       KLayout   outline 775.980 x 302.670 um, 377 pins,
-                                        1,321,631 fill cells
+                                        1,322,068 fill cells
 ============================  ========  ==============================================
 
 The read-back was also shown to refuse three wrong views. These were an
@@ -179,7 +182,7 @@ other inputs    0.00 to 0.50
 ==============  =============
 
 Within those spans the pins are packed about the centre of the edge. Their
-places in the abstract of run 011 are given in the following table, with x
+places in the abstract of run 018 (the same as in run 011) are given in the following table, with x
 measured from the west edge.
 
 ==================  ====  =========================================================
@@ -277,33 +280,34 @@ beside that pin.
 
 The insertion delays are given in the following table (``make figures`` on
 each final database with sign-off's SPEF; that report is written at SS and
-FF). The engine's tree spreads from 138.2 to 236.7 ps over its flops and
-SRAM clock gates at SS (run 011). The top's figures count only its own
+FF). The engine's tree spreads from 184.5 to 229.8 ps over its flops and
+SRAM clock gates at SS, and its SRAM clock pins stand 51.7 to 67.8 ps after
+the registers' mean (run 018). The top's figures count only its own
 registers.
 
 ======  ====================  ========================  ======================
 Corner  Engine, mean at its   Engine model, clk tree    Top ``clk``, mean at
-        registers (run 011)   path (top, run 015)       its registers (run 015)
+        registers (run 018)   path (top, run 018)       its registers (run 018)
 ======  ====================  ========================  ======================
-SS      215.0 ps              167.7 to 216.3 ps         677.3 ps
-FF      127.1 ps              99.8 to 131.2 ps          440.0 ps
+SS      213.7 ps              169.8 to 258.5 ps         673.2 ps
+FF      126.3 ps              101.3 to 149.4 ps         438.3 ps
 ======  ====================  ========================  ======================
 
-At SS the mean arrival at the top's registers is 215.3 ps for ``hclk`` and
-820.2 ps for ``tck`` in func (run 015). The chip's clock tree must treat
+At SS the mean arrival at the top's registers is 208.4 ps for ``hclk`` and
+809.5 ps for ``tck`` in func (run 018). The chip's clock tree must treat
 each clock pin of the block as a sink with these delays.
 
 The top drives each engine's ``clk`` pin from a BUFx12f beside it. The
 edges and arrivals at the pins are given in the following table (hand-off
-reports of run 015, with 25 ps at the top's ``clk`` pin).
+reports of run 018, with 25 ps at the top's ``clk`` pin).
 
 ==================  ============  ============  ============  ============
 Engines             Edge SS (ps)  Arrival SS    Arrival TT    Arrival FF
 ==================  ============  ============  ============  ============
-u_eng_0, u_eng_4    13.2, 13.2    411.9, 412.0  330.4, 330.5  283.9, 283.9
-u_eng_1, u_eng_5    11.0, 11.0    431.5, 431.5  339.2, 339.2  286.4, 286.4
-u_eng_2, u_eng_6    11.0, 11.0    436.0, 435.7  342.0, 341.8  288.3, 288.1
-u_eng_3, u_eng_7    13.5, 13.4    432.1, 432.0  348.3, 348.2  300.2, 300.1
+u_eng_0, u_eng_4    11.2, 11.1    435.7, 435.6  349.7, 349.5  300.2, 300.1
+u_eng_1, u_eng_5    11.1, 11.1    436.6, 436.7  343.9, 344.0  290.8, 290.8
+u_eng_2, u_eng_6    11.2, 11.1    445.6, 445.4  350.9, 350.6  296.5, 296.2
+u_eng_3, u_eng_7    11.1, 11.5    448.3, 448.6  359.6, 359.8  308.8, 309.0
 ==================  ============  ============  ============  ============
 
 Every edge is within the 25 ps that the engine's model assumes.
@@ -400,17 +404,17 @@ its pad.
 Peak load is seven engines comparing in every cycle and one writing, with
 the west payload port taking a beat every cycle. The power of one copy and
 of the four copies of a chip is given in the following table, from the
-sign-off of run 015, with the current at the nominal 0.70 V. The eight
-engines with their SRAM macros draw 402.4 mW of one copy's peak, 50.3 mW
-each (sign-off of run 011), and the top's own logic 13.5 mW (run 014).
+sign-off of run 018, with the current at the nominal 0.70 V. The eight
+engines with their SRAM macros draw 402.5 mW of one copy's peak, 50.3 mW
+each (the engine's sign-off), and the top's own logic 13.6 mW.
 
 ===================  ==========  ===========  ============
 Load                 Copies      Power (mW)   Current (A)
 ===================  ==========  ===========  ============
-peak                 1           415.9        0.59
-peak                 4           1,663.7      2.38
-1.25 times peak      1           519.9        0.74
-1.25 times peak      4           2,079.6      2.97
+peak                 1           416.1        0.59
+peak                 4           1,664.3      2.38
+1.25 times peak      1           520.1        0.74
+1.25 times peak      4           2,080.4      2.97
 ===================  ==========  ===========  ============
 
 The IR-drop budget inside the block is 3% of the supply per rail at 1.25
@@ -420,7 +424,7 @@ times peak (Singleton-BRV floorplan and clocking, section 7).
 =======
 
 The top's pins lie on its edges as given in the following table, in the
-abstract of run 015. The spine is the band of about 45 um that runs from
+abstract of run 018 (the same as in run 015). The spine is the band of about 45 um that runs from
 west to east between the two rows of engines. The pins on M4 are 0.084 um
 deep and 0.024 um wide, and those on M5 0.024 um wide and 0.084 um deep.
 
@@ -477,8 +481,8 @@ time.
 
 Every flop takes its scan input from the inverted output of the flop before
 it, so each flop inverts the shifted data, and a chain of odd length
-delivers the complement of what it was loaded with. The chains of run 015
-are given in the following table (``4_scan.chains`` of both levels).
+delivers the complement of what it was loaded with. The chains of run 018
+(the same as in runs 011 and 015) are given in the following table (``4_scan.chains`` of both levels).
 
 =====  ======  =======  =====  ======
 Chain  Engine  Engine   Top    Total
@@ -504,7 +508,7 @@ Chain  Engine  Engine   Top    Total
 
 The chains hold 41,032 flops, 2,264 of them the top's. The chains of odd
 length (0 to 3 and 8 to 11) invert. A full load takes 2,565 shift cycles,
-25.65 us at 100 MHz. The shift simulation of run 015's final netlist
+25.65 us at 100 MHz. The shift simulation of run 018's final databases
 flushed every chain with 512 pseudo-random bits. The patterns must be
 generated from the delivered netlist, because the order of the flops
 follows placement.
@@ -552,7 +556,7 @@ following steps:
    result, done rises, busy falls and the west readies rise again.
 
 A run took 10,432 core cycles from the request to done in the bench
-(``+test=bist``, sign-off of run 015), against a limit of 50,000. Every
+(``+test=bist``, sign-off of run 018), against a limit of 50,000. Every
 stream is gone after a run. The TAP's status is captured from a copy that the core
 refreshes, so it can be up to 8 ``tck`` cycles old. The registers and the
 sequence are defined in Singleton-BRV interface, sections 4 to 6.
@@ -589,20 +593,19 @@ open streams evenly over the engines gets the block's full throughput.
 11. Open items
 ==============
 
-The views of run 011 (engine) and run 015 (top) fall short of these notes
-in the points in the following table.
+The views of run 018 fall short of these notes in the points in the
+following table.
 
 =================================  ==========================================================
 Item                               State
 =================================  ==========================================================
-flat setup                         flat timing of both final netlists misses setup by 1.5 ps
-                                   at one endpoint in func at SS, the candidate valid bit
-                                   into ``u_eng_7``, which the top's model times at
-                                   +1.8 ps (Singleton-BRV design review, R26)
-flat skew                          175.4 ps at SS and 117.0 ps at FF over the registers of
-                                   both levels, against 111.1 ps, between the engines' SRAM
-                                   clock gates and four BIST status registers of the top
-supply ports of the top            the top's netlist has no VDD or VSS port (run 015); at
+flat setup margin                  +1.4 ps at SS in func, the candidate port into
+                                   ``u_eng_7`` (run 018), which the top's model times at
+                                   +5.3 ps
+spine budget                       the top's part of that path is 499.6 ps against the
+                                   450 ps of section 3.3; the engines' ``clk`` pins stand
+                                   193 to 206 ps before the top's register mean
+supply ports of the top            the top's netlist has no VDD or VSS port (run 018); at
                                    run 008 its GDS had no supply pin shapes or labels, not
                                    checked since, so chip LVS must take the supplies from
                                    the M9 pins of the abstract
@@ -617,9 +620,11 @@ early arcs of the models          the models carry no early clock-to-output arcs
                                    (section 2, design review R27)
 =================================  ==========================================================
 
-Since run 008 the following have been closed: the edge at the engines'
-``clk`` pins (11.0 to 13.5 ps at SS, run 015), the top model's clock tree
+Since run 008 the following have been closed: flat timing of both levels
+in every mode at SS and FF, with the flat skew at registers within 111.1 ps
+(101.1 ps at SS, run 018), the edge at the engines'
+``clk`` pins (11.1 to 11.5 ps at SS, run 018), the top model's clock tree
 path (minimum below maximum at SS and TT for ``clk``, ``hclk`` and ``tck``),
 the flow's engine views (written with the SPEF read back), the top's hold
-in shift (+8.2 ps at FF, sign-off of run 015) and the top's IR drop at peak
-(1.37% and 1.47%, sign-off of run 015).
+in shift (+9.9 ps at FF, sign-off of run 018) and the top's IR drop at peak
+(1.38% and 1.47%, sign-off of run 018).

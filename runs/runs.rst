@@ -53,4 +53,7 @@ Run  Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  SLOTS  Ar
 017  top    final       +0.9      0         +3.1 shift  0         0    32     n/a         017, section 2 (views of run 016; far leaves beside their leaf; flat hold -1.6 ps FF)
 017  top    final       -0.7      -1.4      +3.5 shift  0         0    32     n/a         017, section 3 (017b, views' early derate 0.89; flat met in every mode)
 018  eng    final       +43.5     0         +7.8 FF     0         0    32     n/a         018, section 1 (release run; first sign-off: routing and lvs faults, fixed)
+018  eng    sign-off    +43.5     0         +5.4 FF     0         0    32     5,245       018, section 3 (SIGNOFF PASS, also under --release)
+018  top    final       +5.3      0         +4.5 shift  0         0    32     n/a         018, section 4 (tree balanced by the engines' register mean)
+018  top    sign-off    +5.3      0         +9.9 FF     0         0    32     2,857       018, section 5 (SIGNOFF PASS; flat met in every mode, +1.4 ps)
 ===  =====  ==========  ========  ========  ==========  ========  ===  =====  ==========  ================================

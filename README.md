@@ -10,36 +10,26 @@ twice, capture tables and a slot tracker, eight SRAM macros each) and the top
 `brv_top` (steering, verdict merge, AHB-Lite registers, memory BIST, IEEE
 1149.1 TAP), 64 SRAM macros in all.
 
-![Routed top with its eight engines (run 015)](runs/brv_top_final.png)
+![Routed top with its eight engines (run 018, release run)](runs/brv_top_final.png)
 
 ![Routed engine partition (run 018, release run)](runs/brv_engine_final.png)
 
-**Status: both levels are signed off (engine run 011, top run 015); flat timing of that pair misses setup by 1.5 ps at one endpoint and misses the flat skew. Run 017 meets flat timing in every mode at SS and FF, on a pair that is not signed off; the release run that rebuilds both levels with its changes (run 018) is in progress.**
-The engine's final database of run 011 ends in SIGNOFF PASS (28 checks),
-and so does the engine of the release run 018, rebuilt from a clean clone
-with the SRAM clock lag (setup +43.5 ps, hold +5.4 ps, skew 45.3 ps at SS).
-The top of run 015 ends in SIGNOFF PASS (29 checks): it is the top of run
-013c, synthesized against engine views whose setup and hold checks carry
-the engine's derates and follow the edge at the pin (design review R23),
-with the grid pieces that pdngen clipped too narrow removed in the final
-stage (R25) and the routed repair's clock leaf reach cut to 55 um (R24).
-Its sign-off reads setup +1.8 ps at SS (at `u_eng_7/cand_valid`), hold
-+8.2 ps at FF, clock slew at most 51.3 ps, IR 1.37% and 1.47%, and passes
-drc, LVS, routing, gate-level simulation and mutants. Flat timing of both
-final netlists misses setup by 1.5 ps at one endpoint in func at SS (the
-candidate valid bit into `u_eng_7`, 3.3 ps worse than the top's sign-off
-through the views) and misses the flat skew (175.4 ps at SS, 117.0 ps at
-FF, against 111.1 ps); hold is met at SS and FF. Run 017 paired the
-engine of run 016 (SRAM clock gates aimed 40 ps after the registers' mean)
-with run 015's top repaired again against that engine's views, with far
-registers' clock buffers beside their leaf instead of below it (R24) and an
-early derate of 0.89 on the views' clock-to-output arcs (R27): flat timing
-meets setup (+23.2 ps at SS), hold (+6.4 ps at FF) and skew (97.2 ps at SS,
-73.2 ps at FF) in every mode, but neither level of that pair is signed off
-and its top misses its own setup by 0.7 ps at `vrd_ready` (runs/017).
-Every miss is listed in `signoff/pending` and below. Figures come from run 011 for the engine (RTL
-`2b4eba0`, flow `e961b5f`) and run 015 for the top (flow `cda7e65`, RTL
-`2b4eba0`) unless a row names another run.
+**Status: both levels are signed off in the release run (run 018): the engine and the top end in SIGNOFF PASS, and flat timing of both final netlists has no negative slack in any mode at SS and FF.**
+Run 018 built both levels from a clean clone with an empty build folder
+(`make all`) and signed them off. The engine's final database ends in
+SIGNOFF PASS (28 checks), also under `signoff run --release`: setup
++43.5 ps at SS, hold +5.4 ps at FF, skew 45.3 ps at SS. The top's ends in
+SIGNOFF PASS (29 checks): setup +5.3 ps at SS (at `u_eng_7/cand_data[63]`
+through the engine's views), hold +9.9 ps at FF, clock slew at most
+23.8 ps, IR 1.38% and 1.47% at peak. Flat timing of both sign-off netlists
+with their SPEF at SS and FF meets setup (+1.4 ps at SS in func, 3.9 ps
+below the top's own figure), hold (+7.8 ps at FF, inside the engines) and
+the skew at registers (101.1 ps at SS, 84.5 ps at FF, against 111.1 ps) in
+every mode. Both levels also pass `signoff run --release`, and this is
+release 1.0 (tag `v1.0`, section Release 1.0). Figures come from run 018 (engine
+built at `983dcc9`, from its routed repair on at `f81f56d`; top built
+at `e95a1ea`, its last stages run at `7312d97`; RTL `2b4eba0`) unless a row names another
+run; runs/018 gives each stage and the commit it ran at.
 
 **RTL freeze:** the RTL is frozen again at commit `2b4eba0`, which changes
 only the west port's steering logic (design review R22) of the RTL frozen
@@ -50,28 +40,31 @@ synthesizes to 36,186 cells at SLOTS 32.
 ## Targets
 
 The targets of the specification are given against the measured figures in
-the following table.
+the following table. Each figure is from run 018 unless its row names
+another source: its engine was built at `983dcc9` (from the routed repair
+on at `f81f56d`) and its top at `e95a1ea` (the last stages at `7312d97`),
+both from the RTL of `2b4eba0`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | slack >= 0 | engine +37.6 ps (sign-off, run 011), +43.5 ps (sign-off, run 018); top +1.8 ps at SS in func and bist, at `u_eng_7/cand_valid` through the derated views (sign-off, run 015); flat -1.5 ps at SS in func, 1 endpoint, `u_steer.u_cand_port.out_valid[7]_reg` to `u_eng_7/u_slots.region_held_reg` (miss); flat of run 017b's pair (not signed off) +23.2 ps in func and bist, top alone -0.7 ps | runs/011, runs/014, runs/017 |
-| Hold at SS and FF, every mode | slack >= 0 | engine +5.5 ps at FF in shift (sign-off, run 011), +5.4 ps at FF in bist and shift (sign-off, run 018); top +8.2 ps at FF in every mode, +28.8 ps at SS (sign-off, run 015); flat +3.6 ps at FF; flat of run 017b's pair +6.4 ps at FF (inside the engines) | runs/011, runs/014, runs/017 |
-| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | engine 0.41% VDD, 0.39% VSS at peak, 0.52% and 0.49% at 1.25 x; top 1.37% VDD, 1.47% VSS at peak (limit 1.6%, sign-off run 015), 1.72% and 1.84% at 1.25 x (run 011); sums at 1.25 x 2.23% and 2.33% | runs/011, runs/014, grid note |
+| Setup at SS with OCV, every mode | slack >= 0 | engine +43.5 ps (sign-off); top +5.3 ps in func and bist, at `u_eng_7/cand_data[63]` through the views (sign-off); flat +1.4 ps in func, `u_steer.u_cand_port.out_data[63]_reg` to `u_eng_7/u_slots.region_held_reg` | runs/018 |
+| Hold at SS and FF, every mode | slack >= 0 | engine +5.4 ps at FF in bist and shift (sign-off); top +9.9 ps at FF in every mode, +28.2 ps at SS (sign-off); flat +7.8 ps at FF (inside the engines) | runs/018 |
+| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | engine 0.41% VDD, 0.39% VSS at peak, 0.52% and 0.49% at 1.25 x; top 1.38% VDD, 1.47% VSS at peak, 1.72% and 1.84% at 1.25 x; sums at 1.25 x 2.23% and 2.33% | runs/018, grid note |
 | Candidate to verdict, span up to 16 bytes | at most 12 cycles | 11 | bench `+test=latency` |
 | Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
-| SLVT share | at most 32% | engine 3.46% (run 011), 3.07% (run 018), top 5.41% | runs/011, runs/014, runs/018, `make figures` |
+| SLVT share | at most 32% | engine 3.07%, top 5.28% | runs/018, `make figures` |
 | Memory BIST, parallel march | under 50,000 cycles | 10,432 | bench `+test=bist` |
 | Sustained throughput | at least 6.0 compares a cycle | 6.264 | bench `+test=sustained` |
 | Peak workload compare rate | at least 6.9 a cycle (ceiling 7.0) | 6.971 | bench `+test=peak` |
-| Engine utilization | 52% +/- 5 (floorplan) | 53.8% routed, in the largest 3:2 outline within the die limit | runs/011, `make figures` |
-| Engine die area | at most 22,300 um2 | 22,265 um2 | floorplan note section 1 |
-| Top die area | at most 236,000 um2 | 234,866 um2 (775.98 x 302.67 um) | runs/011 |
-| Clock skew at registers | at most 111.1 ps (10% of the period) | engine 98.4 ps at SS (run 011: flops 198.5 to 236.7 ps, SRAM clock gates 138.2 to 153.6 ps), 45.3 ps at SS and 31.5 ps at FF (run 018: flops 201.0 to 229.8 ps, gates 184.5 to 198.1 ps); top 94.7 ps at SS (flops 645.8 to 740.5 ps), 78.2 ps at FF (run 015); flat 175.4 ps at SS (flops 625.3 to 740.5 ps, clock gates 565.1 to 603.9 ps, miss), 117.0 ps at FF (miss); flat of run 017b's pair 97.2 ps at SS (flops 626.0 to 710.4 ps, gates 613.3 to 644.2 ps) and 73.2 ps at FF, met | runs/011, runs/014, runs/017, flat timing |
-| Clock pin slew at TT | at most 60 ps | met at both levels (sign-off clocks; top at most 51.3 ps, run 015) | sign-off |
-| Engine size | about 31,500 instances | 38,402 routed cells and 4,211 taps at SLOTS 32, 36,186 synthesized (over plan at the low end of the range) | runs/011 |
-| Top size | about 15,000 own instances | 19,540 routed cells and 12,337 taps (the routed repair of run 015 added 280 hold buffers in func and 103 in shift, and 5 clock leaf buffers) | runs/014 |
-| Mutants caught (bench) | 26 of 30, 14 of 20 in control | both pass sign-off's bars. With the bench of `142541d`: top 30 of 30 and 19 of 20 in control, engine 29 of 30 and 20 of 20 (one equivalent in each); the survivors are answered in the design review | sign-off mutants with `--only` |
-| Coverage | 90% of lines and branches | engine 100% and 100%, top 99.7% and 96.9% | sign-off coverage |
+| Engine utilization | 52% +/- 5 (floorplan) | 54.1% routed, in the largest 3:2 outline within the die limit | runs/018, `make figures` |
+| Engine die area | at most 22,300 um2 | 22,265 um2 | floorplan note section 1, sign-off goals |
+| Top die area | at most 236,000 um2 | 234,866 um2 (775.98 x 302.67 um) | sign-off goals, run 018 |
+| Clock skew at registers | at most 111.1 ps (10% of the period) | engine 45.3 ps at SS (flops 201.0 to 229.8 ps, SRAM clock gates 184.5 to 198.1 ps), 31.5 ps at FF; top 99.0 ps at SS (flops 640.0 to 739.0 ps), 81.0 ps at FF; flat 101.1 ps at SS (flops 640.0 to 739.0 ps, the engines' clock gates 637.9 to 664.6 ps), 84.5 ps at FF | runs/018, flat timing |
+| Clock pin slew at TT | at most 60 ps | engine at most 16.1 ps, top at most 23.8 ps (sign-off clocks) | runs/018 |
+| Engine size | about 31,500 instances | 39,211 placed cells and 4,211 taps at SLOTS 32, 36,186 synthesized (over plan at the low end of the range) | runs/018 |
+| Top size | about 15,000 own instances | 19,550 placed cells and 12,337 taps, 10,879 synthesized (the routed repair added 307 hold buffers in func and 134 in shift) | runs/018 |
+| Mutants caught (bench) | 26 of 30, 14 of 20 in control | sign-off of run 018: engine 96.7% and 100% in control, top 100% and 95% in control; the survivors of earlier draws are answered in the design review | runs/018, sign-off mutants |
+| Coverage | 90% of lines and branches | engine 100% and 99.6%, top 99.7% and 97.0% | sign-off coverage, run 018 |
 
 Closed: the specification and three reviews of the plan, the RTL with the
 fixes of design review R13, R14 and R22 and its testbench (12 runs, with
@@ -80,59 +73,74 @@ catch every survivor of the mutant draws but one answered in writing at
 each level), the peak figure of 6.9 (R17), both levels through scan, clock
 trees, routing, the routed repair stage and GDS, the engine's outline
 within its die limit, the engine's clock tree by macro region with skew
-within 10% of the period (R20), the engine's views with the delivered
-clock edge, their extraction read back, an 80 ps slew limit at every input
-(R19, R21) and checks that carry the engine's derates over the edge at the
-pin (R23), the engine's SIGNOFF PASS (run 011), the top's clock buffers
-beside the engine pins and beside far registers (R24), its port buffers
-and `scan_mode` tree, the top's grid derived from measured maps (R18, grid
-note) with the clipped pieces removed (R25), the top's SIGNOFF PASS (run
-015), flat hold at SS and FF in every mode, the hand-off views of the final
-databases (engine run 011, top run 015) with their read-back checks and
-manifest, the integration notes, the scan shift and four-state
-simulations on the final netlists of run 015 and gate-level BIST with the
-bench that checks the march order at each SRAM, coverage and mutants in
-CI.
+within 10% of the period (R20) and its SRAM clock gates aimed 40 ps after
+the registers' mean, the engine's views with the delivered clock edge,
+one corner a session, their extraction read back, an 80 ps slew limit at
+every input (R19, R21), checks that carry the engine's derates over the
+edge at the pin (R23) and the registers' mean insertion beside each view
+(R28), the top's clock buffers beside the engine pins and beside far
+registers' leaves (R24), its tree balanced by the engines' register
+insertion, its port buffers and `scan_mode` tree, the top's grid derived
+from measured maps (R18, grid note) with the clipped pieces removed (R25),
+SIGNOFF PASS at both levels in the release run (run 018), flat timing met
+in every mode at SS and FF on that pair, the hand-off views of its final
+databases with their read-back checks and manifest, the integration notes,
+the scan shift simulations on both final databases, the four-state
+simulations on both final netlists and gate-level BIST with the bench
+that checks the march order at each SRAM (sign-off gatesim), coverage and
+mutants in CI.
 
 Open:
 
-* Flat timing of the signed-off pair (engine run 011, top run 015) misses
-  setup by 1.5 ps at one endpoint in func at SS (the candidate valid bit
-  into `u_eng_7`, behind a 35.6 ps hold buffer at the engine's pin, design
-  review R26) and misses the flat skew (175.4 ps at SS, 117.0 ps at FF,
-  against 111.1 ps). Run 017b's pair meets flat timing in every mode at SS
-  and FF (setup +23.2 ps, hold +6.4 ps, skew 97.2 and 73.2 ps), with the
-  engine's SRAM clock lag, far registers' clock buffers beside their leaf
-  (R24) and the views' early derate of 0.89 (R27), but its engine (run
-  016, built at four threads) and top (-0.7 ps of its own setup at
-  `vrd_ready`, since the full reroute cost those paths 12.7 ps; the func
-  pass's setup margin is now 20 ps) are not signed off. The release run
-  (run 018) rebuilds both levels from the checkout with these changes.
-  Listed in `signoff/pending`.
 * The engine's timing views give each clock-to-output arc as its late path,
   so the top reads hold through them up to 10% late; the early derate of
-  0.89 stands in for views of the early arcs (R27).
+  0.89 in the top's SDC stands in for views of the early arcs (R27).
 * The engine's hold repair puts hold buffers at its input pins, on the long
   paths too (151 pins in run 011; R26); buffering the short branches
   behind the port buffer is not built.
-* Global route reads the spine paths into the far engines 70 to 90 ps worse
-  than the routed database (run 013), and a repeater limit on all nets
-  slows the east ports, so the spine needs its own repeater rule.
-* Release 1.0 is not made. The release run (run 018) started from a clean
-  clone of `983dcc9` with an empty build folder and follows main's commits
-  stage by stage, each stage redone where its inputs' content changed. Its
-  engine ends in SIGNOFF PASS, also under `signoff run --release` (setup
-  +43.5 ps, hold +5.4 ps, skew 45.3 ps at SS), after its first sign-off found two flow faults, both fixed: the
-  routed repair wrote a database without the router's patches when it
-  changed no cell (sign-off routing: 15,772 Min_Area markers), and KLayout
-  drew 8 wire stubs of that database short in the GDS (lvs gds/wires). Its
-  top missed setup by 46.6 ps at SS in the routed repair, on the candidate
-  port into `u_eng_7` and `u_eng_3`, because the top's tree balanced the
-  engines by the views' latest clock sink, which the SRAM clock lag made an
-  SRAM pin 64 ps after the registers (design review R28); the tree now
-  balances by the registers' mean insertion written beside each view, and
-  the top is being rebuilt from synthesis. The top's sign-off, flat timing,
-  `signoff run --release` and the `v1.0` tag are still to do (runs/018).
+* The top's part of the candidate port into the far engines is 499.6 ps in
+  run 018 against its 450 ps spine budget; the path meets timing because
+  the engines' `clk` pins stand 193 to 206 ps before the top's register
+  mean (the engines' own trees make up the rest), which the views count. Global route reads the spine paths 70 to 90 ps
+  worse than the routed database (run 013), and a repeater limit on all
+  nets slows the east ports, so the spine needs its own repeater rule.
+* The flat setup margin is thin: +1.4 ps at SS in func on the candidate
+  port into `u_eng_7` (run 018).
+* `runs/signoff.csv`, the figures that sign-off's record check compares
+  against, holds the figures of runs 011 and 015; run 018's lie within its
+  2% and were not recorded again.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its design is the RTL frozen at
+`2b4eba0` built by the flow of `e95a1ea`; the commits after it change
+records, notes and the pending list only. Its figures are those of run 018,
+the release run (runs/018):
+
+* The run began from a clean clone of `983dcc9` with an empty build folder
+  and followed main's commits: at each commit the clone was brought up to
+  date between stages, and make redid each stage whose inputs' content had
+  changed. The engine's stages from its routed repair on ran again at
+  `f81f56d`, after its first sign-off found two flow faults (a routed
+  repair that changed no cell wrote a database without the router's
+  patches; KLayout drew wire end stubs short). The engine's stage keys were
+  stamped again once, at `e95a1ea`, for a change to the tree script whose
+  code runs only at a level that places hardened blocks. The top ran from
+  synthesis at `e95a1ea`.
+* The steps of `make signoff` ran one by one, so that one level's sign-off
+  could run beside the other's flow: `make all`; `signoff run` on each
+  level (engine SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 29 checks);
+  `make scan-sim SIM_STAGE=6_final` on both final databases; the four-state
+  simulation on both final netlists; `make figures` on both; and the six
+  sessions of `make flat-timing` (met in every mode at SS and FF).
+* `signoff run --release` at each level: engine SIGNOFF PASS (28 checks), top
+  SIGNOFF PASS (29 checks, 4,301 s), each with the release bars.
+* `make handoff HANDOFF_RUN=018`: 26 views of both levels, each read back,
+  listed in `runs/handoff_manifest.csv`.
+* Not done: one uninterrupted `make signoff` at the tagged commit from an
+  empty build folder. The run above reached its databases stage by stage
+  through the commits named.
+* Open: the items listed above.
 
 ## Layout of the repository
 
@@ -168,7 +176,7 @@ signed off.
       --netlist brv_engine=build/signoff/brv_engine/layout/final.v   # the same on the final netlists
     make figures LEVEL=brv_engine FIGURES_ODB=build/brv_engine/6_final.odb   # utilization, SLVT, skew
     make flat-timing                      # both levels flat in OpenSTA, after sign-off
-    make handoff HANDOFF_RUN=015          # views of both levels for the chip, read back, runs/handoff_manifest.csv
+    make handoff HANDOFF_RUN=018          # views of both levels for the chip, read back, runs/handoff_manifest.csv
     make handoff-check-bad                # the read-back refuses a moved pin, a changed outline, a missing pin
     signoff run signoff/brv_top.toml      # sign-off of a level
 
