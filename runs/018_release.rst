@@ -303,6 +303,15 @@ since flat timing is met) ends in SIGNOFF PASS, 29 checks, in 4,301 s, with
 the same figures as section 5 (setup +5.3 ps, hold +9.9 ps). The engine's
 release run is in section 4: SIGNOFF PASS, 28 checks.
 
+``runs/signoff.csv``, the figures that sign-off's record check compares
+with, was renewed from run 018 by ``signoff run --only
+size,placement,routing,power,parasitics,slack,constrained,exceptions
+--record`` at each level (8 checks passing at each, out folders of their
+own): cell area, wire length, power, setup and hold slack and the bounded
+delays changed, by at most 5.9 ps of slack and 1.1% of area; the release
+runs' record check had passed against the earlier figures of runs 011 and
+015.
+
 9. Release 1.0
 ==============
 

@@ -106,9 +106,6 @@ Open:
   nets slows the east ports, so the spine needs its own repeater rule.
 * The flat setup margin is thin: +1.4 ps at SS in func on the candidate
   port into `u_eng_7` (run 018).
-* `runs/signoff.csv`, the figures that sign-off's record check compares
-  against, holds the figures of runs 011 and 015; run 018's lie within its
-  2% and were not recorded again.
 
 ## Release 1.0
 
