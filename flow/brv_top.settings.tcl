@@ -151,8 +151,12 @@ set fences {
 }
 
 # Spare cell clusters (um from the die origin): eight along the spine, one
-# by the TAP and BIST sequencer, one in the north channel by the AHB slave
-set spare_clock_net core_clk
+# by the TAP and BIST sequencer, one in the north channel by the AHB slave.
+# The spare flops' clocks are tied low: the spine clusters lie 100 um and
+# more from any register, and run 020d's tree hung three of them on one
+# leaf 100 um either side, whose far leaves the routed repair fed from the
+# level above with 361.7 ps of slew at SS, against 320 ps.
+set spare_clock_net ""
 set spare_clusters {
   {40.0 150.0} {140.0 150.0} {240.0 150.0} {320.0 150.0}
   {460.0 150.0} {540.0 150.0} {640.0 150.0} {740.0 150.0}

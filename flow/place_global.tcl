@@ -50,7 +50,7 @@ source $::env(FLOW_DIR)/spares.tcl
 # ---------------------------------------------------------------------------
 
 # Each fence holds the instances its patterns match inside its box, and
-# keeps every other cell out. Names are matched without the escapes that
+# keeps every other cell out, through global placement. Names are matched without the escapes that
 # synthesis puts before brackets.
 if {[info exists fences]} {
   set block [ord::get_db_block]
@@ -83,6 +83,21 @@ if {[info exists fences]} {
 
 global_placement -timing_driven -density $place_density
 global_connect
+
+# The fences steer global placement only, and are released before the
+# clock tree, so that the tree's buffers and the repair may use their free
+# sites. Run 020d kept its fence to the end: the tree's leaf buffers of the
+# fenced registers stood in the row below it, where the top's sign-off read
+# 1.656% drop on VSS at peak against 1.6%, and nowhere else above 1.14%.
+if {[info exists fences]} {
+  foreach {name patterns box} $fences {
+    set group [$block findGroup $name]
+    set region [$block findRegion $name]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    puts "fence $name: released after global placement"
+  }
+}
 
 # Port buffers are dont_touch, because setup repair removes buffers it
 # finds on critical paths. They become so only after placement, since

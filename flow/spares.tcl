@@ -5,8 +5,11 @@
 # Sourced by place_global.tcl before global placement. Each cluster is
 # placed FIRM in the free sites nearest its point, so the placer flows the
 # logic round it. Inputs are tied low by the cluster's own tie cell and
-# outputs are left open. The flop is clocked from the core clock net so that
-# the tree builder takes it as a sink and an ECO needs no clock change.
+# outputs are left open. Where a level names spare_clock_net, the flop is
+# clocked from that net, so that the tree builder takes it as a sink and an
+# ECO needs no clock change; where it is empty, the flop's clock is tied low
+# with its other inputs, and the ECO that uses the flop connects it to the
+# nearest leaf of the tree.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -27,9 +30,13 @@ set spare_cells [list \
 ]
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_$flop_flavour]
 
-set clock_net [$block findNet $spare_clock_net]
-if {$clock_net eq "NULL"} {
-  error "spare cells: no clock net $spare_clock_net in $design"
+if {$spare_clock_net eq ""} {
+  set clock_net ""
+} else {
+  set clock_net [$block findNet $spare_clock_net]
+  if {$clock_net eq "NULL"} {
+    error "spare cells: no clock net $spare_clock_net in $design"
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -141,7 +148,7 @@ foreach point $spare_clusters {
       [$inst findITerm $pin] connect $tie_net
     }
     if {$name eq "flop"} {
-      [$inst findITerm CLK] connect $clock_net
+      [$inst findITerm CLK] connect [expr {$clock_net eq "" ? $tie_net : $clock_net}]
     }
     lappend cells $inst
   }
@@ -162,12 +169,12 @@ foreach point $spare_clusters {
   incr index
 }
 
-# Repair would otherwise buffer the tie nets or resize the gates. The flops
-# stay free, because a dont_touch sink stops the tree builder. Supplies come
-# first, since global_connect skips dont_touch cells.
+# Repair would otherwise buffer the tie nets or resize the gates. Clocked
+# flops stay free, because a dont_touch sink stops the tree builder. Supplies
+# come first, since global_connect skips dont_touch cells.
 global_connect
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![string match *_flop [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ($clock_net eq "" || ![string match *_flop [$inst getName]])} {
     $inst setDoNotTouch 1
   }
 }
