@@ -480,6 +480,37 @@ its severity, the fix and the test or run that covers it.
      - The plan's size is corrected to the measured engine (specification,
        section 1). No logic is added or removed to reach a size.
      - cell counts in each release's record
+   * - R36
+     - The top's spare flops hang on the core clock tree, and the spine
+       clusters lie 100 um and more from any register. The tree of run
+       020d hung three of them on one leaf at x = 141.8 um, with sinks at
+       41.7, 141.7 and 241.7 um, and the routed repair gave the two far
+       ones leaves of their own fed from the level above, whose driver
+       stood 213 um (Manhattan) from one of them: 361.7 ps of slew at SS at that
+       leaf's input against Liberty's 320 ps (sign-off electrical of the
+       020d top).
+     - serious
+     - The top's spare flops have their clock pin tied low with their other
+       inputs (an empty ``spare_clock_net`` in the top's settings); an ECO
+       that uses one connects its clock to the nearest leaf. The engine's
+       spare flops stay on its tree, within reach of their leaves. On a
+       copy of 020d's final database with the ten clocks tied and the four
+       far leaves that fed only spares removed, sign-off's structure,
+       electrical, constrained and clocks checks pass (``--only``).
+     - top sign-off (runs/021)
+   * - R37
+     - The spine fence kept every other cell out through every stage, so
+       the tree's leaf buffers of its 207 registers stood in the row below
+       it. There the top's sign-off read 1.656% drop on VSS at peak
+       (11.6 mV at ``clkbuf_leaf_162_core_clk_tree_regs``, limit 1.6%);
+       nowhere else on the top did VSS drop more than 8 mV (1.14%). The
+       registers took only the fence's west quarter, so three quarters of
+       it stood empty beside cells packed to 89%.
+     - serious
+     - The fence steers global placement only, and is released before the
+       clock tree (``flow/place_global.tcl``), so that the tree's buffers
+       and the repair may use its free sites.
+     - top sign-off ir (runs/021)
 
 3. Surviving mutants
 ====================

@@ -36,6 +36,41 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The fenced registers launch the spine, and their clock-to-output is part
+# of the top's 450 ps spine budget. They are scan flops, which repair may
+# not choose (SDF* is dont_use), so this stage swaps them to the fastest
+# flavour itself, before repair reads the paths. Run 021's routed repair
+# left u_eng_3/pay_data[77] at 452.3 ps with its register at L (77.4 ps
+# from clock to output at SS).
+if {[info exists fences]} {
+  if {"SL" ni $repair_flavours} {
+    error "eco: no SL flavour among the repair flavours"
+  }
+  set swapped 0
+  foreach {name patterns box} $fences {
+    foreach inst [$block getInsts] {
+      set plain [string map {\\ {}} [$inst getName]]
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern $plain]} {
+          set matched 1
+          break
+        }
+      }
+      if {!$matched} continue
+      if {![regexp {^(SDF\S+_ASAP7_75t_)([A-Z]+)$} [[$inst getMaster] getName] -> stem flavour]} continue
+      if {$flavour eq "SL"} continue
+      set master [[ord::get_db] findMaster ${stem}SL]
+      if {$master eq "NULL"} {
+        error "eco: no master ${stem}SL for [$inst getName]"
+      }
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  puts "eco: $swapped fenced registers swapped to SL"
+}
+
 # The global router watches every master swap once it holds routes, and
 # closing its incremental mode drops the wires of the swapped cells' nets.
 # This session only finds the swaps and writes them out, and eco_apply.tcl
