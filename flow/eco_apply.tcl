@@ -12,7 +12,11 @@ set db    [ord::get_db]
 set count 0
 set handle [open $out_dir/6_eco.swaps]
 while {[gets $handle line] >= 0} {
-  lassign $line name master_name
+  # Read as words, not as a Tcl list, which would drop the escapes before
+  # the brackets of a register's name
+  if {![regexp {^(\S+) (\S+)$} $line -> name master_name]} {
+    error "eco: unread line in 6_eco.swaps: $line"
+  }
   set inst   [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
