@@ -2,7 +2,7 @@
 # brv_engine.settings.tcl : engine partition flow settings
 # ============================================================================
 
-set threads         8
+set threads         12
 set clock_period_ps 1111
 
 # ---------------------------------------------------------------------------
