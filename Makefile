@@ -243,10 +243,10 @@ $(OUT)/6_eco.odb: $(OUT)/6_eco.key
 fix: $(OUT)/6_fix.odb
 
 $(OUT)/6_fix.key: $(OUT)/6_eco.odb FORCE
-	$(call stamp,$(OUT)/6_eco.odb $(LEVEL_DEPS) flow/fix.tcl flow/load.tcl $(SDC) $(SETTINGS))
+	$(call stamp,$(OUT)/6_eco.odb $(LEVEL_DEPS) flow/fix.tcl flow/fix_state.tcl flow/load.tcl $(SDC) $(SETTINGS))
 
-# Slew and hold repair by mode on the extracted database, then a full
-# reroute if any cell changed.
+# Slew and hold repair by mode on the extracted database, then the changes
+# made on the routed ECO database and the nets that they touch routed again.
 $(OUT)/6_fix.odb: $(OUT)/6_fix.key
 	$(call run,6_fix_func,$(REPAIR_ENV) PASS=func $(OPENROAD) flow/fix.tcl)
 	$(call run,6_fix_bist,$(REPAIR_ENV) PASS=bist $(OPENROAD) flow/fix.tcl)

@@ -1,16 +1,21 @@
 # ============================================================================
-# fix.tcl : routed repair of slew and hold, then a full reroute
+# fix.tcl : routed repair of slew and hold, then an incremental route
 # ============================================================================
 
-# Each mode repairs on the extracted database of the pass before it, and
-# the route pass routes the result. Routing only the touched nets left
-# thousands of untouched nets with unvisited pins, so every signal net is
-# routed again on new guides once a pass has changed the netlist.
+# Each mode repairs on the extracted database of the pass before it. The
+# passes' extraction drops the router's patch wires from the databases that
+# they write, and routing only the touched nets there left thousands of
+# untouched nets with unvisited pins. So the last repair pass writes its
+# netlist and placement as text (6_fix_shift.state), and the route pass
+# makes the same changes on the routed ECO database, whose wires and
+# patches are whole, and routes only the nets that they touch. Until run 021
+# the route pass routed every signal net again: 2,900 s for two changed
+# cells in run 019's engine.
 set passes {
   func  {func  6_eco.odb       6_fix_func.odb}
   bist  {bist  6_fix_func.odb  6_fix_bist.odb}
   shift {shift 6_fix_bist.odb  6_fix_shift.odb}
-  route {func  6_fix_shift.odb 6_fix.odb}
+  route {func  6_eco.odb       6_fix.odb}
 }
 lassign [dict get $passes $::env(PASS)] ::env(MODE) stage_input stage_output
 set routing [expr {$::env(PASS) eq "route"}]
@@ -32,6 +37,7 @@ if {![info exists fix_hold_margin]} {
 if {![info exists fix_setup_margin]} {
   set fix_setup_margin ""
 }
+source $::env(FLOW_DIR)/fix_state.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -185,6 +191,7 @@ if {!$routing} {
   report_worst_slack -max
   report_worst_slack -min
   write_db $out_dir/$stage_output
+  write_fix_state $block $out_dir/[file rootname $stage_output].state
   exit
 }
 
@@ -207,21 +214,24 @@ if {$changed == 0} {
   exit
 }
 
+# ---------------------------------------------------------------------------
+# The repair passes' changes, made on the ECO database
+# ---------------------------------------------------------------------------
+
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $out_dir/reports/6_fix.congestion.rpt
+global_route -start_incremental
+set rerouted [apply_fix_state $block $out_dir/6_fix_shift.state]
+global_connect
+check_placement -verbose
 
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
+# The edited database must now read as the repaired one, line for line.
+write_fix_state $block $out_dir/6_fix.state
+if {[read_fix_state_lines $out_dir/6_fix_shift.state] ne [read_fix_state_lines $out_dir/6_fix.state]} {
+  error "fix: the edited ECO database differs from the repaired netlist (6_fix_shift.state against 6_fix.state)"
 }
-puts "fix: $changed cells changed, $destroyed nets routed again"
+puts "fix: $changed cells changed in repair, [llength $rerouted] nets routed again"
 
+global_route -end_incremental
 detailed_route -output_drc $out_dir/reports/6_fix.drc.rpt -verbose 1
 check_antennas
 write_db $out_dir/$stage_output

@@ -185,7 +185,7 @@ signed off.
 
     make all                              # both levels to GDS, with reports, pictures and engine views
     make final LEVEL=brv_engine           # one level to GDS (route, ECO, routed repair, fill, hand-off files)
-    make fix LEVEL=brv_engine             # routed repair by mode, full reroute if a cell changed
+    make fix LEVEL=brv_engine             # routed repair by mode, the touched nets routed again
     make abstract                         # engine LEF and Liberty, one corner a session
     make signoff                          # every level from the checkout, sign-off and own checks (flow/release.mk, -j 6)
     make floorplan-check LEVEL=brv_engine # floorplan targets on the placed database
