@@ -82,6 +82,23 @@ proc apply_fix_state {block path} {
   set touched [dict create]
   set count [dict create nets_added 0 nets_removed 0 cells_added 0 cells_removed 0 resized 0 moved 0 pins 0]
 
+  # The database refuses edits of dont_touch cells and nets (ODB-0368 on a
+  # port buffer that hold repair resized while it was free), so the flags
+  # are lifted for the edits: the cells' are then set as the state gives
+  # them, the nets' as they were.
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held_nets [$net getName]
+      $net setDoNotTouch 0
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+    }
+  }
+
   dict for {name type} $nets_want {
     if {[$block findNet $name] eq "NULL"} {
       set net [odb::dbNet_create $block $name]
@@ -114,7 +131,6 @@ proc apply_fix_state {block path} {
       $inst setOrient $orient
       $inst setLocation $x $y
       $inst setPlacementStatus $status
-      $inst setDoNotTouch $touch
       dict incr count cells_added
       continue
     }
@@ -140,7 +156,6 @@ proc apply_fix_state {block path} {
     if {[$inst getPlacementStatus] ne $status} {
       $inst setPlacementStatus $status
     }
-    $inst setDoNotTouch $touch
   }
 
   # Every signal pin of every cell onto the net that the state gives it
@@ -198,6 +213,16 @@ proc apply_fix_state {block path} {
       dict unset touched [$net getName]
       odb::dbNet_destroy $net
       dict incr count nets_removed
+    }
+  }
+
+  dict for {name want} $insts_want {
+    [$block findInst $name] setDoNotTouch [lindex $want 5]
+  }
+  foreach name $held_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
     }
   }
 
