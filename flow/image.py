@@ -2,6 +2,7 @@
 # image.py : layout picture coloured by RTL module, for KLayout
 # ============================================================================
 
+import os
 import re
 from collections import Counter
 
@@ -47,7 +48,9 @@ def tint(colour, share):
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
-config.lef_files = lefs.split()
+# KLayout resolves relative LEF paths from the DEF's folder, so each is made
+# absolute: with BUILD=build the top lost the engine's LEF.
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 config.macro_resolution_mode = 1
 config.produce_routing = False
 config.produce_via_geometry = False
