@@ -243,15 +243,19 @@ $(OUT)/6_eco.odb: $(OUT)/6_eco.key
 fix: $(OUT)/6_fix.odb
 
 $(OUT)/6_fix.key: $(OUT)/6_eco.odb FORCE
-	$(call stamp,$(OUT)/6_eco.odb $(LEVEL_DEPS) flow/fix.tcl flow/fix_state.tcl flow/load.tcl $(SDC) $(SETTINGS))
+	$(call stamp,$(OUT)/6_eco.odb $(LEVEL_DEPS) flow/fix.tcl flow/fix_state.tcl flow/eco.tcl flow/eco_apply.tcl flow/load.tcl $(SDC) $(SETTINGS))
 
 # Slew and hold repair by mode on the extracted database, then the changes
-# made on the routed ECO database and the nets that they touch routed again.
+# made on the routed ECO database and the nets that they touch routed again,
+# then flavour swaps for the setup that the repair cost, against the
+# engine's own views.
 $(OUT)/6_fix.odb: $(OUT)/6_fix.key
 	$(call run,6_fix_func,$(REPAIR_ENV) PASS=func $(OPENROAD) flow/fix.tcl)
 	$(call run,6_fix_bist,$(REPAIR_ENV) PASS=bist $(OPENROAD) flow/fix.tcl)
 	$(call run,6_fix_shift,$(REPAIR_ENV) PASS=shift $(OPENROAD) flow/fix.tcl)
 	$(call run,6_fix_route,$(ENV) PASS=route $(OPENROAD) flow/fix.tcl)
+	$(call run,6_fix_eco,$(ENV) ECO_STAGE=fix $(OPENROAD) flow/eco.tcl)
+	$(call run,6_fix_eco_apply,$(ENV) ECO_STAGE=fix $(OPENROAD) flow/eco_apply.tcl)
 
 final: $(OUT)/6_final.gds
 

@@ -2,7 +2,17 @@
 # eco.tcl : threshold-voltage swaps on the routed database
 # ============================================================================
 
-set stage_input 6_route.odb
+# Two rounds: after detailed routing (ECO_STAGE route, 6_route.odb to
+# 6_eco.odb, before the routed repair) and after the routed repair's route
+# pass (ECO_STAGE fix, 6_fix_routed.odb to 6_fix.odb), since hold buffers
+# that a mode's pass adds can cost another mode's setup: in run 022 the
+# top's shift pass put a hold buffer on the func path from pay_valid to
+# u_steer.u_beat_port.held_data[67]_reg, which then read -6.2 ps at SS.
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "route"}]
+lassign [dict get {
+  route {6_route.odb       6_eco.swaps}
+  fix   {6_fix_routed.odb  6_fix.swaps}
+} $eco_stage] stage_input swaps_file
 set corners     {SS FF}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
@@ -14,9 +24,9 @@ set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/6_route.spef
+write_spef $out_dir/[file rootname $stage_input].spef
 foreach corner $corners {
-  read_spef -corner $corner $out_dir/6_route.spef
+  read_spef -corner $corner $out_dir/[file rootname $stage_input].spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -76,13 +86,21 @@ if {[info exists fences]} {
 # This session only finds the swaps and writes them out, and eco_apply.tcl
 # makes them on the routed database, where every wire stays.
 global_route -start_incremental
+# After the routed repair the port buffers are freed for the swap, as the
+# repair frees them: a flavour swap keeps their place and pins.
+if {$eco_stage eq "fix"} {
+  set_port_buffers_touchable 1
+}
 repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp
+if {$eco_stage eq "fix"} {
+  set_port_buffers_touchable 0
+}
 
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-set handle [open $out_dir/6_eco.swaps w]
+set handle [open $out_dir/$swaps_file w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {

@@ -15,7 +15,7 @@ set passes {
   func  {func  6_eco.odb       6_fix_func.odb}
   bist  {bist  6_fix_func.odb  6_fix_bist.odb}
   shift {shift 6_fix_bist.odb  6_fix_shift.odb}
-  route {func  6_eco.odb       6_fix.odb}
+  route {func  6_eco.odb       6_fix_routed.odb}
 }
 lassign [dict get $passes $::env(PASS)] ::env(MODE) stage_input stage_output
 set routing [expr {$::env(PASS) eq "route"}]
