@@ -480,7 +480,7 @@ all:
 # run beside the top's flow. A failing check does not stop the ones after
 # it; the last line says whether any failed.
 signoff:
-	@$(MAKE) --no-print-directory -f flow/release.mk -j 6 BUILD=$(BUILD) release
+	@$(MAKE) --no-print-directory -f flow/release.mk -j 6 BUILD=$(BUILD) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" release
 
 clean:
 	rm -rf $(OUT)

@@ -12,8 +12,12 @@ BUILD   ?= build
 RELEASE := $(BUILD)/release
 SUBMAKE := $(MAKE) --no-print-directory -f Makefile BUILD=$(BUILD)
 
-ENGINE_SIGNOFF := signoff run -j 4 signoff/brv_engine.toml
-TOP_SIGNOFF    := signoff run -j 10 signoff/brv_top.toml
+# SIGNOFF_FLAGS=--release holds both sign-offs to the release bars in the
+# same run (nothing may be open), so that a release run needs no second
+# sign-off of each level after it.
+SIGNOFF_FLAGS  ?=
+ENGINE_SIGNOFF := signoff run -j 4 $(SIGNOFF_FLAGS) signoff/brv_engine.toml
+TOP_SIGNOFF    := signoff run -j 10 $(SIGNOFF_FLAGS) signoff/brv_top.toml
 
 CHECKS := engine_signoff engine_scan engine_fourstate engine_figures \
           top_signoff top_scan top_fourstate top_figures flat_timing
