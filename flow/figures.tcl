@@ -232,9 +232,20 @@ proc span {values} {
 set sinks [dict create]
 # A hardened block's view and an SRAM carry register arcs at their clock
 # pins, so those pins are counted as macro sinks below, not as flops.
+# A spare flop whose clock pin a tie cell holds low (the top's, design
+# review R36) is no sink: it is counted apart, and only where the tie is
+# its clock pin's driver.
+set tied_spares 0
 foreach pin [all_registers -clock_pins] {
   set reference [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match fakeram* $reference] || $reference eq "brv_engine"} continue
+  if {[llength [get_property $pin clocks]] == 0 && [string match spare_*_flop [get_full_name [get_cells -of_objects $pin]]]} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 1 && [string match TIELO* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      incr tied_spares
+      continue
+    }
+  }
   dict lappend sinks [pin_clock $pin] [list flop $pin]
 }
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
@@ -300,6 +311,10 @@ proc engine_tree {} {
 set periods [dict create]
 foreach clock [all_clocks] {
   dict set periods [get_name $clock] [get_property $clock period]
+}
+
+if {$tied_spares} {
+  note "%-34s %d, left out of the sinks" "spare flops with clock tied low" $tied_spares
 }
 
 dict for {clock entries} $sinks {
