@@ -67,4 +67,13 @@ Run  Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  SLOTS  Ar
 020  top    global rte  -72.0     -22,499   +12.1       0         n/a  32     n/a         019, section 3 (020d, budget view, merge path)
 020  top    routed      -1.4      n/a       +17.2 SS    0         0    32     n/a         019, section 6 (020d, ECO database; every spine budget met)
 020  top    final       +6.6      0         +5.3 shift  0         0    32     n/a         019, section 6 (020d; every spine budget met; not signed off)
+021  top    sign-off    n/a       n/a       n/a         0         0    32     n/a         021, section 2 (020d's final top; electrical and ir fail, R36, R37)
+021  top    placement   -79.9     n/a       n/a         0         n/a  32     n/a         021, section 3 (021a, budget view; spare clocks tied, fence released)
+021  top    clock tree  -7.4      n/a       n/a         n/a       n/a  32     n/a         021, section 3 (021a, engine views)
+021  top    global rte  -48.2     n/a       n/a         0         n/a  32     n/a         021, section 3 (021a, budget view; payload group 452.3 ps after repair)
+022  eng    final       +14.2     0         +4.1 FF     0         0    32     n/a         022, section 1 (12 threads; incremental route pass, 8 min)
+022  eng    sign-off    +14.2     0         +4.1 FF     0         0    32     5,269       022, section 1 (SIGNOFF PASS with --record, 27 checks)
+022  top    global rte  -48.9     n/a       +12.0       0         n/a  32     n/a         022, section 2 (budget view)
+022  top    final       +19.2     0         +13.7 FF    0         0    32     n/a         022, section 2 (after the second flavour-swap round; -6.2 ps before it)
+022  top    sign-off    +17.0     0         +13.7 FF    0         0    32     2,956       022, sections 3-4 (SIGNOFF PASS with --record, 28 checks; budgets met; flat +13.0 ps at SS)
 ===  =====  ==========  ========  ========  ==========  ========  ===  =====  ==========  ================================

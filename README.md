@@ -14,8 +14,13 @@ twice, capture tables and a slot tracker, eight SRAM macros each) and the top
 
 ![Routed engine partition, cells coloured by module (run 018, release 1.0)](runs/brv_engine_final.png)
 
+![Routed top of run 022 (release 1.1 design, not released), cells coloured by module](runs/brv_top_022_final.png)
+
+![Routed engine of run 022, cells coloured by module](runs/brv_engine_022_final.png)
+
 **Status: release 1.0 (commit `5206e62`) is signed off at both levels and
-flat; release 1.1 is in progress and not released.** Release 1.0 is the
+flat; release 1.1 is built and signed off at both levels in run 022 and is
+not released, since its release run has not been made.** Release 1.0 is the
 design of run 018: the engine and the top end in SIGNOFF PASS (28 and 29
 checks, also under `signoff run --release`), and flat timing of both
 sign-off netlists meets setup, hold and the skew at registers in every mode
@@ -24,17 +29,19 @@ because the engines' `clk` pins stand about 200 ps ahead of the top's
 registers: the spine budget report fails the top's part in six of ten
 groups (candidate inputs 797.3 ps against 450 ps; design review R29).
 
-Release 1.1 so far (section Release 1.1): spare cells in both levels, the
-spine's data registers fenced at the middle of the engines' pin span with a
-budget view of the engine for the top's repair, the spine budget report in
-`make figures` and flat timing, early timing views of both levels, layout
-pictures by module, and `make signoff` as a graph that runs the engine's
-sign-off beside the top's flow. The engine with its spare cells (run 019)
-is routed and signed off; the top with the spine changes (run 020d) is
-built to its final database against run 018's engine views, with setup
-+6.6 ps and every spine budget met, and is not signed off. Figures in the targets table are release 1.0's (run 018) unless a row
-names run 019 or 020; runs/018 and runs/019 give each stage and the commit
-it ran at.
+Release 1.1 (section Release 1.1) adds spare cells in both levels, the
+spine's launch registers fenced at the middle of the engines' pin span and
+swapped to SL, a budget view of the engine for the top's repair, the spine
+budget report in `make figures` and flat timing, early timing views of both
+levels, layout pictures by module, the top's spare clocks tied (R36), the
+fence released after global placement (R37), a routed repair that routes
+only the nets that it touches, and `make signoff` as a graph. Run 022
+built both levels from a clean clone at `a77419e` to `1d1a353` (the
+commits changed only the stages after the engine's ECO; runs/022): the
+engine and the top end in SIGNOFF PASS (27 and 28 checks), and every spine
+group meets its budget on both sides (top at most 442.4 ps in and 399.9 ps
+out, engine at most 552.2 ps). Figures in the targets table are run 022's
+where a row names it, else release 1.0's (run 018).
 
 **RTL freeze:** the RTL is frozen again at commit `2b4eba0`, which changes
 only the west port's steering logic (design review R22) of the RTL frozen
@@ -45,32 +52,33 @@ synthesizes to 36,186 cells at SLOTS 32 (36,194 in run 019).
 ## Targets
 
 The targets of the specification are given against the measured figures in
-the following table. Each figure is from run 018 unless its row names
-another source: its engine was built at `983dcc9` (from the routed repair
-on at `f81f56d`) and its top at `e95a1ea` (the last stages at `7312d97`),
-both from the RTL of `2b4eba0`.
+the following table. Run 022 (release 1.1's design, runs/022) was built
+at `a77419e` to `1d1a353`; run 018 (release 1.0) built its engine at
+`983dcc9` (from the routed repair on at `f81f56d`) and its top at
+`e95a1ea` (the last stages at `7312d97`). Both are from the RTL of
+`2b4eba0`. A row names its run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | slack >= 0 | engine +43.5 ps (sign-off); top +5.3 ps in func and bist, at `u_eng_7/cand_data[63]` through the views (sign-off); flat +1.4 ps in func, `u_steer.u_cand_port.out_data[63]_reg` to `u_eng_7/u_slots.region_held_reg` | runs/018 |
-| Hold at SS and FF, every mode | slack >= 0 | engine +5.4 ps at FF in bist and shift (sign-off); top +9.9 ps at FF in every mode, +28.2 ps at SS (sign-off); flat +7.8 ps at FF (inside the engines) | runs/018 |
-| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | engine 0.41% VDD, 0.39% VSS at peak, 0.52% and 0.49% at 1.25 x; top 1.38% VDD, 1.47% VSS at peak, 1.72% and 1.84% at 1.25 x; sums at 1.25 x 2.23% and 2.33% | runs/018, grid note |
+| Setup at SS with OCV, every mode | slack >= 0 | run 022: engine +14.2 ps, `u_sched.standby[127]_reg` to `u_sched.active[123]_reg` (sign-off); top +17.0 ps in func and bist, `pay_valid` to `u_steer.u_beat_port.held_data[67]_reg` (sign-off); flat +13.0 ps in func, the same path. Run 018: engine +43.5 ps, top +5.3 ps, flat +1.4 ps | runs/022, runs/018 |
+| Hold at SS and FF, every mode | slack >= 0 | run 022: engine +4.1 ps at FF in func and shift (sign-off); top +13.7 ps at FF in every mode, +25.4 ps at SS (sign-off); flat +30.9 ps at SS (flat at FF in runs/022). Run 018: engine +5.4 ps, top +9.9 ps, flat +7.8 ps at FF | runs/022, runs/018 |
+| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | run 022 at peak (sign-off ir): engine 0.48% VDD, 0.44% VSS; top 1.50% VDD, 1.48% VSS; its 1.25 x figures are not computed. Run 018: engine 0.41% VDD, 0.39% VSS at peak, 0.52% and 0.49% at 1.25 x; top 1.38% VDD, 1.47% VSS at peak, 1.72% and 1.84% at 1.25 x; sums at 1.25 x 2.23% and 2.33% | runs/022, runs/018, grid note |
 | Candidate to verdict, span up to 16 bytes | at most 12 cycles | 11 | bench `+test=latency` |
 | Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
-| SLVT share | at most 32% | engine 3.07%, top 5.28% | runs/018, `make figures` |
+| SLVT share | at most 32% | run 022: engine 3.21%, top 24.45% (the SL spine launch registers and the two ECO rounds); run 018: engine 3.07%, top 5.28% | runs/022, `make figures` |
 | Memory BIST, parallel march | under 50,000 cycles | 10,432 | bench `+test=bist` |
 | Sustained throughput | at least 6.0 compares a cycle | 6.264 | bench `+test=sustained` |
 | Peak workload compare rate | at least 6.9 a cycle (ceiling 7.0) | 6.971 | bench `+test=peak` |
-| Engine utilization | 52% +/- 5 (floorplan) | 54.1% routed, in the largest 3:2 outline within the die limit | runs/018, `make figures` |
+| Engine utilization | 52% +/- 5 (floorplan) | run 022: 54.2% routed (run 018: 54.1%), in the largest 3:2 outline within the die limit | runs/022, `make figures` |
 | Engine die area | at most 22,300 um2 | 22,265 um2 | floorplan note section 1, sign-off goals |
-| Top die area | at most 236,000 um2 | 234,866 um2 (775.98 x 302.67 um) | sign-off goals, run 018 |
-| Clock skew at registers | at most 111.1 ps (10% of the period) | engine 45.3 ps at SS (flops 201.0 to 229.8 ps, SRAM clock gates 184.5 to 198.1 ps), 31.5 ps at FF; top 99.0 ps at SS (flops 640.0 to 739.0 ps), 81.0 ps at FF; flat 101.1 ps at SS (flops 640.0 to 739.0 ps, the engines' clock gates 637.9 to 664.6 ps), 84.5 ps at FF | runs/018, flat timing |
-| Clock pin slew at TT | at most 60 ps | engine at most 16.1 ps, top at most 23.8 ps (sign-off clocks) | runs/018 |
-| Engine size | about 39,200 placed cells (plan corrected from 31,500, R35) | 39,211 placed cells and 4,211 taps at SLOTS 32, 36,186 synthesized; run 019 adds 56 spare cells (6.07 um2) | runs/018, runs/019 |
-| Top size | about 15,000 own instances | 19,550 placed cells and 12,337 taps, 10,879 synthesized (the routed repair added 307 hold buffers in func and 134 in shift) | runs/018 |
-| Spine budget, each group and direction at SS | top's part at most 450 ps, engine's at most 631 ps, from each level's register mean | run 018: top 797.3 ps (candidates in), 838.3 ps (payload in), 671.0 ps (verdicts out), six of ten groups over; engine at most 571.2 ps; run 020d final database (not signed off): top at most 441.1 ps in and 415.1 ps out, every group met | runs/019, `make budget` |
-| Mutants caught (bench) | 26 of 30, 14 of 20 in control | sign-off of run 018: engine 96.7% and 100% in control, top 100% and 95% in control; the survivors of earlier draws are answered in the design review | runs/018, sign-off mutants |
-| Coverage | 90% of lines and branches | engine 100% and 99.6%, top 99.7% and 97.0% | sign-off coverage, run 018 |
+| Top die area | at most 236,000 um2 | 234,866 um2 (775.98 x 302.67 um) | sign-off goals, runs 018 and 022 |
+| Clock skew at registers | at most 111.1 ps (10% of the period) | run 022: engine 53.6 ps at SS, 46.9 ps at FF; top 34.0 ps at SS (flops 676.7 to 710.7 ps), 24.3 ps at FF, and 98.0 ps at SS with the engines' registers from their views. Run 018: engine 45.3 ps, top 99.0 ps, flat 101.1 ps at SS | runs/022, runs/018, flat timing |
+| Clock pin slew at TT | at most 60 ps | run 022: engine at most 21.0 ps, top at most 39.8 ps (sign-off clocks); run 018: 16.1 ps and 23.8 ps | runs/022, runs/018 |
+| Engine size | about 39,200 placed cells (plan corrected from 31,500, R35) | run 022: 39,436 placed cells and 4,211 taps at SLOTS 32, 36,186 synthesized, with 56 spare cells (6.07 um2); run 018: 39,211 | runs/022, runs/018 |
+| Top size | about 15,000 own instances | run 022: 18,543 placed cells and 12,337 taps, 10,879 synthesized, with 70 spare cells (the routed repair added or resized 391 cells in func and 140 in shift); run 018: 19,550 placed cells | runs/022, runs/018 |
+| Spine budget, each group and direction at SS | top's part at most 450 ps, engine's at most 631 ps, from each level's register mean | run 022, sign-off databases: top at most 442.4 ps (payload in, `u_eng_0/pay_data[69]`), 386.0 ps (candidates in), 399.9 ps (verdicts out), every group met; engine at most 552.2 ps (`cand_valid`). Run 018: top 797.3 ps (candidates in), 838.3 ps (payload in), six of ten groups over | runs/022, `make budget` |
+| Mutants caught (bench) | 26 of 30, 14 of 20 in control | sign-off of run 022: engine 96.7% and 100% in control, top 100% and 95% in control (run 018 the same); the survivors of earlier draws are answered in the design review | runs/022, sign-off mutants |
+| Coverage | 90% of lines and branches | engine 100% and 99.6%, top 99.7% and 97.0% (sign-off of run 022; run 018 the same) | sign-off coverage |
 
 Closed: the specification and three reviews of the plan, the RTL with the
 fixes of design review R13, R14 and R22 and its testbench (12 runs, with
@@ -100,30 +108,34 @@ off (run 019); early timing views of both levels with their read-back,
 which refuses a late view given as the early one (R30); the spine budget
 report at both levels and flat, which fails on run 018 (R29); the reading
 of the top's clock trunk (R32, not rebuilt); pictures by module (R34); the
-plan's size (R35); and `make signoff` as a graph (R33).
+plan's size (R35); `make signoff` as a graph (R33); and in run 022 both
+levels rebuilt from a clean clone and signed off (SIGNOFF PASS, 27 and 28
+checks), with the top's spare clocks tied (R36), the fence released after
+global placement (R37), the SL spine launch registers, every spine budget
+met at both levels' sign-off databases, and the routed repair's route pass
+made incremental (8 min in the engine, 25 min at the top, against 48 and
+45 min for a full reroute).
 
 Open:
 
 * Release 1.1 is not released. Its release run, one uninterrupted
-  `make signoff` from a clean checkout followed by `signoff run --release`
-  at each level (R33), has not been run, and neither has `make handoff` of
-  its databases.
-* The spine budget (R29) is not met in a signed-off top. The top of run
-  020d, built to its final database against run 018's engine views, meets
-  every group (top parts at most 441.1 ps in and 415.1 ps out) with setup
-  +6.6 ps at SS and hold +5.3 ps at FF in its final reports, but it was
-  not signed off. Fencing each verdict queue by its engine put -179 ps into
-  the merge's arbiter path, and fencing the valid registers put -59 ps into
-  the west ports' control (runs/019, section 3).
-* The top with spare cells and the spine changes has not been signed off,
-  and flat timing of the new pair has not been run.
+  `make signoff` from a clean checkout of the release commit with an empty
+  build folder, has not been run, and neither has `make handoff` of its
+  databases. Run 022 reached both sign-offs by the steps of `make signoff`,
+  but across four commits and with two stages run by hand (runs/022); its
+  engine flow took 68 min and its top flow about 100 min at 12 threads.
+* Flat timing of run 022 at FF is in runs/022 where it finished; the
+  figures of the 1.25 x peak IR drop (grid note) are not computed for run
+  022.
 * The engine's hold repair puts hold buffers at its input pins (R26, R31);
   buffering the short branches behind the port buffer is not built.
 * The top's sign-off reads the engines' late views with an early derate
   of 0.89, since sign-off takes one library per corner for a hardened
   block; the early views serve the hand-off and the chip (R30).
-* The routed repair routes every net again when it changes any cell: 2
-  cells cost the engine of run 019 2,900 s.
+* The routed repair's shift pass can add hold buffers on func paths whose
+  setup it does not see; the second flavour-swap round after the route
+  pass recovers them (run 022: -6.2 ps to +19.2 ps at the top), but the
+  passes are not mode-aware.
 
 ## Release 1.0
 
@@ -148,18 +160,24 @@ on 15 cores, with both levels in SIGNOFF PASS and the figures of run 018.
 ## Release 1.1
 
 Release 1.1 is built from the same RTL (`2b4eba0`) and is not released.
-What it holds so far, from the first commit after `5206e62` on:
+What it holds, from the first commit after `5206e62` on:
 
 | Change | Where | State |
 |---|---|---|
-| Spare cells: 8 clusters in the engine (56 cells, 6.07 um2), 10 in the top (70 cells, 7.58 um2), each of two inverters, NAND2, NOR2, AO22 as multiplexer, a scan-less flop and a tie cell | `flow/spares.tcl`, settings | engine routed and signed off in run 019 (SIGNOFF PASS, 29 checks; setup +24.0 ps at SS, hold +3.9 ps at FF, skew 49.6 ps, 39,436 placed cells, 54.2%); top to its final database in run 020d, not signed off |
-| Spine data registers fenced at the middle of the engines' pin span; budget view of the engine for the top's repair stages | `flow/place_global.tcl`, `flow/budget_view.py`, top settings | final database of run 020d against run 018's engine: setup +6.6 ps, every spine budget met, not signed off |
-| Spine budget report, in `make figures` at the top and in flat timing | `flow/spine_budget.tcl`, `flow/budget.mk` | fails on run 018 as expected |
-| Early timing views of each level and corner, in the engine's flow views and the hand-off, read back as minimum library | `flow/view_limits.tcl`, `flow/abstract.tcl`, `flow/handoff*` | read back on run 018's databases |
-| `make signoff` as a graph (engine checks beside the top's flow) | `flow/release.mk` | the engine's part ran in run 019 (sign-off, scan, four-state and figures in 64 min beside the top's trials) |
-| Pictures by module with fill hidden | `flow/image.py` | run 018's pictures redrawn |
+| Spare cells: 8 clusters in the engine (56 cells, 6.07 um2), 10 in the top (70 cells, 7.58 um2), each of two inverters, NAND2, NOR2, AO22 as multiplexer, a scan-less flop and a tie cell | `flow/spares.tcl`, settings | both levels signed off in run 022 (engine 39,436 placed cells, 54.2%) |
+| The top's spare flops' clocks tied low (R36) | `flow/spares.tcl`, top settings | sign-off electrical passes in run 022 (run 020d: 361.7 ps at a far leaf) |
+| Spine launch registers fenced at the middle of the engines' pin span, the fence released after global placement (R37), the fenced registers swapped to SL in the ECO stage; budget view of the engine for the top's repair stages | `flow/place_global.tcl`, `flow/eco.tcl`, `flow/budget_view.py`, top settings | every spine group met at both levels in run 022 (top at most 442.4 ps, engine at most 552.2 ps); sign-off ir 1.50% VDD, 1.48% VSS (run 020d: 1.656% VSS) |
+| Spine budget report, in `make figures` at the top and in flat timing | `flow/spine_budget.tcl`, `flow/budget.mk` | fails on run 018, passes on run 022 |
+| Early timing views of each level and corner, in the engine's flow views and the hand-off, read back as minimum library | `flow/view_limits.tcl`, `flow/abstract.tcl`, `flow/handoff*` | read back on run 018's databases; written in run 022's engine flow |
+| Routed repair: the passes' changes replayed on the routed ECO database and only the touched nets routed again, then a second flavour-swap round | `flow/fix.tcl`, `flow/fix_state.tcl`, `flow/eco.tcl`, `flow/eco_apply.tcl` | run 022: engine 8 min, top 25 min (1,024 nets); the top's second round took -6.2 ps to +19.2 ps |
+| Engine flow at 12 threads | engine settings | run 022: 68 min from synthesis to views |
+| `make signoff` as a graph (engine checks beside the top's flow); `SIGNOFF_FLAGS=--release` holds both sign-offs to the release bars in the same run | `flow/release.mk` | the engine's part ran in runs 019 and 022 |
+| Pictures by module with fill hidden, LEF paths absolute | `flow/image.py` | run 022's pictures, `runs/brv_engine_022_final.png`, `runs/brv_top_022_final.png` |
 
-Its release run has not been made (section Open).
+Its release run has not been made (section Open). It is started as:
+
+    make signoff SIGNOFF_FLAGS=--release     # with an empty pending list (signoff/pending)
+    make handoff HANDOFF_RUN=<run>
 
 ## Layout of the repository
 
