@@ -511,6 +511,31 @@ its severity, the fix and the test or run that covers it.
        clock tree (``flow/place_global.tcl``), so that the tree's buffers
        and the repair may use its free sites.
      - top sign-off ir (runs/021)
+   * - R38
+     - The routed repair runs one mode at a time. The top's shift pass put
+       a hold buffer (33.4 ps) ahead of
+       ``u_steer.u_beat_port.held_data[67]_reg/D``, whose func path from
+       ``pay_valid`` it does not time, and the final reports read -6.2 ps
+       at SS in func and bist (three endpoints).
+     - serious
+     - A second flavour-swap round follows the repair's route pass, against
+       the engine's own views and with the port buffers freed for it
+       (``flow/eco.tcl``, ECO_STAGE fix). It swapped two port-path buffers
+       to SL and read +19.2 ps with hold unchanged; the top's sign-off read
+       +17.0 ps. A mode-aware hold repair is not built.
+     - top final reports and sign-off (runs/022)
+   * - R39
+     - The routed repair routed every signal net again once any pass had
+       changed a cell: 2,900 s for two hold buffers in run 019's engine and
+       2,717 s at the top of run 020d, most of the release run's length
+       after detailed routing.
+     - moderate
+     - The last repair pass writes its netlist and placement as text; the
+       route pass makes the same changes on the routed ECO database,
+       checks it line for line against that text, and routes only the
+       touched nets (``flow/fix_state.tcl``): 8 min in the engine and
+       25 min at the top in run 022, each with no violation left.
+     - run 022 route pass logs (runs/022)
 
 3. Surviving mutants
 ====================
