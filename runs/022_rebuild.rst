@@ -163,3 +163,32 @@ parasitics) at SS: func setup +13.0 ps (``pay_valid`` to
 +13.0 ps and +30.9 ps; shift +485.3 ps and +22.2 ps. The spine budgets
 flat: top's part at most 449.0 ps (``u_eng_0/pay_data[86]``), the
 engine's at most 584.7 ps (``u_eng_3/cand_valid``), all 20 figures met.
+
+At FF: func setup +197.0 ps and hold +4.1 ps (inside the engines,
+``u_ingress.write_odd_data[116]_reg`` to the SRAM's ``wd_in[116]``); bist
++197.0 ps and +8.0 ps; shift +687.5 ps and **-6.7 ps**, two endpoints
+(TNS -13.4 ps): the removal checks of ``u_eng_0/u_reset_sync.stage1_reg``
+and ``stage2_reg`` from ``rst_n``. Flat timing is therefore not met, and
+``make flat-timing`` ended with status 2. The path: in shift mode
+``rst_n`` is timed against tck with no minimum input delay from the
+register reference in ``u_eng_0`` (467.6 ps); ``u_eng_0`` stands beside
+the west ports, so the top drives its ``rst_n`` pin from the input buffer
+alone (499.6 ps at the pin), and inside the engine the reset
+synchronizer's registers hang on the delayed ``clock_region_north_high``
+branch (540.6 ps), 73 ps after the reference register. The top's sign-off
+reads this path through the engine's view and met it (hold +13.7 ps at FF
+in every mode). The other seven engines pass (+8.1 ps), their ``rst_n``
+coming through the top's repeaters. Not fixed in this run: a hold margin
+on the top's ``rst_n`` branches of the engines' own view-to-flat gap, or a
+delay on the branch to ``u_eng_0``, would serve.
+
+5. Hand-off
+===========
+
+``make handoff HANDOFF_RUN=022`` (6 threads) wrote both levels' views from
+the final databases and read them back: the link passes at SS in OpenROAD
+and at SS, TT and FF in OpenSTA (8 paths timed each), every early view
+holds the late view's timing groups with all output delays earlier (engine
+658 of 658, top 2,744 of 2,744), and both GDS outlines and pins match their
+LEF (engine 282 of 282 pins, top 377 of 377). runs/handoff_manifest.csv
+was regenerated (32 views of 2 levels, run 022).

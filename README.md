@@ -40,7 +40,9 @@ built both levels from a clean clone at `a77419e` to `1d1a353` (the
 commits changed only the stages after the engine's ECO; runs/022): the
 engine and the top end in SIGNOFF PASS (27 and 28 checks), and every spine
 group meets its budget on both sides (top at most 442.4 ps in and 399.9 ps
-out, engine at most 552.2 ps). Figures in the targets table are run 022's
+out, engine at most 552.2 ps); flat timing is met in every mode and
+corner but shift at FF, where two reset removal checks in `u_eng_0` miss
+by 6.7 ps. Figures in the targets table are run 022's
 where a row names it, else release 1.0's (run 018).
 
 **RTL freeze:** the RTL is frozen again at commit `2b4eba0`, which changes
@@ -61,7 +63,7 @@ at `a77419e` to `1d1a353`; run 018 (release 1.0) built its engine at
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup at SS with OCV, every mode | slack >= 0 | run 022: engine +14.2 ps, `u_sched.standby[127]_reg` to `u_sched.active[123]_reg` (sign-off); top +17.0 ps in func and bist, `pay_valid` to `u_steer.u_beat_port.held_data[67]_reg` (sign-off); flat +13.0 ps in func, the same path. Run 018: engine +43.5 ps, top +5.3 ps, flat +1.4 ps | runs/022, runs/018 |
-| Hold at SS and FF, every mode | slack >= 0 | run 022: engine +4.1 ps at FF in func and shift (sign-off); top +13.7 ps at FF in every mode, +25.4 ps at SS (sign-off); flat +30.9 ps at SS (flat at FF in runs/022). Run 018: engine +5.4 ps, top +9.9 ps, flat +7.8 ps at FF | runs/022, runs/018 |
+| Hold at SS and FF, every mode | slack >= 0 | run 022: engine +4.1 ps at FF in func and shift (sign-off); top +13.7 ps at FF in every mode, +25.4 ps at SS (sign-off); flat +30.9 ps at SS, +4.1 ps at FF in func and +8.0 ps in bist, and **-6.7 ps at FF in shift** (removal of `u_eng_0/u_reset_sync` from `rst_n`, not met). Run 018: engine +5.4 ps, top +9.9 ps, flat +7.8 ps at FF | runs/022, runs/018 |
 | Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | run 022 at peak (sign-off ir): engine 0.48% VDD, 0.44% VSS; top 1.50% VDD, 1.48% VSS; its 1.25 x figures are not computed. Run 018: engine 0.41% VDD, 0.39% VSS at peak, 0.52% and 0.49% at 1.25 x; top 1.38% VDD, 1.47% VSS at peak, 1.72% and 1.84% at 1.25 x; sums at 1.25 x 2.23% and 2.33% | runs/022, runs/018, grid note |
 | Candidate to verdict, span up to 16 bytes | at most 12 cycles | 11 | bench `+test=latency` |
 | Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
@@ -124,9 +126,15 @@ Open:
   databases. Run 022 reached both sign-offs by the steps of `make signoff`,
   but across four commits and with two stages run by hand (runs/022); its
   engine flow took 68 min and its top flow about 100 min at 12 threads.
-* Flat timing of run 022 at FF is in runs/022 where it finished; the
-  figures of the 1.25 x peak IR drop (grid note) are not computed for run
-  022.
+* Flat timing of run 022 misses hold at FF in shift mode by 6.7 ps at two
+  endpoints: the removal checks of `u_eng_0/u_reset_sync.stage1_reg` and
+  `stage2_reg` from `rst_n`, which the top drives to `u_eng_0` from its
+  input buffer alone, while the engine's reset synchronizer hangs on a
+  delayed clock branch. The top's sign-off, through the engine's view,
+  reads +13.7 ps. Every other mode and corner is met flat (runs/022,
+  section 4).
+* The figures of the 1.25 x peak IR drop (grid note) are not computed for
+  run 022.
 * The engine's hold repair puts hold buffers at its input pins (R26, R31);
   buffering the short branches behind the port buffer is not built.
 * The top's sign-off reads the engines' late views with an early derate
@@ -168,7 +176,7 @@ What it holds, from the first commit after `5206e62` on:
 | The top's spare flops' clocks tied low (R36) | `flow/spares.tcl`, top settings | sign-off electrical passes in run 022 (run 020d: 361.7 ps at a far leaf) |
 | Spine launch registers fenced at the middle of the engines' pin span, the fence released after global placement (R37), the fenced registers swapped to SL in the ECO stage; budget view of the engine for the top's repair stages | `flow/place_global.tcl`, `flow/eco.tcl`, `flow/budget_view.py`, top settings | every spine group met at both levels in run 022 (top at most 442.4 ps, engine at most 552.2 ps); sign-off ir 1.50% VDD, 1.48% VSS (run 020d: 1.656% VSS) |
 | Spine budget report, in `make figures` at the top and in flat timing | `flow/spine_budget.tcl`, `flow/budget.mk` | fails on run 018, passes on run 022 |
-| Early timing views of each level and corner, in the engine's flow views and the hand-off, read back as minimum library | `flow/view_limits.tcl`, `flow/abstract.tcl`, `flow/handoff*` | read back on run 018's databases; written in run 022's engine flow |
+| Early timing views of each level and corner, in the engine's flow views and the hand-off, read back as minimum library | `flow/view_limits.tcl`, `flow/abstract.tcl`, `flow/handoff*` | read back on run 022's databases (`make handoff HANDOFF_RUN=022`, manifest regenerated) |
 | Routed repair: the passes' changes replayed on the routed ECO database and only the touched nets routed again, then a second flavour-swap round | `flow/fix.tcl`, `flow/fix_state.tcl`, `flow/eco.tcl`, `flow/eco_apply.tcl` | run 022: engine 8 min, top 25 min (1,024 nets); the top's second round took -6.2 ps to +19.2 ps |
 | Engine flow at 12 threads | engine settings | run 022: 68 min from synthesis to views |
 | `make signoff` as a graph (engine checks beside the top's flow); `SIGNOFF_FLAGS=--release` holds both sign-offs to the release bars in the same run | `flow/release.mk` | the engine's part ran in runs 019 and 022 |
