@@ -536,6 +536,18 @@ its severity, the fix and the test or run that covers it.
        touched nets (``flow/fix_state.tcl``): 8 min in the engine and
        25 min at the top in run 022, each with no violation left.
      - run 022 route pass logs (runs/022)
+   * - R40
+     - Flat timing of run 022 at FF in shift mode misses the removal checks
+       of ``u_eng_0/u_reset_sync.stage1_reg`` and ``stage2_reg`` from
+       ``rst_n`` by 6.7 ps. ``u_eng_0`` stands beside the west ports, so
+       the top drives its ``rst_n`` pin from the input buffer alone, and
+       the engine's reset synchronizer hangs on a delayed clock branch
+       73 ps after the register reference. The top's sign-off reads the
+       path through the engine's view and meets it (+13.7 ps).
+     - serious
+     - Open: a hold margin on the top's ``rst_n`` branches that covers the
+       view-to-flat gap, or a delay on the branch to ``u_eng_0``.
+     - flat timing (runs/022)
 
 3. Surviving mutants
 ====================
