@@ -121,6 +121,12 @@ set repair_free_ports {scan_mode}
 # Hold margin of the routed repair (ps): engine outputs to the merge queues
 # read 9 ps worse in flat timing than through the engine's views
 set fix_hold_margin 16
+# Hold margin (ps) of the engines' rst_n pins in the shift pass. Flat
+# timing read the removal checks of an engine's reset synchronizer from
+# rst_n 20.4 ps worse than the view did (run 022: -6.7 ps flat, +13.7 ps
+# through the view), so the view must show that gap and 12 ps more.
+set fix_pin_hold_margins {u_eng_*/rst_n 33}
+set fix_pin_delay_cell   BUFx2_ASAP7_75t_R
 # Setup margin of the routed repair's func pass (ps). Spine paths to the far
 # engines read about 30 ps short at global route, and the full reroute after
 # the repair cost the vrd_ready paths to the merge skid up to 12.7 ps (run 017:

@@ -41,6 +41,10 @@ source $::env(FLOW_DIR)/fix_state.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Recovery and removal checks are on, as at sign-off, so that repair sees
+# the asynchronous reset arcs.
+sta::set_recovery_removal_checks_enabled 1
+
 # ---------------------------------------------------------------------------
 # Repair by mode
 # ---------------------------------------------------------------------------
@@ -158,6 +162,30 @@ if {!$routing} {
     repair_timing -setup -setup_margin $fix_setup_margin
   }
   repair_timing -hold -hold_margin $fix_hold_margin
+
+  # Pins with a hold margin of their own, met by delay cells in front of
+  # each pin
+  if {$::env(PASS) eq "shift" && [info exists fix_pin_hold_margins]} {
+    set delay_cell [get_lib_cells $fix_pin_delay_cell]
+    set delay_index 0
+    foreach {pattern margin} $fix_pin_hold_margins {
+      set pins [get_pins -quiet $pattern]
+      if {![llength $pins]} {
+        error "fix: no pin matches $pattern of fix_pin_hold_margins"
+      }
+      foreach pin $pins {
+        set cells 0
+        while {[get_property $pin slack_min] < $margin && $cells < 6} {
+          insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+            -buffer_name pin_hold_delay_$delay_index -net_name pin_hold_delay_${delay_index}_net
+          incr delay_index
+          incr cells
+        }
+        puts [format "pin hold margin %s: %d delay cells, slack %.1f ps against %s ps" \
+          [get_full_name $pin] $cells [get_property $pin slack_min] $margin]
+      }
+    }
+  }
   set_port_buffers_touchable 0
 
   set changed 0

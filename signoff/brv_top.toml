@@ -30,7 +30,7 @@ reason = "each handshake level crosses through a two-stage synchronizer"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.request_word[*]_reg", "u_ahb.request_write_reg", "u_ahb.request_data[*]_reg"]
-reason = "the request word, direction and data are held from before the request rises until its acknowledge returns"
+reason = "the request word, direction and data are held from before the request toggles until its acknowledge returns. A reset of either side clears them only while the core side is held in reset, and the core side takes a request only once its synchronizer shows the level that the reset left."
 
 [[crossing]]
 scheme = "qualified"

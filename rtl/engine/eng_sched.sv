@@ -136,17 +136,18 @@ module eng_sched #(
     return 4'b1110 << alternative;
   endfunction
 
-  // Bytes past W wait on an open stream and fail on a closed one. The capture
-  // test runs only once the payload is present, so a capture of an open stream
-  // that is not yet written waits instead of failing.
+  // A capture that starts behind W - HELD fails first, since W - HELD never
+  // moves back. Otherwise bytes past W wait on an open stream and fail on a
+  // closed one.
   //
-  // The capture test uses slack = start + HELD - W, which lies below 4096
-  // exactly when W - start is at most HELD. That holds because HELD is at most
-  // 2048 and, with the payload present, W - start is below 2^15 + 766. It saves
-  // a compare behind the subtraction.
+  // Both tests use slack = start + HELD - W. With the payload present,
+  // W - start lies below 2^15 + 766 and the slack lies below 4096 exactly
+  // when W - start is at most HELD. With the payload past W, W - start lies
+  // between -2^15 and 765, so the slack lies between -765 and 2^15 + 2047,
+  // and bits 15 and 14 are both set exactly when it is negative.
   function automatic logic [1:0] judge(logic beyond, logic [3:0] slack_high, logic open);
     if (beyond) begin
-      return open ? OUTCOME_WAIT : OUTCOME_FAIL;
+      return (open && !(slack_high[3] && slack_high[2])) ? OUTCOME_WAIT : OUTCOME_FAIL;
     end else if (slack_high != 4'd0) begin
       return OUTCOME_FAIL;
     end else begin

@@ -307,6 +307,7 @@ module eng_slots #(
     logic        check_here;
     logic        check_fail;
     logic        cm_here;
+    logic [3:0]  earlier_open;
     logic        evict_here;
     logic        parity_here;
     logic        match_here;
@@ -320,9 +321,12 @@ module eng_slots #(
     assign check_fail  = check_here && !check_park;
     assign cm_here     = cm_valid && cm_slot == SLOT_BITS'(s);
     // A BIST request frees every region, so a slot waiting for bytes is
-    // resolved at once instead of holding the drain for ever.
-    assign evict_here  = (take_valid && take_region == slot_region[s])
-                       || (drain && slot_sched[s] == SCHED_WAIT);
+    // resolved at once instead of holding the drain for ever. A slot parked
+    // while an earlier alternative is still being compared is left to that
+    // compare, since a match needs none of the missing bytes.
+    assign earlier_open = slot_present[s] & ~slot_failed[s] & ((4'b0001 << slot_next[s]) - 4'b0001);
+    assign evict_here   = (take_valid && take_region == slot_region[s])
+                        || (drain && slot_sched[s] == SCHED_WAIT && earlier_open == 4'd0);
     assign parity_here = parity_valid && return_slot == SLOT_BITS'(s);
     assign match_here  = cm_here && cm_equal && cm_last;
 

@@ -91,6 +91,7 @@ module top_ahb (
   logic               link_core_rst_n;
   logic               request_core;
   logic               acknowledge;
+  logic               link_armed;
   logic               take;
   logic [31:0]        core_data;
   logic [31:0]        core_read;
@@ -195,8 +196,9 @@ module top_ahb (
   end
 
   // The ready output is high in reset as AHB requires, and low only while a
-  // kept address phase waits for its replay.
-  assign ahb_hreadyout = (ready_state | !ahb_rst_n) & !early_valid;
+  // kept address phase waits for its replay. The flag clears only at an hclk
+  // edge, so hresetn masks it at once.
+  assign ahb_hreadyout = (ready_state | !ahb_rst_n) & !(early_valid & bus_rst_n);
 
   // ----------------------------------------------------------------------------
   // hclk registers
@@ -280,7 +282,19 @@ module top_ahb (
     .data_out (request_core)
   );
 
-  assign take       = request_core != acknowledge;
+  // After a reset of either side the synchronizer can still show the old
+  // request level for two edges, with the words already cleared. A request
+  // is taken only out of reset and once the link has shown the level that
+  // the reset left.
+  always_ff @(posedge core_clk) begin
+    if (!link_core_rst_n) begin
+      link_armed <= 1'b0;
+    end else if (request_core == acknowledge) begin
+      link_armed <= 1'b1;
+    end
+  end
+
+  assign take       = link_core_rst_n & link_armed & (request_core != acknowledge);
   assign core_write = take & request_write;
 
   always_comb begin
