@@ -628,6 +628,9 @@ fabric         waits for CORE_STATUS bit 0 after a core reset before it uses a
                core register, which answers ERROR until then
 test           holds ``scan_mode`` steady during a test and drives the resets as
                given in section 5
+test           holds ``tms`` at 1 for the first three rising edges of ``tck``
+               after ``trst_n`` rises, because the TAP's reset is released
+               through a two-stage synchronizer
 =============  ===================================================================
 
 The stream hash that maps a stream to its engine is published in the

@@ -15,8 +15,10 @@ east edge. An AHB-Lite slave on the north edge holds the identification,
 status and BIST registers. The south edge carries an IEEE 1149.1 TAP and the
 scan ports. The west and east ports are timed by the core clock ``clk``, the
 AHB-Lite slave by ``hclk`` and the TAP by ``tck``. The three clocks are
-asynchronous to each other. The behaviour behind the ports is defined in the
-Singleton-BRV block specification.
+asynchronous to each other. ``hclk`` and ``tck`` can run at any frequency up
+to their nominal ones, and a reset must then be held low for at least four
+periods of the slowest clock (section 8). The behaviour behind the ports is
+defined in the Singleton-BRV block specification.
 
 2. Ports
 ========
@@ -146,7 +148,8 @@ Beat                                                Outcome
                                                     and forgets its old bytes
 ``pay_first``, ``sid`` not held                     takes a free region, else the least recently
                                                     closed one, else the least recently written
-                                                    open one
+                                                    open one, where every beat counts as a
+                                                    write, also one without bytes
 no ``pay_first``, ``sid`` held open                 its bytes are written at the stream's next
                                                     offset
 no ``pay_first``, ``sid`` not held open             dropped, counted in DROP_COUNT and flagged in
@@ -230,7 +233,9 @@ a queue entry or for a slot (section 9). In the following table ``W`` is the
 offset of the stream's next byte and ``HELD`` is the number of bytes written
 since the stream opened, saturating at 2032. The oldest byte still held is
 therefore at ``W - HELD``, which is offset 0 for a stream shorter than 2032
-bytes.
+bytes. The test of a capture against ``W - HELD`` applies to a capture that
+starts at or before ``W``. A capture that starts after ``W`` of an open
+stream waits.
 
 .. list-table::
    :header-rows: 1
@@ -243,10 +248,12 @@ bytes.
    * - ``sid`` not held
      - NOTHELD, without a read
    * - capture starts before ``W - HELD``
-     - the alternative fails without a read
+     - the alternative fails without a read, also when its payload is not yet
+       written
    * - alternative needs bytes past the end of a closed stream
      - the alternative fails without a read
-   * - alternative needs bytes not yet written in an open stream
+   * - alternative needs payload or capture bytes not yet written in an open
+       stream
      - the candidate waits for them
    * - region taken by another stream before the verdict is decided
      - EVICTED, at once
@@ -266,9 +273,9 @@ free, because offsets wrap at 2^16.
 3.6 Order and latency
 ---------------------
 
-The verdicts of one stream leave in the order in which its candidates were
-accepted. The order between verdicts of different streams is free, also
-within one engine.
+The verdicts of one sid leave in acceptance order, also across a restart of
+its stream with ``pay_first``. The order between verdicts of different sids
+is free, also within one engine.
 
 The latency of a candidate is counted in ``clk`` edges, from the edge that
 accepts it to the edge that loads its verdict into the east port register
@@ -339,12 +346,18 @@ cleared by ``hresetn`` and kept through ``rst_n``.
 5. Test access port
 ===================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register.
-Test-Logic-Reset selects IDCODE. Capture-IR loads 01 into the two low bits of
-the instruction register, and its upper two bits are free. ``tdo`` and
-``tdo_en`` change on the falling edge of ``tck``. ``tdo_en`` is high in
-Shift-IR and Shift-DR and low in every other state, and ``tdo`` is free while
-``tdo_en`` is low.
+The TAP follows the controller, signals and timing of IEEE 1149.1, with a
+4-bit instruction register. It has no boundary-scan register, and so no
+SAMPLE/PRELOAD or EXTEST instruction. Test-Logic-Reset selects IDCODE.
+Capture-IR loads 01 into the two low bits of the instruction register, and
+its upper two bits are free. ``tdo`` and ``tdo_en`` change on the falling
+edge of ``tck``. ``tdo_en`` is high in Shift-IR and Shift-DR and low in every
+other state, and ``tdo`` is free while ``tdo_en`` is low.
+
+While ``scan_mode`` is low, the TAP stays in Test-Logic-Reset at the first
+two rising edges of ``tck`` after ``trst_n`` rises, and at a third when
+``trst_n`` rises close to an edge, because the release passes a two-stage
+synchronizer (section 8).
 
 The instructions are given in the following table. Codes not listed select
 BYPASS.
@@ -453,6 +466,8 @@ trst_n   The TAP enters Test-Logic-Reset with IDCODE selected. Traffic and the
 
 After ``rst_n`` releases, the west readies rise within a few cycles and
 CORE_STATUS bit 0 rises once the release has crossed into ``hclk``.
+``tms`` must be held at 1 for the first three rising edges of ``tck`` after
+``trst_n`` rises, because the TAP can ignore it at those edges (section 5).
 
 9. Concurrent requests
 ======================
@@ -477,7 +492,8 @@ either form.
    * - beat that takes a region while candidates of the old stream are
        undecided
      - free (decided or EVICTED) for a candidate accepted less than 32 cycles
-       before the beat, EVICTED for an earlier one that still waits for bytes
+       before the beat, EVICTED for an earlier one that still waits for bytes,
+       and free for one that waited for bytes until its verdict is decided
    * - first beat and a candidate of its stream, the candidate accepted in
        the same cycle or later
      - the candidate sees the new stream, also when the first beat waits for
@@ -502,7 +518,9 @@ either form.
        rises
      - ERROR at once
    * - core register access in progress when ``rst_n`` asserts
-     - ERROR
+     - ERROR, except that an access whose data phase ends in the first
+       ``hclk`` cycle after ``rst_n`` asserts can end OKAY, having taken effect
+       before the reset
    * - address phase in the two ``hclk`` cycles after ``hresetn`` rises
      - taken, and ``ahb_hreadyout`` is low in its data phase until the slave
        is out of reset, then the access completes as usual
@@ -517,5 +535,7 @@ either form.
      - the event wins and the bit stays set
 
 Outside the 32-cycle band a candidate is decided from the bytes its stream
-holds. A slot that waits behind others can still get EVICTED later than the
-band.
+holds only while its engine has no other work. A candidate delayed by other
+candidates' reads, by beat writes or by beats held for old captures can
+still get EVICTED later than the band, and so can a slot that waits behind
+others.

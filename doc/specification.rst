@@ -113,9 +113,9 @@ Code  Name     Meaning
 0x5   PARITY   a capture table entry of the slot had a parity error
 ====  =======  ===========================================================
 
-The verdicts of one stream leave the block in the order in which its
-candidates were accepted. The order between verdicts of different streams is
-free.
+The verdicts of one sid leave the block in acceptance order, also across a
+restart of its stream with ``pay_first``. The order between verdicts of
+different sids is free.
 
 2.4 Steering
 ------------
@@ -161,7 +161,7 @@ The outcomes of stream events are given in the following table.
    * - beat with ``pay_first``, sid held by a region (open or closed)
      - that region is taken by the new stream, which starts at offset 0 with ``HELD`` = 0
    * - beat with ``pay_first``, sid not held
-     - takes a free region, else the least recently closed one, else the least recently written open one
+     - takes a free region, else the least recently closed one, else the least recently written open one (every beat counts as a write, also one without bytes)
    * - beat without ``pay_first``, sid held open
      - written at ``W``
    * - beat without ``pay_first``, sid not held open
@@ -173,10 +173,10 @@ The outcomes of stream events are given in the following table.
    * - candidate, sid not held
      - retires in order with NOTHELD, with no read
    * - alternative whose capture starts before ``W - HELD``
-     - fails without a read (WINDOW)
+     - fails without a read (WINDOW), also when its payload is not yet written
    * - alternative that needs bytes past the end of a closed stream
      - fails without a read (WINDOW)
-   * - alternative that needs bytes not yet written in an open stream
+   * - alternative that needs payload or capture bytes not yet written in an open stream
      - the slot waits for them
    * - region taken while slots of its old stream are unresolved
      - those slots resolve at once with EVICTED
@@ -187,11 +187,12 @@ taken by a new stream is said to be evicted, whether its old stream was open
 or closed.
 
 Offsets are compared modulo 2^16. Offset A is at or before offset B when
-``(B - A) mod 2^16`` is below 32,768. A capture lies within the held bytes
-when ``(W - start) mod 2^16`` is at most ``HELD``. The payload bytes of an
-alternative are present when its end offset ``pos + len`` is at or before
-``W``. A candidate whose ``pos`` is more than 32 KB from ``W`` has no fixed
-outcome.
+``(B - A) mod 2^16`` is below 32,768. A capture that starts at or before
+``W`` lies within the held bytes when ``(W - start) mod 2^16`` is at most
+``HELD``. A capture that starts after ``W`` of an open stream waits for its
+bytes. The payload bytes of an alternative are present when its end offset
+``pos + len`` is at or before ``W``. A candidate whose ``pos`` is more than
+32 KB from ``W`` has no fixed outcome.
 
 A candidate is checked against the region table when its slot is allocated.
 Beats and candidates travel on separate queues, but the order of the two
@@ -214,8 +215,12 @@ its verdict is decided, unless the candidate waits behind other candidates,
 for a queue entry or for a slot of its engine while the beat passes it; it
 may then see the beat's take. A candidate accepted less than 32 cycles
 before a beat that takes its stream's region may be decided or get EVICTED,
-and that outcome is free. Outside that band, and while no slot of the engine
-waits for bytes, the outcome is exact.
+and that outcome is free. Outside that band the outcome is exact only while
+the candidate's engine has no other work. A candidate whose reads wait for
+bank cycles taken by other slots' reads or by beat writes, or that waits
+behind beats held for old captures, can get EVICTED later. A slot that
+waited for bytes can be decided or get EVICTED until its verdict is decided,
+and that outcome is free.
 
 A beat of an open stream waits while its write could overwrite a line that an
 allocated slot of the same region has still to read. Each slot keeps the
@@ -249,9 +254,9 @@ than 1,984 bytes behind ``W`` at allocation. The beats decided before the
 slot's hold acts, at most three (48 bytes), can still overwrite it, so such a
 capture can be judged either way. The band does not apply to a stream that
 closed at least 32 cycles before the candidate was accepted, because none of
-its beats can still be queued. A capture that is not held when its slot is
-allocated fails without a read, because ``W - HELD`` never moves back.
-Outside the band the outcome is exact.
+its beats can still be queued. A capture that starts before ``W - HELD``
+when its slot is allocated fails without a read, because ``W - HELD`` never
+moves back. Outside the band the outcome is exact.
 
 2.6 Compare and cancel
 ----------------------
@@ -372,10 +377,12 @@ m      Macro
 5. Test access port
 ===================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset
-loads IDCODE. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, and
-``tdo_en`` is high in Shift-IR and Shift-DR. The instructions are given in the
-following table. Codes not listed select BYPASS.
+The TAP follows the controller, signals and timing of IEEE 1149.1, with a
+4-bit instruction register. It has no boundary-scan register, and so no
+SAMPLE/PRELOAD or EXTEST instruction. Test-Logic-Reset loads IDCODE. ``tdo``
+and ``tdo_en`` change on the falling edge of ``tck``, and ``tdo_en`` is high
+in Shift-IR and Shift-DR. The instructions are given in the following table.
+Codes not listed select BYPASS.
 
 ====  ===========  ====  ===================================================
 Code  Instruction  Bits  Data register
@@ -429,6 +436,11 @@ clk    1.111 ns  setup 30, hold 8 ps engines, steering, merge, BIST sequencer
 hclk   2.222 ns  setup 60, hold 8 ps AHB-Lite slave and its registers
 tck    10.0 ns   setup 30, hold 8 ps TAP, and every scan flop in shift mode
 =====  ========  ============================================================  ======
+
+``hclk`` and ``tck`` can run at any frequency up to their nominal ones given
+by the table. A reset must then be held low for at least four periods of the
+slowest of the three clocks, which is the 40 ns of section 7.2 at the nominal
+frequencies.
 
 ``clk`` and ``hclk`` each pass a clock multiplexer that selects ``tck`` while
 ``scan_mode`` is high. Each engine receives the multiplexed core clock.
