@@ -405,6 +405,19 @@ package brv_model_pkg;
       start  = pos - gap - length;
       finish = pos + length;
 
+      // A capture that is not held when the slot is allocated fails at the
+      // window check, before the payload is looked at, so the slot never waits
+      // on it. Only a take in the band after acceptance can still evict it.
+      behind = start < stream.low_before(item.accept_cycle + 1);
+      if (behind) begin
+        if (stream.taken_cycle >= 0 && stream.taken_cycle < verdict_cycle &&
+            (lenient_eviction || stream.taken_cycle - item.accept_cycle < TAKE_BAND)) begin
+          add_outcome(list, STATUS_EVICTED, 0, compares);
+        end
+        explore(item, stream, pos, alternative + 1, 1'b1, compares, verdict_cycle, list);
+        return;
+      end
+
       // payload bytes present, or missing for good
       ready    = -1;
       past_end = 1'b0;
@@ -416,26 +429,19 @@ package brv_model_pkg;
         ready    = (stream.close_cycle > item.accept_cycle) ? stream.close_cycle : item.accept_cycle;
       end
 
-      // held bytes at allocation
-      behind = start < stream.low_before(item.accept_cycle + 1);
-
       // A capture held at allocation but more than HOLD_REACH bytes behind W
       // can be overwritten by the beats decided before its slot's hold acts,
       // unless the stream closed a band before the candidate.
       accept_write = stream.written_before(item.accept_cycle + 1);
-      edge_band    = !behind && accept_write - start > HOLD_REACH &&
+      edge_band    = accept_write - start > HOLD_REACH &&
                      !(stream.closed_before(item.accept_cycle + 1) &&
                        stream.close_cycle + TAKE_BAND <= item.accept_cycle);
 
-      // The order of the capture and payload checks is not fixed, so a capture
-      // behind the window may fail while the slot still waits for its payload.
+      // slot waiting for its payload
       if (ready < 0) begin
         if ((stream.taken_cycle >= 0 && stream.taken_cycle < verdict_cycle) ||
             drain_evicts(item, ready, verdict_cycle)) begin
           add_outcome(list, STATUS_EVICTED, 0, compares);
-        end
-        if (behind) begin
-          explore(item, stream, pos, alternative + 1, 1'b1, compares, verdict_cycle, list);
         end
         return;
       end
@@ -453,7 +459,7 @@ package brv_model_pkg;
         add_outcome(list, STATUS_EVICTED, 0, compares);
       end
 
-      if (past_end || behind) begin
+      if (past_end) begin
         explore(item, stream, pos, alternative + 1, 1'b1, compares, verdict_cycle, list);
         return;
       end

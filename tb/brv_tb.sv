@@ -1723,6 +1723,96 @@ module brv_tb;
     wait_drain(200, "candidates after the run with a waiting slot");
     show_case("BIST with a waiting slot", 700, 702);
     bist_last_candidates(3);
+    bist_drain_match_sweep(2);
+  endtask
+
+  // ==========================================================================
+  // BIST request against a slot with a compare in flight
+  // ==========================================================================
+
+  function automatic bit matched_first(int tag);
+    foreach (model.results[i]) begin
+      if (model.results[i].tag == tag && model.results[i].status == STATUS_MATCH &&
+          model.results[i].alternative == 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Alternative 0 matches 11 bytes back in a period-11 run of 200 written
+  // bytes, and alternative 3 needs bytes past W, so only alternative 3 can
+  // wait. The candidate is taken a
+  // given number of edges after the BIST_CTRL write starts, so the scheduler
+  // parks the slot on alternative 3 while the compare of alternative 0 is
+  // still in flight, and the drain must leave that slot to its compare. Each
+  // pass ends the march with a core reset.
+  task automatic bist_drain_match_sweep(int engine);
+    int          sid;
+    logic [63:0] record;
+    longint      anchor;
+    longint      start;
+    longint      target;
+    longint      taken;
+    int          waited;
+    string       missed;
+
+    sid    = sid_on_engine(engine, 14);
+    missed = "";
+    for (int delay = 0; delay <= 12; delay++) begin
+      wait_cycles(20);
+      pulse_core_reset(40.0);
+      recover_core($sformatf("BIST drain match, delay %0d", delay));
+      wait_cycles(20);
+      content_clear(sid);
+      content_run(sid, 200, 11);
+      queue_bytes(sid, 200, 1'b1, 1'b0);
+      wait_drain(400, "BIST drain match stream");
+      wait_cycles(40);
+      record = make_record(sid, 100, 3, 8, (delay % 2 == 0) ? 0 : 40, 0, 150 + 8 * delay);
+
+      // request, then the candidate
+      model.drain_cycle = edge_count;
+      taken             = cand_accepted;
+      @(posedge hclk);
+      anchor = edge_count;
+      target = anchor + 2 + delay;
+      fork
+        ahb_poke(REG_BIST_CTRL, 32'h1, "BIST_CTRL");
+        begin
+          @(posedge hclk);
+          start = edge_count;
+        end
+        begin
+          do begin
+            @(clk_sample);
+          end while (edge_count + 2 < target);
+          queue_candidate(record, STATUS_MATCH, 0, 910 + delay);
+        end
+      join
+
+      waited = 0;
+      while (model.pending() > 0 && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (cand_accepted == taken) begin
+        missed = {missed, $sformatf(" %0d", target - start)};
+      end else if (cand_edge != target) begin
+        fail($sformatf("BIST drain match: candidate taken at edge %0d, %0d edges after the write started, not %0d",
+                       cand_edge, cand_edge - start, target - start));
+      end else if (model.pending() > 0) begin
+        fail($sformatf("BIST drain match: no verdict 200 cycles after the candidate taken %0d edges after the write started",
+                       target - start));
+      end else if (!matched_first(910 + delay)) begin
+        fail($sformatf("BIST drain match: candidate taken %0d edges after the write started did not give MATCH/0",
+                       target - start));
+      end
+    end
+    $display("BIST drain match: candidates not taken at%s edges after the write started",
+             (missed == "") ? " no" : missed);
+    show_case("BIST drain match", 910, 922);
+    end_case("BIST drain match sweep");
   endtask
 
   // ==========================================================================
@@ -2568,11 +2658,63 @@ module brv_tb;
     end_case("partial wrap case");
   endtask
 
+  // Candidate on a quiet engine whose verdict must leave within the latency
+  // bound, whether or not its payload is written.
+  task automatic timed_verdict(logic [63:0] record, int status, int alternative, int tag, string what);
+    int verdicts_seen;
+    int waited;
+    int latency;
+
+    verdicts_seen = model.verdict_count;
+    latency_armed = 1'b1;
+    queue_candidate(record, status, alternative, tag);
+    waited = 0;
+    while (model.verdict_count == verdicts_seen && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    latency_armed = 1'b0;
+    if (model.verdict_count == verdicts_seen) begin
+      fail($sformatf("%s: case %0d has no verdict %0d cycles after acceptance at edge %0d", what, tag, waited,
+                     latency_accept));
+      return;
+    end
+    latency = int'(latency_seen - 1 - latency_accept);
+    if (latency > 12) begin
+      fail($sformatf("%s: case %0d took %0d cycles, above 12", what, tag, latency));
+    end
+  endtask
+
+  // The captures start before offset 0 of an open stream of 80 bytes, so
+  // W - HELD is 0 and alternative 0 fails at the window check while its
+  // payload is still missing. The second candidate then matches in
+  // alternative 1, 15 bytes back in a period-15 run. A restart of the stream
+  // follows, which must not turn either candidate into EVICTED.
+  task automatic case_unheld_capture(int engine);
+    int sid;
+
+    sid = sid_on_engine(engine, 10);
+    content_clear(sid);
+    content_run(sid, 160, 15);
+    queue_bytes(sid, 80, 1'b1, 1'b0);
+    wait_drain(400, "unheld capture stream");
+    wait_cycles(40);
+
+    timed_verdict(make_record(sid, 43, 149, 207), STATUS_WINDOW, 0, 840, "unheld capture");
+    timed_verdict(make_record(sid, 60, 5, 200, 10), STATUS_MATCH, 1, 841, "unheld capture");
+
+    open_stream(sid, 160, 16, 1'b0);
+    wait_drain(400, "unheld capture restart");
+    show_case("unheld capture case", 840, 841);
+    end_case("unheld capture case");
+  endtask
+
   task automatic review_cases();
     case_first_beat_wait(3);
     case_burst_overwrite(4);
     case_first_beat_order(5);
     case_partial_wrap(6);
+    case_unheld_capture(7);
   endtask
 
   // ==========================================================================
@@ -3532,6 +3674,91 @@ module brv_tb;
 
     // accesses in the first cycles after hresetn
     ahb_after_reset();
+    err_status_over_ahb_reset();
+    hreadyout_over_kept_phase();
+  endtask
+
+  // ==========================================================================
+  // Core registers over a lone hresetn
+  // ==========================================================================
+
+  // The last core access before each hresetn is a write of 1 to ERR_STATUS,
+  // and it is the first since the previous hresetn, so both handshake
+  // toggles rest at 1 with that write held. A drop then sets bit 0, which the
+  // reset must leave alone. Two reads after each reset keep the count of
+  // accesses even, and the assertion sweeps one hclk period in eight steps,
+  // because the core side of the link sees the reset one or two clk edges
+  // before the hclk side does.
+  task automatic err_status_over_ahb_reset();
+    hresetn = 1'b0;
+    #(40.0);
+    hresetn = 1'b1;
+
+    for (int k = 0; k < 8; k++) begin
+      ahb_poke(REG_ERR_STATUS, 32'h1, "ERR_STATUS");
+      make_drops(1);
+      wait_drain(200, "drop before a lone hresetn");
+      wait_cycles(250);
+      @(posedge hclk);
+      #(0.05 + hclk_period * real'(k) / 8.0);
+      hresetn = 1'b0;
+      #(40.0);
+      hresetn = 1'b1;
+      ahb_expect(REG_ERR_STATUS, 32'h1, $sformatf("ERR_STATUS after a lone hresetn in phase %0d", k));
+      ahb_expect(REG_DROP_COUNT, model.drop_count, $sformatf("DROP_COUNT after a lone hresetn in phase %0d", k));
+    end
+  endtask
+
+  // ==========================================================================
+  // Ready output as hresetn falls on a kept address phase
+  // ==========================================================================
+
+  // An address phase in the first cycle after hresetn rises is kept, which
+  // holds ahb_hreadyout low until the slave leaves reset. A new hresetn in
+  // the next two cycles must raise the output at once, not at the next hclk
+  // edge.
+  task automatic hreadyout_over_kept_phase();
+    real phase;
+
+    for (int k = 0; k < 4; k++) begin
+      ahb_busy = 1'b1;
+      @(posedge hclk);
+      #(0.2);
+      hresetn = 1'b0;
+      repeat (18) @(posedge hclk);
+      #(0.1);
+      hresetn = 1'b1;
+
+      // kept address phase
+      ahb_hready_other = 1'b1;
+      ahb_hsel        <= 1'b1;
+      ahb_haddr       <= REG_SCRATCH;
+      ahb_htrans      <= 2'b10;
+      ahb_hwrite      <= 1'b0;
+      @(posedge hclk);
+      #(0.1);
+      ahb_hready_other = 1'b0;
+      ahb_hsel        <= 1'b0;
+      ahb_htrans      <= 2'b00;
+      repeat (k / 2) @(posedge hclk);
+      phase = 0.3 + 0.8 * real'(k % 2);
+      #(phase);
+      if (ahb_hreadyout !== 1'b0) begin
+        fail($sformatf("AHB: hreadyout %b with a kept address phase in step %0d", ahb_hreadyout, k));
+      end
+
+      hresetn = 1'b0;
+      #(0.05);
+      if (ahb_hreadyout !== 1'b1) begin
+        fail($sformatf("AHB: hreadyout %b just after hresetn fell on a kept address phase in step %0d",
+                       ahb_hreadyout, k));
+      end
+      #(40.0);
+      hresetn = 1'b1;
+      repeat (4) @(posedge hclk);
+      ahb_busy = 1'b0;
+    end
+    ahb_expect(REG_SCRATCH, 32'h0, "SCRATCH after resets on kept address phases");
   endtask
 
   // ==========================================================================
