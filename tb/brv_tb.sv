@@ -1368,6 +1368,68 @@ module brv_tb;
   endfunction
 
   // ==========================================================================
+  // Resume beside a new slot
+  // ==========================================================================
+
+  // Four slots park on an open stream, then one beat wakes them while a
+  // burst of one-chunk candidates is offered to the same engine. A woken
+  // slot then reaches the scheduler with both context registers free in
+  // the cycle that a new slot is allocated. The woken slot is made active
+  // and the new one must be placed in standby. A new slot dropped there
+  // would never retire and would hold back every later verdict of its
+  // engine. The burst is queued 0 to 5 cycles after the beat to cover the
+  // wake-up delay.
+  task automatic resume_beside_alloc();
+    int sid;
+    int written;
+    int pos;
+    int tag;
+    int errors;
+
+    // A lost slot stalls its engine for good, so the phase stops at the first
+    // stall to avoid a cascade of drain errors.
+    errors = error_total;
+    for (int e = 0; e < ENGINES; e++) begin
+      sid = sid_on_engine(e, 8);
+      content_clear(sid);
+      content_run(sid, 640, 16);
+      queue_bytes(sid, 96, 1'b1, 1'b0);
+      wait_drain(400, $sformatf("resume phase stream, engine %0d", e));
+      wait_cycles(20);
+
+      for (int lead = 0; lead < 6; lead++) begin
+        written = model.stream_written(sid);
+        tag     = 1500 + 100 * e + 10 * lead;
+
+        // payload ends past W
+        for (int k = 0; k < 4; k++) begin
+          queue_candidate(make_record(sid, written - 12 + 4 * k, 16, 16), STATUS_MATCH, 0, tag + k);
+        end
+        wait_cycles(30);
+
+        // wake beat and burst
+        queue_bytes(sid, 16, 1'b0, 1'b0);
+        wait_cycles(lead);
+        for (int j = 0; j < 8; j++) begin
+          pos = written - 20 - 3 * j;
+          if (j % 2 == 0) begin
+            queue_candidate(make_record(sid, pos, 0, 16), STATUS_MATCH, 0, tag + 4);
+          end else begin
+            queue_candidate(make_record(sid, pos, 0, 8), STATUS_NOMATCH, 0, tag + 5);
+          end
+        end
+        wait_drain(600, $sformatf("resume phase, engine %0d lead %0d", e, lead));
+        if (error_total != errors) begin
+          return;
+        end
+      end
+
+      queue_bytes(sid, 0, 1'b0, 1'b1);
+      wait_drain(200, $sformatf("resume phase close, engine %0d", e));
+    end
+  endtask
+
+  // ==========================================================================
   // Test: uncontended latency
   // ==========================================================================
 
@@ -1450,6 +1512,8 @@ module brv_tb;
     if (worst > 12) begin
       fail($sformatf("latency: worst case %0d cycles is above 12", worst));
     end
+
+    resume_beside_alloc();
   endtask
 
   // ==========================================================================
