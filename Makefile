@@ -253,7 +253,13 @@ $(OUT)/6_fix.odb: $(OUT)/6_fix.key
 	$(call run,6_fix_func,$(REPAIR_ENV) PASS=func $(OPENROAD) flow/fix.tcl)
 	$(call run,6_fix_bist,$(REPAIR_ENV) PASS=bist $(OPENROAD) flow/fix.tcl)
 	$(call run,6_fix_shift,$(REPAIR_ENV) PASS=shift $(OPENROAD) flow/fix.tcl)
-	$(call run,6_fix_route,$(ENV) PASS=route $(OPENROAD) flow/fix.tcl)
+	@rm -f $(OUT)/6_fix_route.pins
+	@for attempt in 1 2 3; do \
+	  echo "[$(LEVEL)] 6_fix_route, attempt $$attempt"; \
+	  $(ENV) PASS=route $(OPENROAD) flow/fix.tcl > $(OUT)/logs/6_fix_route.$$attempt.log 2>&1 && break; \
+	  tail -5 $(OUT)/logs/6_fix_route.$$attempt.log; \
+	  if [ ! -s $(OUT)/6_fix_route.pins ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
+	done
 	$(call run,6_fix_eco,$(ENV) ECO_STAGE=fix $(OPENROAD) flow/eco.tcl)
 	$(call run,6_fix_eco_apply,$(ENV) ECO_STAGE=fix $(OPENROAD) flow/eco_apply.tcl)
 

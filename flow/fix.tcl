@@ -259,34 +259,43 @@ if {[read_fix_state_lines $out_dir/6_fix_shift.state] ne [read_fix_state_lines $
 }
 puts "fix: $changed cells changed in repair, [llength $rerouted] nets routed again"
 
-global_route -end_incremental
-
 # The router can stop with DRT-1231 at a pin of an untouched cell beside
-# the changes (run 023's top: the SE pin of a merge queue register). The
-# wires of each such pin's net are destroyed and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/reports/6_fix.drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt == 4 || ![llength $pins]} {
-    error "fix: detailed route failed on attempt $attempt: $message"
-  }
-  global_route -start_incremental
-  foreach {line name} $pins {
+# the changes (run 023's top: the SE pin of a merge queue register), and a
+# second route in the same session was left with 2,126 violations. So a
+# failed route writes each such pin to 6_fix_route.pins and stops, and the
+# stage's next attempt, a new session, routes those pins' nets again.
+set pin_file $out_dir/6_fix_route.pins
+if {[file exists $pin_file]} {
+  set channel [open $pin_file]
+  foreach name [split [string trim [read $channel]] \n] {
     set slash [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
-      error "fix: no instance for pin $name"
+      error "fix: no instance for pin $name in $pin_file"
     }
     set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "fix: attempt $attempt stopped at $name without an access point, [$net getName] routed again"
+    puts "fix: $name had no access point in an earlier attempt, [$net getName] routed again"
   }
-  global_route -end_incremental
+  close $channel
+}
+global_route -end_incremental
+
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $out_dir/reports/6_fix.drc.rpt -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {[llength $pins]} {
+    set channel [open $pin_file a]
+    foreach {line name} $pins {
+      puts $channel $name
+    }
+    close $channel
+  }
+  error "fix: detailed route failed: $message"
 }
 check_antennas
 write_db $out_dir/$stage_output
