@@ -542,12 +542,79 @@ its severity, the fix and the test or run that covers it.
        ``rst_n`` by 6.7 ps. ``u_eng_0`` stands beside the west ports, so
        the top drives its ``rst_n`` pin from the input buffer alone, and
        the engine's reset synchronizer hangs on a delayed clock branch
-       73 ps after the register reference. The top's sign-off reads the
-       path through the engine's view and meets it (+13.7 ps).
+       73 ps after the register reference. The engine's views are written
+       under its func constraints, whose hold exception from ``rst_n``
+       leaves the pin with a setup arc only, so neither the top's repair
+       nor its sign-off times the path; only flat timing does.
      - serious
-     - Open: a hold margin on the top's ``rst_n`` branches that covers the
-       view-to-flat gap, or a delay on the branch to ``u_eng_0``.
-     - flat timing (runs/022)
+     - Open. The routed repair's shift pass now gives listed pins a hold
+       margin of their own (``u_eng_*/rst_n``, 33 ps) met by delay cells,
+       and enables recovery and removal checks, but in run 023 it read no
+       constrained path at those pins. The views must carry a hold arc
+       from ``rst_n`` for it to act, which is not built.
+     - flat timing (runs/022, runs/023)
+   * - R41
+     - On an open stream with 80 bytes written, a candidate with ``pos``
+       43, ``gap`` 149 and ``len0`` 207, whose capture starts 313 bytes
+       before offset 0 and whose payload ends past ``W``, got no verdict
+       while its payload was missing, and every later verdict of its
+       engine waited too. A restart of the stream or a BIST request then
+       gave EVICTED, also where a later alternative matched. The window
+       check tested the payload first and returned wait for an open
+       stream.
+     - serious
+     - The window check in ``eng_sched`` fails a capture that starts
+       behind ``W - HELD`` before it tests the payload, from the sign of
+       the same slack sum, and a capture at or after ``W`` of an open
+       stream still waits (specification 2.5).
+     - bench ``+test=streams``, unheld capture case
+   * - R42
+     - A candidate whose alternative 0 matched on written bytes, with a
+       later alternative past ``W``, accepted 6 or 8 cycles after the
+       write to BIST_CTRL started, was EVICTED about 9 cycles later. The
+       scheduler had parked the slot on the later alternative while
+       alternative 0 was still being compared, and the drain evicted
+       every parked slot.
+     - serious
+     - The drain evicts a parked slot only when every present alternative
+       ahead of the parked one has failed, so a compare in flight decides
+       the slot (``eng_slots``).
+     - bench ``+test=bist``, drain sweep
+   * - R43
+     - After an odd number of core register accesses, the last a write of
+       1 to ERR_STATUS, hresetn asserted alone for 40 ns cleared a sticky
+       ERR_STATUS bit at about one phase in three. The core side left
+       reset at once while the request synchronizer still showed the old
+       request level, so the old write was taken again with its held
+       word and data.
+     - serious
+     - The core side takes a request only out of reset and once the
+       request synchronizer has shown the level that the reset left
+       (``link_armed`` in ``top_ahb``). The crossing reason of the request
+       words says so.
+     - bench ``+test=resets``, ERR_STATUS over hresetn at eight phases
+   * - R44
+     - ``ahb_hreadyout`` could stay low from the assertion of hresetn
+       until the next ``hclk`` edge, because the flag of a kept address
+       phase clears only at an edge.
+     - moderate
+     - The output masks the flag with hresetn, so it is high from the
+       assertion on.
+     - bench ``+test=resets``, kept address phase under hresetn
+   * - R45
+     - Under the sustained workload of the requirement (six compares a
+       candidate, a candidate offered every cycle to one of 32 random
+       streams, beats to random streams) the block makes 5.988, 5.394,
+       4.509 and 4.002 compares a cycle at 0, 0.125, 0.5 and 1.0 beats a
+       cycle, against 6.0. One engine alone makes 0.667 compares a cycle
+       on one-chunk candidates. An engine's four candidate credits return
+       over a loop of about six cycles, and a candidate whose engine has no
+       credit holds the single candidate port. The candidate port also
+       waits for every earlier beat, whatever its engine (R14).
+     - serious
+     - Open. Candidate credits that cover the loop, and an order against
+       the beats of the candidate's own engine only, are not built.
+     - bench ``+test=sustained`` and ``+test=sustained_random``
 
 3. Surviving mutants
 ====================

@@ -76,4 +76,8 @@ Run  Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  SLOTS  Ar
 022  top    global rte  -48.9     n/a       +12.0       0         n/a  32     n/a         022, section 2 (budget view)
 022  top    final       +19.2     0         +13.7 FF    0         0    32     n/a         022, section 2 (after the second flavour-swap round; -6.2 ps before it)
 022  top    sign-off    +17.0     0         +13.7 FF    0         0    32     2,956       022, sections 3-4 (SIGNOFF PASS with --record, 28 checks; budgets met; flat +13.0 ps at SS)
+023  eng    final       +26.5     0         +5.7 FF     0         0    32     n/a         023, section 1 (four RTL mends; no cell changed in repair)
+023  eng    sign-off    +26.5     0         +5.7 FF     0         0    32     5,231       023, section 1 (SIGNOFF PASS, 27 checks)
+023  top    final       +10.4     0         +3.6 shift  0         0    32     n/a         023, section 2 (route pass again after DRT-1231)
+023  top    sign-off    +7.8      0         +5.8 FF     0         0    32     2,848       023, sections 2-3 (SIGNOFF OPEN on the throughput goal; flat -5.9 ps, -10.8 ps)
 ===  =====  ==========  ========  ========  ==========  ========  ===  =====  ==========  ================================

@@ -14,136 +14,136 @@ twice, capture tables and a slot tracker, eight SRAM macros each) and the top
 
 ![Routed engine partition, cells coloured by module (run 018, release 1.0)](runs/brv_engine_final.png)
 
-![Routed top of run 022 (release 1.1 design, not released), cells coloured by module](runs/brv_top_022_final.png)
+![Routed top of run 023 (release 1.1 design, not released), cells coloured by module](runs/brv_top_023_final.png)
 
-![Routed engine of run 022, cells coloured by module](runs/brv_engine_022_final.png)
+![Routed engine of run 023, cells coloured by module](runs/brv_engine_023_final.png)
 
 **Status: release 1.0 (commit `5206e62`) is signed off at both levels and
-flat; release 1.1 is built and signed off at both levels in run 022 and is
-not released, since its release run has not been made.** Release 1.0 is the
-design of run 018: the engine and the top end in SIGNOFF PASS (28 and 29
-checks, also under `signoff run --release`), and flat timing of both
-sign-off netlists meets setup, hold and the skew at registers in every mode
-at SS and FF (section Release 1.0). Its spine paths meet timing only
-because the engines' `clk` pins stand about 200 ps ahead of the top's
-registers: the spine budget report fails the top's part in six of ten
-groups (candidate inputs 797.3 ps against 450 ps; design review R29).
+flat. Release 1.1 is not released: its release run has not been made, its
+top ends in SIGNOFF OPEN and flat timing is not met.** Release 1.0
+is the design of run 018: the engine and the top end in SIGNOFF PASS (28
+and 29 checks, also under `signoff run --release`), and flat timing of
+both sign-off netlists meets setup, hold and the skew at registers in every
+mode at SS and FF (section Release 1.0).
 
-Release 1.1 (section Release 1.1) adds spare cells in both levels, the
-spine's launch registers fenced at the middle of the engines' pin span and
-swapped to SL, a budget view of the engine for the top's repair, the spine
-budget report in `make figures` and flat timing, early timing views of both
-levels, layout pictures by module, the top's spare clocks tied (R36), the
-fence released after global placement (R37), a routed repair that routes
-only the nets that it touches, and `make signoff` as a graph. Run 022
-built both levels from a clean clone at `a77419e` to `1d1a353` (the
-commits changed only the stages after the engine's ECO; runs/022): the
-engine and the top end in SIGNOFF PASS (27 and 28 checks), and every spine
-group meets its budget on both sides (top at most 442.4 ps in and 399.9 ps
-out, engine at most 552.2 ps); flat timing is met in every mode and
-corner but shift at FF, where two reset removal checks in `u_eng_0` miss
-by 6.7 ps. Figures in the targets table are run 022's
-where a row names it, else release 1.0's (run 018).
+Release 1.1 holds four RTL mends (design review R41 to R44), the
+sustained-workload bench of the requirement, spare cells, the fenced SL
+spine launch registers, early views, the spine budget report and an
+incremental routed repair (section Release 1.1). Run 023 built both levels
+from a clean clone, with the RTL and flow of `d1dd123`, the testbench of
+`f13c3c8` and the route pass of `c317645` run by hand (runs/023). The
+engine ends in SIGNOFF PASS (27 checks, at `c317645` with the testbench of `f13c3c8`); the top ends
+in SIGNOFF OPEN (27 checks passed), its one open item the sustained
+throughput goal (R45); every spine budget is met at both levels and flat.
+Flat timing misses setup at SS by 5.9 ps on two west port paths, and hold
+at FF in shift mode by 10.8 ps at the reset synchronizer of `u_eng_0`
+(R40) and by up to 4.5 ps at three AHB outputs. Figures in the targets table are run 023's where a row names it,
+else release 1.0's (run 018).
 
-**RTL freeze:** the RTL is frozen again at commit `2b4eba0`, which changes
-only the west port's steering logic (design review R22) of the RTL frozen
-at `f7d28e3`; the change is proved equivalent by Yosys. Later RTL changes
-need a reason from a report, a review or a failing test. The engine
-synthesizes to 36,186 cells at SLOTS 32 (36,194 in run 019).
+**RTL freeze:** the RTL was frozen at `2b4eba0` and changed since only at
+`d1dd123`, which mends the four defects of design review R41 to R44, each
+with a bench test that fails on the RTL before it. Later RTL changes need a
+reason from a report, a review or a failing test. The engine synthesizes
+to 36,146 cells at SLOTS 32 (run 023).
 
 ## Targets
 
 The targets of the specification are given against the measured figures in
-the following table. Run 022 (release 1.1's design, runs/022) was built
-at `a77419e` to `1d1a353`; run 018 (release 1.0) built its engine at
+the following table. Run 023 (release 1.1's design, runs/023) was built
+from the RTL of `d1dd123`; run 018 (release 1.0) built its engine at
 `983dcc9` (from the routed repair on at `f81f56d`) and its top at
-`e95a1ea` (the last stages at `7312d97`). Both are from the RTL of
-`2b4eba0`. A row names its run.
+`e95a1ea` (the last stages at `7312d97`), from the RTL of `2b4eba0`. A row
+names its run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | slack >= 0 | run 022: engine +14.2 ps, `u_sched.standby[127]_reg` to `u_sched.active[123]_reg` (sign-off); top +17.0 ps in func and bist, `pay_valid` to `u_steer.u_beat_port.held_data[67]_reg` (sign-off); flat +13.0 ps in func, the same path. Run 018: engine +43.5 ps, top +5.3 ps, flat +1.4 ps | runs/022, runs/018 |
-| Hold at SS and FF, every mode | slack >= 0 | run 022: engine +4.1 ps at FF in func and shift (sign-off); top +13.7 ps at FF in every mode, +25.4 ps at SS (sign-off); flat +30.9 ps at SS, +4.1 ps at FF in func and +8.0 ps in bist, and **-6.7 ps at FF in shift** (removal of `u_eng_0/u_reset_sync` from `rst_n`, not met). Run 018: engine +5.4 ps, top +9.9 ps, flat +7.8 ps at FF | runs/022, runs/018 |
-| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | run 022 at peak (sign-off ir): engine 0.48% VDD, 0.44% VSS; top 1.50% VDD, 1.48% VSS; its 1.25 x figures are not computed. Run 018: engine 0.41% VDD, 0.39% VSS at peak, 0.52% and 0.49% at 1.25 x; top 1.38% VDD, 1.47% VSS at peak, 1.72% and 1.84% at 1.25 x; sums at 1.25 x 2.23% and 2.33% | runs/022, runs/018, grid note |
+| Setup at SS with OCV, every mode | slack >= 0 | run 023: engine +26.5 ps, `u_sched.active[125]_reg` to `u_sched.standby[10]_reg` (sign-off); top +7.8 ps in func and bist (sign-off); **flat -5.9 ps in func and bist** at SS, `pay_valid` to `u_steer.u_beat_port.held_data[60]_reg` and `pay_data[83]` to `out_data[83]_reg`, not met. Run 018: engine +43.5 ps, top +5.3 ps, flat +1.4 ps | runs/023, runs/018 |
+| Hold at SS and FF, every mode | slack >= 0 | run 023: engine +5.7 ps at FF in func and shift (sign-off); top +5.8 ps at FF in shift, +14.6 ps at FF in func and bist, +13.0 ps at SS (sign-off); flat +24.0 ps at SS, +5.7 ps at FF in func and +8.9 ps in bist, and **-10.8 ps at FF in shift** (removal of `u_eng_0/u_reset_sync` from `rst_n`, R40) with -4.5 to -1.4 ps at `ahb_hrdata[22]`, `ahb_hrdata[30]` and `ahb_hreadyout`, not met. Run 018: engine +5.4 ps, top +9.9 ps, flat +7.8 ps at FF | runs/023, runs/018 |
+| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | run 023 at peak (sign-off ir): engine 0.48% VDD, 0.50% VSS; top 1.38% VDD, 1.48% VSS; at 1.25 x (the peak figures times 1.25, grid note section 6) engine 0.60% and 0.63%, top 1.72% and 1.85%, sums 2.32% and 2.48%. Run 018: sums at 1.25 x 2.23% and 2.33% | runs/023, runs/018, grid note |
 | Candidate to verdict, span up to 16 bytes | at most 12 cycles | 11 | bench `+test=latency` |
 | Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
-| SLVT share | at most 32% | run 022: engine 3.21%, top 24.45% (the SL spine launch registers and the two ECO rounds); run 018: engine 3.07%, top 5.28% | runs/022, `make figures` |
+| SLVT share | at most 32% | run 023: engine 3.94%, top 23.10% (the SL spine launch registers and the two ECO rounds); run 018: engine 3.07%, top 5.28% | runs/023, `make figures` |
 | Memory BIST, parallel march | under 50,000 cycles | 10,432 | bench `+test=bist` |
-| Sustained throughput | at least 6.0 compares a cycle | 6.264 | bench `+test=sustained` |
-| Peak workload compare rate | at least 6.9 a cycle (ceiling 7.0) | 6.971 | bench `+test=peak` |
-| Engine utilization | 52% +/- 5 (floorplan) | run 022: 54.2% routed (run 018: 54.1%), in the largest 3:2 outline within the die limit | runs/022, `make figures` |
+| Sustained throughput: six compares a candidate (one matching 96-byte alternative), a candidate offered every cycle to one of 32 streams at random (four to an engine by the stream hash), 16-byte beats to random streams | at least 6.0 compares a cycle | **not met**: 5.988 with no beat, 5.394 at 0.125 beats a cycle, 4.509 at 0.5 and 4.002 at 1.0 (0.9987 to 0.6667 candidates a cycle), against 6.0. An engine's four candidate credits return over a loop of about six cycles, a candidate whose engine has no credit holds the single candidate port, and the candidate port waits for every earlier beat, whatever its engine (R45) | bench `+test=sustained`, `+test=sustained_random` |
+| Engine compare rate while ingress leaves its banks free | one compare a cycle | **not met on one-chunk candidates**: engine 0 alone makes 0.667 compares a cycle on candidates of one 16-byte alternative (the same credit loop), 1.001 on three-chunk candidates | bench `+test=sustained` |
+| Peak workload compare rate, candidates sent to the engines in turn | at least 6.9 a cycle (ceiling 7.0) | 6.971 | bench `+test=peak` |
+| Engine utilization | 52% +/- 5 (floorplan) | run 023: 54.0% routed (run 018: 54.1%), in the largest 3:2 outline within the die limit | runs/023, `make figures` |
 | Engine die area | at most 22,300 um2 | 22,265 um2 | floorplan note section 1, sign-off goals |
-| Top die area | at most 236,000 um2 | 234,866 um2 (775.98 x 302.67 um) | sign-off goals, runs 018 and 022 |
-| Clock skew at registers | at most 111.1 ps (10% of the period) | run 022: engine 53.6 ps at SS, 46.9 ps at FF; top 34.0 ps at SS (flops 676.7 to 710.7 ps), 24.3 ps at FF, and 98.0 ps at SS with the engines' registers from their views. Run 018: engine 45.3 ps, top 99.0 ps, flat 101.1 ps at SS | runs/022, runs/018, flat timing |
-| Clock pin slew at TT | at most 60 ps | run 022: engine at most 21.0 ps, top at most 39.8 ps (sign-off clocks); run 018: 16.1 ps and 23.8 ps | runs/022, runs/018 |
-| Engine size | about 39,200 placed cells (plan corrected from 31,500, R35) | run 022: 39,436 placed cells and 4,211 taps at SLOTS 32, 36,186 synthesized, with 56 spare cells (6.07 um2); run 018: 39,211 | runs/022, runs/018 |
-| Top size | about 15,000 own instances | run 022: 18,543 placed cells and 12,337 taps, 10,879 synthesized, with 70 spare cells (the routed repair added or resized 391 cells in func and 140 in shift); run 018: 19,550 placed cells | runs/022, runs/018 |
-| Spine budget, each group and direction at SS | top's part at most 450 ps, engine's at most 631 ps, from each level's register mean | run 022, sign-off databases: top at most 442.4 ps (payload in, `u_eng_0/pay_data[69]`), 386.0 ps (candidates in), 399.9 ps (verdicts out), every group met; engine at most 552.2 ps (`cand_valid`). Run 018: top 797.3 ps (candidates in), 838.3 ps (payload in), six of ten groups over | runs/022, `make budget` |
-| Mutants caught (bench) | 26 of 30, 14 of 20 in control | sign-off of run 022: engine 96.7% and 100% in control, top 100% and 95% in control (run 018 the same); the survivors of earlier draws are answered in the design review | runs/022, sign-off mutants |
-| Coverage | 90% of lines and branches | engine 100% and 99.6%, top 99.7% and 97.0% (sign-off of run 022; run 018 the same) | sign-off coverage |
+| Top die area | at most 236,000 um2 | 234,866 um2 (775.98 x 302.67 um) | sign-off goals, runs 018 and 023 |
+| Clock skew at registers | at most 111.1 ps (10% of the period) | run 023: engine 77.3 ps at SS, 46.4 ps at FF; top 44.3 ps at SS (flops 651.3 to 695.7 ps), 40.1 ps at FF, and 109.4 ps at SS with the engines' registers from their views; flat 106.1 ps at SS. Run 018: engine 45.3 ps, top 99.0 ps, flat 101.1 ps at SS | runs/023, runs/018, flat timing |
+| Clock pin slew at TT | at most 60 ps | run 023: engine at most 17.3 ps, top at most 55.5 ps (sign-off clocks); run 018: 16.1 ps and 23.8 ps | runs/023, runs/018 |
+| Engine size | about 39,200 placed cells (plan corrected from 31,500, R35) | run 023: 39,050 placed cells and 4,211 taps at SLOTS 32, 36,146 synthesized; run 018: 39,211 | runs/023, runs/018 |
+| Top size | about 15,000 own instances | run 023: 18,430 placed cells and 12,337 taps, with 70 spare cells (the routed repair added or resized 421 cells in func and 250 in shift); run 018: 19,550 placed cells | runs/023, runs/018 |
+| Spine budget, each group and direction at SS | top's part at most 450 ps, engine's at most 631 ps, from each level's register mean | run 023, sign-off databases: top at most 414.0 ps (payload in, `u_eng_3/pay_data[79]`), 398.7 ps (candidates in), 391.8 ps (BIST out), every group met; engine at most 537.4 ps (`cand_valid`); flat at most 423.6 ps (top) and 558.3 ps (engine). Run 018: top 797.3 ps (candidates in), six of ten groups over | runs/023, `make budget` |
+| Mutants caught (bench) | 26 of 30, 14 of 20 in control | sign-off of run 023: engine 96.7% and 100% in control (one survivor proved equivalent), top 100% and 95% in control; the survivors are answered in the design review | runs/023, sign-off mutants |
+| Coverage | 90% of lines and branches | engine 100% and 99.6%, top 99.7% and 97.0% (sign-off of run 023) | sign-off coverage |
 
 Closed: the specification and three reviews of the plan, the RTL with the
-fixes of design review R13, R14 and R22 and its testbench (12 runs, with
-phases for R13 and R14 that fail on the RTL before them, and checks that
-catch every survivor of the mutant draws but one answered in writing at
-each level), the peak figure of 6.9 (R17), both levels through scan, clock
-trees, routing, the routed repair stage and GDS, the engine's outline
-within its die limit, the engine's clock tree by macro region with skew
-within 10% of the period (R20) and its SRAM clock gates aimed 40 ps after
-the registers' mean, the engine's views with the delivered clock edge,
-one corner a session, their extraction read back, an 80 ps slew limit at
-every input (R19, R21), checks that carry the engine's derates over the
-edge at the pin (R23) and the registers' mean insertion beside each view
-(R28), the top's clock buffers beside the engine pins and beside far
-registers' leaves (R24), its tree balanced by the engines' register
-insertion, its port buffers and `scan_mode` tree, the top's grid derived
-from measured maps (R18, grid note) with the clipped pieces removed (R25),
-SIGNOFF PASS at both levels in the release run (run 018), flat timing met
-in every mode at SS and FF on that pair, the hand-off views of its final
-databases with their read-back checks and manifest, the integration notes,
-the scan shift simulations on both final databases, the four-state
-simulations on both final netlists and gate-level BIST with the bench
-that checks the march order at each SRAM (sign-off gatesim), coverage and
-mutants in CI. For release 1.1: spare cell clusters in both levels, placed
-FIRM before global placement, and the engine with them routed and signed
-off (run 019); early timing views of both levels with their read-back,
-which refuses a late view given as the early one (R30); the spine budget
-report at both levels and flat, which fails on run 018 (R29); the reading
-of the top's clock trunk (R32, not rebuilt); pictures by module (R34); the
-plan's size (R35); `make signoff` as a graph (R33); and in run 022 both
-levels rebuilt from a clean clone and signed off (SIGNOFF PASS, 27 and 28
-checks), with the top's spare clocks tied (R36), the fence released after
-global placement (R37), the SL spine launch registers, every spine budget
-met at both levels' sign-off databases, and the routed repair's route pass
-made incremental (8 min in the engine, 25 min at the top, against 48 and
-45 min for a full reroute).
+fixes of design review R13, R14, R22 and R41 to R44 and its testbench (12
+runs, with phases that fail on the RTL before each fix, and checks that
+catch every survivor of the mutant draws but those answered in writing),
+the peak figure of 6.9 (R17), both levels through scan, clock trees,
+routing, the routed repair stage and GDS, the engine's outline within its
+die limit, the engine's clock tree by macro region with skew within 10% of
+the period (R20) and its SRAM clock gates aimed 40 ps after the registers'
+mean, the engine's views with the delivered clock edge, one corner a
+session, their extraction read back, an 80 ps slew limit at every input
+(R19, R21), checks that carry the engine's derates over the edge at the
+pin (R23) and the registers' mean insertion beside each view (R28), the
+top's clock buffers beside the engine pins and beside far registers'
+leaves (R24), its tree balanced by the engines' register insertion, its
+port buffers and `scan_mode` tree, the top's grid derived from measured
+maps (R18, grid note) with the clipped pieces removed (R25), SIGNOFF PASS
+at both levels in the release run of release 1.0 (run 018), flat timing
+met in every mode at SS and FF on that pair, the hand-off views of its
+final databases with their read-back checks and manifest, the integration
+notes, the scan shift simulations on both final databases, the four-state
+simulations on both final netlists and gate-level BIST with the bench that
+checks the march order at each SRAM (sign-off gatesim), coverage and
+mutants in CI. For release 1.1: spare cell clusters in both levels, early
+timing views of both levels with their read-back (R30), the spine budget
+report at both levels and flat (R29), pictures by module (R34), the plan's
+size (R35), `make signoff` as a graph (R33), the top's spare clocks tied
+(R36), the fence released after global placement (R37), the SL spine
+launch registers, the incremental route pass of the routed repair (R39)
+and its second attempt in a new session after DRT-1231, the four RTL mends
+with their bench tests (R41 to R44), the sustained workload of the
+requirement in the bench, and in run 023 both levels rebuilt from a clean
+clone, the engine in SIGNOFF PASS and every spine budget met at both
+levels and flat.
 
 Open:
 
 * Release 1.1 is not released. Its release run, one uninterrupted
   `make signoff` from a clean checkout of the release commit with an empty
   build folder, has not been run, and neither has `make handoff` of its
-  databases. Run 022 reached both sign-offs by the steps of `make signoff`,
-  but across four commits and with two stages run by hand (runs/022); its
-  engine flow took 68 min and its top flow about 100 min at 12 threads.
-* Flat timing of run 022 misses hold at FF in shift mode by 6.7 ps at two
-  endpoints: the removal checks of `u_eng_0/u_reset_sync.stage1_reg` and
-  `stage2_reg` from `rst_n`, which the top drives to `u_eng_0` from its
-  input buffer alone, while the engine's reset synchronizer hangs on a
-  delayed clock branch. The top's sign-off, through the engine's view,
-  reads +13.7 ps. Every other mode and corner is met flat (runs/022,
-  section 4).
-* The figures of the 1.25 x peak IR drop (grid note) are not computed for
-  run 022.
+  databases (the manifest in runs/ is that of run 022). Run 023's flow
+  took 56 min for the engine and about 2 h for the top at 12 threads, with
+  the top's route pass run twice (runs/023).
+* Sustained throughput is not met (R45): 5.988 to 4.002 compares a cycle
+  as the beat rate rises from 0 to 1.0 a cycle, against 6.0, and 0.667 for
+  one engine on one-chunk candidates. Candidate credits that cover the
+  engine's credit loop, and an order of each candidate against the beats
+  of its own engine only, are not built. The top's sign-off stays open on
+  this goal (signoff/pending).
+* Flat timing of run 023 is not met. Setup at SS in func and bist misses by
+  5.9 ps on `pay_valid` and `pay_data[83]` to the beat port registers,
+  because the flat register mean, which sets the port budgets, lies about
+  14 ps after the top's own (the engines' registers arrive up to 26.8 ps
+  after the top's mean). Hold at FF in shift misses by 10.8 ps at the
+  removal checks of `u_eng_0/u_reset_sync` from `rst_n` (R40) and by 1.4 to
+  4.5 ps at three AHB outputs. The engine's views are written under its
+  func constraints, whose hold exception from `rst_n` leaves the pin with
+  a setup arc only, so the routed repair's rst_n margin (33 ps) read no
+  path; a view with a hold arc from `rst_n` is not built.
 * The engine's hold repair puts hold buffers at its input pins (R26, R31);
   buffering the short branches behind the port buffer is not built.
 * The top's sign-off reads the engines' late views with an early derate
   of 0.89, since sign-off takes one library per corner for a hardened
   block; the early views serve the hand-off and the chip (R30).
-* The routed repair's shift pass can add hold buffers on func paths whose
-  setup it does not see; the second flavour-swap round after the route
-  pass recovers them (run 022: -6.2 ps to +19.2 ps at the top), but the
-  passes are not mode-aware.
+* The routed repair's passes are not mode-aware; the second flavour-swap
+  round after the route pass recovers the setup that the shift pass costs
+  (run 023: +2.8 ps to +10.4 ps at the top's final reports).
 
 ## Release 1.0
 
@@ -167,20 +167,21 @@ on 15 cores, with both levels in SIGNOFF PASS and the figures of run 018.
 
 ## Release 1.1
 
-Release 1.1 is built from the same RTL (`2b4eba0`) and is not released.
-What it holds, from the first commit after `5206e62` on:
+Release 1.1 is not released. What it holds, from the first commit after
+`5206e62` on:
 
 | Change | Where | State |
 |---|---|---|
-| Spare cells: 8 clusters in the engine (56 cells, 6.07 um2), 10 in the top (70 cells, 7.58 um2), each of two inverters, NAND2, NOR2, AO22 as multiplexer, a scan-less flop and a tie cell | `flow/spares.tcl`, settings | both levels signed off in run 022 (engine 39,436 placed cells, 54.2%) |
-| The top's spare flops' clocks tied low (R36) | `flow/spares.tcl`, top settings | sign-off electrical passes in run 022 (run 020d: 361.7 ps at a far leaf) |
-| Spine launch registers fenced at the middle of the engines' pin span, the fence released after global placement (R37), the fenced registers swapped to SL in the ECO stage; budget view of the engine for the top's repair stages | `flow/place_global.tcl`, `flow/eco.tcl`, `flow/budget_view.py`, top settings | every spine group met at both levels in run 022 (top at most 442.4 ps, engine at most 552.2 ps); sign-off ir 1.50% VDD, 1.48% VSS (run 020d: 1.656% VSS) |
-| Spine budget report, in `make figures` at the top and in flat timing | `flow/spine_budget.tcl`, `flow/budget.mk` | fails on run 018, passes on run 022 |
-| Early timing views of each level and corner, in the engine's flow views and the hand-off, read back as minimum library | `flow/view_limits.tcl`, `flow/abstract.tcl`, `flow/handoff*` | read back on run 022's databases (`make handoff HANDOFF_RUN=022`, manifest regenerated) |
-| Routed repair: the passes' changes replayed on the routed ECO database and only the touched nets routed again, then a second flavour-swap round | `flow/fix.tcl`, `flow/fix_state.tcl`, `flow/eco.tcl`, `flow/eco_apply.tcl` | run 022: engine 8 min, top 25 min (1,024 nets); the top's second round took -6.2 ps to +19.2 ps |
-| Engine flow at 12 threads | engine settings | run 022: 68 min from synthesis to views |
-| `make signoff` as a graph (engine checks beside the top's flow); `SIGNOFF_FLAGS=--release` holds both sign-offs to the release bars in the same run | `flow/release.mk` | the engine's part ran in runs 019 and 022 |
-| Pictures by module with fill hidden, LEF paths absolute | `flow/image.py` | run 022's pictures, `runs/brv_engine_022_final.png`, `runs/brv_top_022_final.png` |
+| Four RTL mends: an unheld capture fails at once (R41), the BIST drain leaves a compare in flight to it (R42), the AHB link takes no request across a reset of one side (R43), `ahb_hreadyout` high from the assertion of hresetn (R44) | `rtl/engine/eng_sched.sv`, `rtl/engine/eng_slots.sv`, `rtl/top/top_ahb.sv` | each bench test fails on `0e4b362` and passes on `d1dd123`; both levels rebuilt in run 023 |
+| Sustained workload of the requirement in the bench, and the engine alone on short candidates | `tb/brv_tb.sv` | measured, not met (R45) |
+| Spare cells: 8 clusters in the engine (56 cells), 10 in the top (70 cells), the top's spare flops' clocks tied low (R36) | `flow/spares.tcl`, settings | runs 022 and 023 |
+| Spine launch registers fenced at the middle of the engines' pin span, the fence released after global placement (R37), the fenced registers swapped to SL; budget view of the engine for the top's repair stages | `flow/place_global.tcl`, `flow/eco.tcl`, `flow/budget_view.py`, top settings | every spine group met at both levels and flat in run 023 |
+| Spine budget report, in `make figures` at the top and in flat timing | `flow/spine_budget.tcl`, `flow/budget.mk` | fails on run 018, passes on runs 022 and 023 |
+| Early timing views of each level and corner, read back as minimum library | `flow/view_limits.tcl`, `flow/abstract.tcl`, `flow/handoff*` | read back on run 022's databases |
+| Routed repair: the passes' changes replayed on the routed ECO database and only the touched nets routed again, a new session after DRT-1231, then a second flavour-swap round | `flow/fix.tcl`, `flow/fix_state.tcl`, `flow/eco.tcl`, `Makefile` | run 023: engine without change, top 1,276 nets in 19 min 43 s on the second attempt |
+| Recovery and removal checks in the routed repair, and a hold margin for the engines' `rst_n` pins in its shift pass | `flow/fix.tcl`, top settings | run 023: no constrained path at those pins (R40) |
+| Engine flow at 12 threads; `make signoff` as a graph; `SIGNOFF_FLAGS=--release` | engine settings, `flow/release.mk` | run 023: engine 56 min to views |
+| Pictures by module with fill hidden, LEF paths absolute | `flow/image.py` | `runs/brv_engine_023_final.png`, `runs/brv_top_023_final.png` |
 
 Its release run has not been made (section Open). It is started as:
 
