@@ -200,7 +200,16 @@ four to an engine, with 16-byte beats to random streams. The goal of 6.0
 is missed at every rate (R45). The four tests of the mended defects fail
 on the RTL of ``0e4b362`` and pass on that of ``d1dd123``.
 
-5. Not checked
+5. Hand-off
+===========
+
+``make handoff HANDOFF_RUN=023`` (6 threads, 13 min) wrote both levels'
+views from the final databases and read them back ("handoff check: every
+view read back"). Both GDS outlines and pins match their LEF (engine 282
+of 282 pins, top 377 of 377), and runs/handoff_manifest.csv was
+regenerated (32 views of 2 levels, run 023).
+
+6. Not checked
 ==============
 
 The 1.25 x peak IR figures of the grid note are the sign-off figures at

@@ -116,8 +116,9 @@ Open:
 
 * Release 1.1 is not released. Its release run, one uninterrupted
   `make signoff` from a clean checkout of the release commit with an empty
-  build folder, has not been run, and neither has `make handoff` of its
-  databases (the manifest in runs/ is that of run 022). Run 023's flow
+  build folder, has not been run. `make handoff HANDOFF_RUN=023` wrote
+  and read back every view of run 023's databases (runs/handoff_manifest.csv,
+  32 views). Run 023's flow
   took 56 min for the engine and about 2 h for the top at 12 threads, with
   the top's route pass run twice (runs/023).
 * Sustained throughput is not met (R45): 5.988 to 4.002 compares a cycle
@@ -177,7 +178,7 @@ Release 1.1 is not released. What it holds, from the first commit after
 | Spare cells: 8 clusters in the engine (56 cells), 10 in the top (70 cells), the top's spare flops' clocks tied low (R36) | `flow/spares.tcl`, settings | runs 022 and 023 |
 | Spine launch registers fenced at the middle of the engines' pin span, the fence released after global placement (R37), the fenced registers swapped to SL; budget view of the engine for the top's repair stages | `flow/place_global.tcl`, `flow/eco.tcl`, `flow/budget_view.py`, top settings | every spine group met at both levels and flat in run 023 |
 | Spine budget report, in `make figures` at the top and in flat timing | `flow/spine_budget.tcl`, `flow/budget.mk` | fails on run 018, passes on runs 022 and 023 |
-| Early timing views of each level and corner, read back as minimum library | `flow/view_limits.tcl`, `flow/abstract.tcl`, `flow/handoff*` | read back on run 022's databases |
+| Early timing views of each level and corner, read back as minimum library | `flow/view_limits.tcl`, `flow/abstract.tcl`, `flow/handoff*` | read back on run 023's databases (`make handoff HANDOFF_RUN=023`, manifest regenerated) |
 | Routed repair: the passes' changes replayed on the routed ECO database and only the touched nets routed again, a new session after DRT-1231, then a second flavour-swap round | `flow/fix.tcl`, `flow/fix_state.tcl`, `flow/eco.tcl`, `Makefile` | run 023: engine without change, top 1,276 nets in 19 min 43 s on the second attempt |
 | Recovery and removal checks in the routed repair, and a hold margin for the engines' `rst_n` pins in its shift pass | `flow/fix.tcl`, top settings | run 023: no constrained path at those pins (R40) |
 | Engine flow at 12 threads; `make signoff` as a graph; `SIGNOFF_FLAGS=--release` | engine settings, `flow/release.mk` | run 023: engine 56 min to views |
