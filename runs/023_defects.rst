@@ -203,7 +203,7 @@ on the RTL of ``0e4b362`` and pass on that of ``d1dd123``.
 5. Hand-off
 ===========
 
-``make handoff HANDOFF_RUN=023`` (6 threads, 13 min) wrote both levels'
+``make handoff HANDOFF_RUN=023`` (6 threads, 11 min) wrote both levels'
 views from the final databases and read them back ("handoff check: every
 view read back"). Both GDS outlines and pins match their LEF (engine 282
 of 282 pins, top 377 of 377), and runs/handoff_manifest.csv was
