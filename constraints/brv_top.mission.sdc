@@ -53,12 +53,19 @@ source constraints/brv_top.electrical.sdc
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 
+# In the assembled block these budgets count from the mean arrival of every
+# register, the engines' included, which lies after the top's own. The
+# flow's repair stages set clk_port_margin_ps to that offset, so that they
+# tighten the input setup and output hold budgets of clk. Sign-off reads
+# the budgets as given.
+set port_margin [expr {[info exists ::clk_port_margin_ps] ? $::clk_port_margin_ps : 0}]
+
 set west_inputs  [get_ports -filter "direction == input" {pay_* cand_*}]
 set west_outputs [get_ports -filter "direction == output" {pay_* cand_*}]
-set_input_delay {*}$core_outside -max 400 $west_inputs
+set_input_delay {*}$core_outside -max [expr {400 + $port_margin}] $west_inputs
 set_input_delay {*}$core_outside -min 0 $west_inputs
 set_output_delay {*}$core_outside -max 400 $west_outputs
-set_output_delay {*}$core_outside -min 0 $west_outputs
+set_output_delay {*}$core_outside -min [expr {-$port_margin}] $west_outputs
 
 # ---------------------------------------------------------------------------
 # East: verdicts
@@ -66,10 +73,10 @@ set_output_delay {*}$core_outside -min 0 $west_outputs
 
 set east_inputs  [get_ports -filter "direction == input" vrd_*]
 set east_outputs [get_ports -filter "direction == output" vrd_*]
-set_input_delay {*}$core_outside -max 550 $east_inputs
+set_input_delay {*}$core_outside -max [expr {550 + $port_margin}] $east_inputs
 set_input_delay {*}$core_outside -min 0 $east_inputs
 set_output_delay {*}$core_outside -max 550 $east_outputs
-set_output_delay {*}$core_outside -min 0 $east_outputs
+set_output_delay {*}$core_outside -min [expr {-$port_margin}] $east_outputs
 
 # ---------------------------------------------------------------------------
 # North: AHB-Lite

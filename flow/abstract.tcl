@@ -25,6 +25,12 @@ file mkdir $views
 unset_case_analysis [get_ports {scan_mode scan_en bist_sel}]
 sta::set_recovery_removal_checks_enabled 1
 
+# The func constraints waive hold from rst_n, and write_timing_model then
+# leaves the pin with a setup arc only. The waiver is right in func and
+# bist alone, since shift times rst_n as an ordinary input, so it is lifted
+# here and the removal checks behind rst_n reach the top as a hold arc.
+unset_path_exceptions -hold -from [get_ports rst_n]
+
 # The view session drops the SDC's driving cells: one on clk would be
 # counted into every arc of the model. The edge that the top's buffer beside
 # the pin delivers is set instead, so that the root buffer's delay in the

@@ -121,11 +121,11 @@ set repair_free_ports {scan_mode}
 # Hold margin of the routed repair (ps): engine outputs to the merge queues
 # read 9 ps worse in flat timing than through the engine's views
 set fix_hold_margin 16
-# Hold margin (ps) of the engines' rst_n pins in the shift pass. Flat
-# timing read the removal checks of an engine's reset synchronizer from
-# rst_n 20.4 ps worse than the view did (run 022: -6.7 ps flat, +13.7 ps
-# through the view), so the view must show that gap and 12 ps more.
-set fix_pin_hold_margins {u_eng_*/rst_n 33}
+# Hold margin (ps) of the engines' rst_n pins in the shift pass, met by
+# delay cells where hold repair leaves less. The view's removal arc reads
+# 21.8 ps worse than flat timing (run 023's layout: -32.6 ps through the
+# view, -10.8 ps flat at u_eng_0), so the general margin is enough.
+set fix_pin_hold_margins {u_eng_*/rst_n 16}
 set fix_pin_delay_cell   BUFx2_ASAP7_75t_R
 # Setup margin of the routed repair's func pass (ps). Spine paths to the far
 # engines read about 30 ps short at global route, and the full reroute after
@@ -187,6 +187,17 @@ set abstract_libs   [list $engine_dir/views/brv_engine_CORNER.lib]
 # its own 450 ps from the registers' mean and no more
 if {[info exists ::env(ENGINE_VIEW)] && $::env(ENGINE_VIEW) eq "budget"} {
   set abstract_libs [list $::env(OUT_DIR)/budget/brv_engine_CORNER.lib]
+}
+
+# Port budget margins of the repair stages and the last swap round (ps),
+# read by the SDC. Assembled, the mean register arrival lies after the
+# top's own. On run 023's layout the offset was 13.7 ps for clk at SS,
+# where two west input paths missed setup by up to 5.9 ps, and 18.9 ps for
+# tck in shift at FF, where three outputs missed hold by up to 4.5 ps.
+if {([info exists ::env(ENGINE_VIEW)] && $::env(ENGINE_VIEW) eq "budget") ||
+    ([info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "fix")} {
+  set clk_port_margin_ps 16
+  set tck_port_margin_ps 24
 }
 set abstract_lefs   [list $engine_dir/views/brv_engine.lef]
 
