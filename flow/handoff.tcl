@@ -103,6 +103,9 @@ if {$design eq "brv_top"} {
 unset_case_analysis [get_ports {scan_mode scan_en}]
 if {$design eq "brv_engine"} {
   unset_case_analysis [get_ports bist_sel]
+  # Shift times rst_n as an ordinary input, so the func waiver of its hold
+  # is lifted and the model keeps the removal arc (as in abstract.tcl).
+  unset_path_exceptions -hold -from [get_ports rst_n]
 } else {
   unset_case_analysis $select_output
 }
