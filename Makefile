@@ -245,14 +245,16 @@ fix: $(OUT)/6_fix.odb
 $(OUT)/6_fix.key: $(OUT)/6_eco.odb FORCE
 	$(call stamp,$(OUT)/6_eco.odb $(LEVEL_DEPS) flow/fix.tcl flow/fix_state.tcl flow/eco.tcl flow/eco_apply.tcl flow/load.tcl $(SDC) $(SETTINGS))
 
-# Slew and hold repair by mode on the extracted database, then the changes
-# made on the routed ECO database and the nets that they touch routed again,
+# Slew and hold repair by mode on the extracted database and a last func
+# pass for setup, then the changes made on the routed ECO database and the
+# nets that they touch routed again,
 # then flavour swaps for the setup that the repair cost, against the
 # engine's own views.
 $(OUT)/6_fix.odb: $(OUT)/6_fix.key
 	$(call run,6_fix_func,$(REPAIR_ENV) PASS=func $(OPENROAD) flow/fix.tcl)
 	$(call run,6_fix_bist,$(REPAIR_ENV) PASS=bist $(OPENROAD) flow/fix.tcl)
 	$(call run,6_fix_shift,$(REPAIR_ENV) PASS=shift $(OPENROAD) flow/fix.tcl)
+	$(call run,6_fix_setup,$(REPAIR_ENV) PASS=setup $(OPENROAD) flow/fix.tcl)
 	@rm -f $(OUT)/6_fix_route.pins
 	@for attempt in 1 2 3; do \
 	  echo "[$(LEVEL)] 6_fix_route, attempt $$attempt"; \

@@ -79,7 +79,9 @@ other inputs                no driving cell; each check is a table over the edge
 derates                     the level's own (5% early and late) in every setup and
                             hold check
 clock trees                 propagated, from the routed database
-resets                      recovery and removal checked, so the resets keep their arcs
+resets                      recovery and removal checked, and the func hold waiver
+                            from ``rst_n`` lifted, so that the engine's ``rst_n``
+                            keeps its removal arc for shift
 SRAM macros                 typical view at every corner, with twice the derate
 engines in the top's model  the engine's hand-off model of the same corner
 parasitics                  extracted from the routed database and read back

@@ -6,16 +6,25 @@
 # passes' extraction drops the router's patch wires from the databases that
 # they write, and routing only the touched nets there left thousands of
 # untouched nets with unvisited pins. So the last repair pass writes its
-# netlist and placement as text (6_fix_shift.state), and the route pass
+# netlist and placement as text (6_fix_setup.state), and the route pass
 # makes the same changes on the routed ECO database, whose wires and
 # patches are whole, and routes only the nets that they touch. Until run 021
 # the route pass routed every signal net again: 2,900 s for two changed
 # cells in run 019's engine.
+#
+# Hold repair of one mode does not see the setup of another: in run 024 the
+# top's shift pass put two hold buffers in front of
+# u_steer.u_beat_port.out_data[99]_reg, one of them driving 14 fF, and the
+# func path from pay_valid then read -18.4 ps at SS, past what the flavour
+# swaps after routing recover. A last func pass therefore repairs setup by
+# sizing and new buffers, and removes no buffer, so that the shift pass's
+# hold buffers stay.
 set passes {
-  func  {func  6_eco.odb       6_fix_func.odb}
-  bist  {bist  6_fix_func.odb  6_fix_bist.odb}
-  shift {shift 6_fix_bist.odb  6_fix_shift.odb}
-  route {func  6_eco.odb       6_fix_routed.odb}
+  func  {func  6_eco.odb         6_fix_func.odb}
+  bist  {bist  6_fix_func.odb    6_fix_bist.odb}
+  shift {shift 6_fix_bist.odb    6_fix_shift.odb}
+  setup {func  6_fix_shift.odb   6_fix_setup.odb}
+  route {func  6_eco.odb         6_fix_routed.odb}
 }
 lassign [dict get $passes $::env(PASS)] ::env(MODE) stage_input stage_output
 set routing [expr {$::env(PASS) eq "route"}]
@@ -161,6 +170,9 @@ if {!$routing} {
   if {$fix_setup_margin ne "" && $::env(PASS) eq "func"} {
     repair_timing -setup -setup_margin $fix_setup_margin
   }
+  if {$::env(PASS) eq "setup"} {
+    repair_timing -setup -setup_margin [expr {$fix_setup_margin eq "" ? 0 : $fix_setup_margin}] -skip_buffer_removal
+  }
   repair_timing -hold -hold_margin $fix_hold_margin
 
   # Pins with a hold margin of their own, met by delay cells in front of
@@ -227,7 +239,7 @@ if {!$routing} {
 # Route
 # ---------------------------------------------------------------------------
 
-set channel [open $out_dir/6_fix_shift.changes]
+set channel [open $out_dir/6_fix_setup.changes]
 set changed [string trim [read $channel]]
 close $channel
 # The repair passes extract parasitics, which drops the router's patch wires
@@ -248,14 +260,14 @@ if {$changed == 0} {
 
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 global_route -start_incremental
-set rerouted [apply_fix_state $block $out_dir/6_fix_shift.state]
+set rerouted [apply_fix_state $block $out_dir/6_fix_setup.state]
 global_connect
 check_placement -verbose
 
 # The edited database must now read as the repaired one, line for line.
 write_fix_state $block $out_dir/6_fix.state
-if {[read_fix_state_lines $out_dir/6_fix_shift.state] ne [read_fix_state_lines $out_dir/6_fix.state]} {
-  error "fix: the edited ECO database differs from the repaired netlist (6_fix_shift.state against 6_fix.state)"
+if {[read_fix_state_lines $out_dir/6_fix_setup.state] ne [read_fix_state_lines $out_dir/6_fix.state]} {
+  error "fix: the edited ECO database differs from the repaired netlist (6_fix_setup.state against 6_fix.state)"
 }
 puts "fix: $changed cells changed in repair, [llength $rerouted] nets routed again"
 
