@@ -16,9 +16,10 @@
 # top's shift pass put two hold buffers in front of
 # u_steer.u_beat_port.out_data[99]_reg, one of them driving 14 fF, and the
 # func path from pay_valid then read -18.4 ps at SS, past what the flavour
-# swaps after routing recover. A last func pass therefore repairs setup by
-# sizing and new buffers, and removes no buffer, so that the shift pass's
-# hold buffers stay.
+# swaps after routing recover. Each pass therefore moves its hold buffers
+# beside their loads (below), and a last func pass repairs setup by sizing
+# and new buffers, and removes no buffer, so that the shift pass's hold
+# buffers stay.
 set passes {
   func  {func  6_eco.odb         6_fix_func.odb}
   bist  {bist  6_fix_func.odb    6_fix_bist.odb}
@@ -199,6 +200,27 @@ if {!$routing} {
     }
   }
   set_port_buffers_touchable 0
+
+  # Hold repair places a buffer at the middle of a long wire, where the
+  # pass's extraction, which leaves new nets unrouted, sees no wire behind
+  # it. In run 024 such a BUFx2 stood 70 um from its one register and cost
+  # 28 ps of setup once routed. A new hold buffer with one load is moved
+  # beside that load, so that the original driver keeps the wire.
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $footprints [$inst getName]] || ![string match hold* [$inst getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1} {
+      $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+      incr moved
+    }
+  }
+  puts "hold buffers moved beside their load: $moved"
 
   set changed 0
   foreach inst [$block getInsts] {
