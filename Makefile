@@ -35,7 +35,7 @@ SETTINGS := flow/platform.tcl flow/$(LEVEL).settings.tcl
 SDC      := $(sort $(wildcard constraints/$(LEVEL).*.sdc))
 ENV      := DESIGN=$(LEVEL) OUT_DIR=$(OUT) FLOW_DIR=flow ENGINE_DIR=$(ENGINE)
 # Repair stages of the top read the engine's budget view (flow/budget_view.py)
-REPAIR_ENV := $(ENV) ENGINE_VIEW=budget
+REPAIR_ENV := $(ENV) ENGINE_VIEW=budget PORT_MARGINS=1
 
 .NOTPARALLEL:
 .PHONY: signoff synth floorplan place groute route eco fix final final-reports bump-sources abstract abstract-corner reports floorplan-check ci-flow all clean FORCE
@@ -243,13 +243,13 @@ $(OUT)/6_eco.odb: $(OUT)/6_eco.key
 fix: $(OUT)/6_fix.odb
 
 $(OUT)/6_fix.key: $(OUT)/6_eco.odb FORCE
-	$(call stamp,$(OUT)/6_eco.odb $(LEVEL_DEPS) flow/fix.tcl flow/fix_state.tcl flow/eco.tcl flow/eco_apply.tcl flow/load.tcl $(SDC) $(SETTINGS))
+	$(call stamp,$(OUT)/6_eco.odb $(LEVEL_DEPS) flow/fix.tcl flow/fix_state.tcl flow/eco.tcl flow/eco_apply.tcl flow/trim.tcl flow/load.tcl $(SDC) $(SETTINGS))
 
 # Slew and hold repair by mode on the extracted database and a last func
 # pass for setup, then the changes made on the routed ECO database and the
 # nets that they touch routed again,
 # then flavour swaps for the setup that the repair cost, against the
-# engine's own views.
+# engine's own views, and hold buffers taken off paths that still miss.
 $(OUT)/6_fix.odb: $(OUT)/6_fix.key
 	$(call run,6_fix_func,$(REPAIR_ENV) PASS=func $(OPENROAD) flow/fix.tcl)
 	$(call run,6_fix_bist,$(REPAIR_ENV) PASS=bist $(OPENROAD) flow/fix.tcl)
@@ -262,8 +262,11 @@ $(OUT)/6_fix.odb: $(OUT)/6_fix.key
 	  tail -5 $(OUT)/logs/6_fix_route.$$attempt.log; \
 	  if [ ! -s $(OUT)/6_fix_route.pins ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
 	done
-	$(call run,6_fix_eco,$(ENV) ECO_STAGE=fix $(OPENROAD) flow/eco.tcl)
+	$(call run,6_fix_eco,$(ENV) PORT_MARGINS=1 ECO_STAGE=fix $(OPENROAD) flow/eco.tcl)
 	$(call run,6_fix_eco_apply,$(ENV) ECO_STAGE=fix $(OPENROAD) flow/eco_apply.tcl)
+	$(call run,6_fix_trim_bist,$(ENV) PORT_MARGINS=1 MODE=bist $(OPENROAD) flow/trim.tcl)
+	$(call run,6_fix_trim_shift,$(ENV) PORT_MARGINS=1 MODE=shift $(OPENROAD) flow/trim.tcl)
+	$(call run,6_fix_trim,$(ENV) PORT_MARGINS=1 MODE=func $(OPENROAD) flow/trim.tcl)
 
 final: $(OUT)/6_final.gds
 

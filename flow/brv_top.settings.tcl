@@ -189,13 +189,12 @@ if {[info exists ::env(ENGINE_VIEW)] && $::env(ENGINE_VIEW) eq "budget"} {
   set abstract_libs [list $::env(OUT_DIR)/budget/brv_engine_CORNER.lib]
 }
 
-# Port budget margins of the repair stages and the last swap round (ps),
-# read by the SDC. Assembled, the mean register arrival lies after the
+# Port budget margins of the repair stages, the last swap round and the
+# trim (ps), read by the SDC. Assembled, the mean register arrival lies after the
 # top's own. On run 023's layout the offset was 13.7 ps for clk at SS,
 # where two west input paths missed setup by up to 5.9 ps, and 18.9 ps for
 # tck in shift at FF, where three outputs missed hold by up to 4.5 ps.
-if {([info exists ::env(ENGINE_VIEW)] && $::env(ENGINE_VIEW) eq "budget") ||
-    ([info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "fix")} {
+if {[info exists ::env(PORT_MARGINS)]} {
   set clk_port_margin_ps 16
   set tck_port_margin_ps 24
 }

@@ -4,7 +4,7 @@
 
 # Two rounds: after detailed routing (ECO_STAGE route, 6_route.odb to
 # 6_eco.odb, before the routed repair) and after the routed repair's route
-# pass (ECO_STAGE fix, 6_fix_routed.odb to 6_fix.odb), since hold buffers
+# pass (ECO_STAGE fix, 6_fix_routed.odb to 6_fix_swapped.odb), since hold buffers
 # that a mode's pass adds can cost another mode's setup: in run 022 the
 # top's shift pass put a hold buffer on the func path from pay_valid to
 # u_steer.u_beat_port.held_data[67]_reg, which then read -6.2 ps at SS.

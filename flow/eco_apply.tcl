@@ -8,7 +8,7 @@ set out_dir $::env(OUT_DIR)
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "route"}]
 lassign [dict get {
   route {6_route.odb       6_eco.swaps 6_eco.odb}
-  fix   {6_fix_routed.odb  6_fix.swaps 6_fix.odb}
+  fix   {6_fix_routed.odb  6_fix.swaps 6_fix_swapped.odb}
 } $eco_stage] stage_input swaps_file stage_output
 read_db $out_dir/$stage_input
 set block [ord::get_db_block]

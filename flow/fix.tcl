@@ -317,8 +317,10 @@ if {[file exists $pin_file]} {
 }
 global_route -end_incremental
 
+# The guides follow the routes, so that the trim after this stage can
+# start an incremental global route on the database.
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $out_dir/reports/6_fix.drc.rpt -verbose 1} message]
+set failed [catch {detailed_route -output_drc $out_dir/reports/6_fix.drc.rpt -save_guide_updates -verbose 1} message]
 set log [utl::teeStringEnd]
 if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
