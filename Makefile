@@ -38,7 +38,7 @@ ENV      := DESIGN=$(LEVEL) OUT_DIR=$(OUT) FLOW_DIR=flow ENGINE_DIR=$(ENGINE)
 REPAIR_ENV := $(ENV) ENGINE_VIEW=budget PORT_MARGINS=1
 
 .NOTPARALLEL:
-.PHONY: signoff synth floorplan place groute route eco fix final final-reports bump-sources abstract abstract-corner reports floorplan-check ci-flow all clean FORCE
+.PHONY: signoff synth floorplan place groute route eco fix fix-route final final-reports bump-sources abstract abstract-corner reports floorplan-check ci-flow all clean FORCE
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -255,6 +255,19 @@ $(OUT)/6_fix.odb: $(OUT)/6_fix.key
 	$(call run,6_fix_bist,$(REPAIR_ENV) PASS=bist $(OPENROAD) flow/fix.tcl)
 	$(call run,6_fix_shift,$(REPAIR_ENV) PASS=shift $(OPENROAD) flow/fix.tcl)
 	$(call run,6_fix_setup,$(REPAIR_ENV) PASS=setup $(OPENROAD) flow/fix.tcl)
+	@rm -f $(OUT)/6_fix_trim.names
+	$(fix_route)
+	$(call run,6_fix_trim_bist,$(ENV) PORT_MARGINS=1 MODE=bist $(OPENROAD) flow/trim.tcl)
+	$(call run,6_fix_trim_shift,$(ENV) PORT_MARGINS=1 MODE=shift $(OPENROAD) flow/trim.tcl)
+	$(call run,6_fix_trim,$(ENV) PORT_MARGINS=1 MODE=func $(OPENROAD) flow/trim.tcl)
+	@if [ -s $(OUT)/6_fix_trim.names ]; then \
+	  echo "[$(LEVEL)] route pass again without $$(wc -l < $(OUT)/6_fix_trim.names) hold buffers"; \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) BUILD=$(BUILD) fix-route; \
+	fi
+	cp $(OUT)/6_fix_swapped.odb $@
+
+# The route pass, then flavour swaps against the engine's own views
+define fix_route
 	@rm -f $(OUT)/6_fix_route.pins
 	@for attempt in 1 2 3; do \
 	  echo "[$(LEVEL)] 6_fix_route, attempt $$attempt"; \
@@ -264,9 +277,10 @@ $(OUT)/6_fix.odb: $(OUT)/6_fix.key
 	done
 	$(call run,6_fix_eco,$(ENV) PORT_MARGINS=1 ECO_STAGE=fix $(OPENROAD) flow/eco.tcl)
 	$(call run,6_fix_eco_apply,$(ENV) ECO_STAGE=fix $(OPENROAD) flow/eco_apply.tcl)
-	$(call run,6_fix_trim_bist,$(ENV) PORT_MARGINS=1 MODE=bist $(OPENROAD) flow/trim.tcl)
-	$(call run,6_fix_trim_shift,$(ENV) PORT_MARGINS=1 MODE=shift $(OPENROAD) flow/trim.tcl)
-	$(call run,6_fix_trim,$(ENV) PORT_MARGINS=1 MODE=func $(OPENROAD) flow/trim.tcl)
+endef
+
+fix-route:
+	$(fix_route)
 
 final: $(OUT)/6_final.gds
 

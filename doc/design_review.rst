@@ -547,12 +547,12 @@ its severity, the fix and the test or run that covers it.
        leaves the pin with a setup arc only, so neither the top's repair
        nor its sign-off times the path; only flat timing does.
      - serious
-     - Open. The routed repair's shift pass now gives listed pins a hold
-       margin of their own (``u_eng_*/rst_n``, 33 ps) met by delay cells,
-       and enables recovery and removal checks, but in run 023 it read no
-       constrained path at those pins. The views must carry a hold arc
-       from ``rst_n`` for it to act, which is not built.
-     - flat timing (runs/022, runs/023)
+     - The views are written with the func hold waiver from ``rst_n``
+       lifted, so the pin carries a removal arc (``hold_rising``) and the
+       top's repair and sign-off time it in shift. On run 023's layout the
+       view read -32.6 ps at ``u_eng_0/rst_n`` where flat timing read
+       -10.8 ps. The engine's hand-off models are written the same way.
+     - flat timing (runs/022, runs/023, runs/024)
    * - R41
      - On an open stream with 80 bytes written, a candidate with ``pos``
        43, ``gap`` 149 and ``len0`` 207, whose capture starts 313 bytes
@@ -615,6 +615,31 @@ its severity, the fix and the test or run that covers it.
      - Open. Candidate credits that cover the loop, and an order against
        the beats of the candidate's own engine only, are not built.
      - bench ``+test=sustained`` and ``+test=sustained_random``
+   * - R46
+     - Flat timing of run 023 misses setup at SS by 5.9 ps on two west
+       input paths and hold at FF in shift by up to 4.5 ps at three AHB
+       outputs, where the top's own sign-off reads +7.8 ps and +5.8 ps. In
+       the assembled block the port budgets count from the mean arrival of
+       every register, and the engines' registers arrive later than the
+       top's, by 13.7 ps for ``clk`` at SS and 18.9 ps for ``tck`` in shift
+       at FF.
+     - moderate
+     - The top's repair stages tighten the input setup and output hold
+       budgets of ``clk`` by 16 ps and the output hold budgets of shift by
+       24 ps. Sign-off reads the budgets as given.
+     - flat timing (runs/023, runs/024)
+   * - R47
+     - Hold repair in one mode does not see the setup of another, and the
+       repair passes see their new nets unrouted. In run 024 the top's shift
+       pass put a BUFx2 halfway along 141 um in front of
+       ``u_steer.u_beat_port.out_data[99]_reg``, and the func path from
+       ``pay_valid`` read -18.4 ps at SS once routed, with +96 ps of hold.
+     - serious
+     - New hold buffers with one load are placed beside it, a last func
+       pass repairs setup without removing buffers, and the trim after the
+       flavour swaps takes hold buffers off routed paths that still miss
+       setup where hold in every mode keeps its margin.
+     - runs/024
 
 3. Surviving mutants
 ====================

@@ -280,16 +280,28 @@ if {$changed == 0} {
 # The repair passes' changes, made on the ECO database
 # ---------------------------------------------------------------------------
 
+# Hold buffers that the trim named after an earlier route are left out.
+set state $out_dir/6_fix_setup.state
+set trim_file $out_dir/6_fix_trim.names
+if {[file exists $trim_file] && [file size $trim_file] > 0} {
+  set channel [open $trim_file]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  trim_fix_state $state $out_dir/6_fix_trimmed.state $names
+  set state $out_dir/6_fix_trimmed.state
+  puts "fix: [llength $names] hold buffers left out: [join $names " "]"
+}
+
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 global_route -start_incremental
-set rerouted [apply_fix_state $block $out_dir/6_fix_setup.state]
+set rerouted [apply_fix_state $block $state]
 global_connect
 check_placement -verbose
 
 # The edited database must now read as the repaired one, line for line.
 write_fix_state $block $out_dir/6_fix.state
-if {[read_fix_state_lines $out_dir/6_fix_setup.state] ne [read_fix_state_lines $out_dir/6_fix.state]} {
-  error "fix: the edited ECO database differs from the repaired netlist (6_fix_setup.state against 6_fix.state)"
+if {[read_fix_state_lines $state] ne [read_fix_state_lines $out_dir/6_fix.state]} {
+  error "fix: the edited ECO database differs from the repaired netlist ([file tail $state] against 6_fix.state)"
 }
 puts "fix: $changed cells changed in repair, [llength $rerouted] nets routed again"
 

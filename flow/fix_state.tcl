@@ -241,3 +241,42 @@ proc apply_fix_state {block path} {
     [dict get $count resized] [dict get $count moved] [dict get $count pins] [llength $rerouted]]
   return $rerouted
 }
+
+# Writes a state file without the named buffers, each buffer's loads moved
+# to the net at its input. The trim (flow/trim.tcl) names hold buffers that
+# the route pass then leaves out when it replays the repair.
+proc trim_fix_state {path trimmed names} {
+  set channel [open $path]
+  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
+
+  set input  [dict create]
+  set output [dict create]
+  foreach line $lines {
+    if {[regexp {^C (\S+) (\S+) (\S+)$} $line -> name pin net] && $name in $names} {
+      if {$pin eq "A"} {
+        dict set input $name $net
+      } elseif {$pin eq "Y"} {
+        dict set output $name $net
+      }
+    }
+  }
+  set merged [dict create]
+  foreach name $names {
+    if {![dict exists $input $name] || ![dict exists $output $name]} {
+      error "fix state: no buffer $name with pins A and Y in $path"
+    }
+    dict set merged [dict get $output $name] [dict get $input $name]
+  }
+
+  set channel [open $trimmed w]
+  foreach line $lines {
+    if {[regexp {^[IC] (\S+) } $line -> name] && $name in $names} continue
+    if {[regexp {^N (\S+) } $line -> net] && [dict exists $merged $net]} continue
+    if {[regexp {^([CB] .* )(\S+)$} $line -> head net] && [dict exists $merged $net]} {
+      set line $head[dict get $merged $net]
+    }
+    puts $channel $line
+  }
+  close $channel
+}

@@ -6,17 +6,21 @@
 # passes see new nets unrouted, so a hold buffer can stand on a func path
 # that misses setup once routed while routed hold has room to spare there.
 # The bist and shift sessions write the hold slack at each hold buffer's
-# output. The func session then takes, from each path that misses setup,
+# output. The func session then names, from each path that misses setup,
 # the hold buffers whose removal leaves that slack above the hold margin in
-# every mode, removes them and routes the touched nets again.
+# every mode, and the route pass of the routed repair runs again without
+# them (6_fix_trim.names). Removing them from the routed database instead
+# stopped the incremental global route with GRT-0703 in run 024.
 set stage_input 6_fix_swapped.odb
 set corners     {SS FF}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
+set block [ord::get_db_block]
+set names_file $out_dir/6_fix_trim.names
+
 set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
 unset_case_analysis [get_ports scan_en]
-set block [ord::get_db_block]
 
 if {![info exists fix_hold_margin]} {
   set fix_hold_margin 4
@@ -116,44 +120,9 @@ foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 100
     $endpoint $deficit [llength $chosen] $saved [join $chosen " "]]
 }
 
-# ---------------------------------------------------------------------------
-# Removal and route
-# ---------------------------------------------------------------------------
-
-set names [dict keys $removed]
-puts "trim: [llength $names] hold buffers to take off"
-if {![llength $names]} {
-  file copy -force $out_dir/$stage_input $out_dir/6_fix.odb
-  exit
+set channel [open $names_file w]
+foreach name [dict keys $removed] {
+  puts $channel $name
 }
-
-# remove_buffers strips every buffer when given none, so the list is
-# checked above, and the nets on both sides of each buffer are kept by name
-# so that their wires can be destroyed once one of them is left.
-set nets {}
-foreach name $names {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-}
-
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
-global_route -start_incremental
-remove_buffers {*}$names
-foreach name $names {
-  if {[$block findInst $name] ne "NULL"} {
-    error "trim: $name is still in the design after remove_buffers"
-  }
-}
-foreach name [lsort -unique $nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $out_dir/reports/6_fix_trim.drc.rpt -verbose 1
-check_antennas
-write_db $out_dir/6_fix.odb
+close $channel
+puts "trim: [dict size $removed] hold buffers to take off"
