@@ -205,7 +205,10 @@ if {!$routing} {
   # pass's extraction, which leaves new nets unrouted, sees no wire behind
   # it. In run 024 such a BUFx2 stood 70 um from its one register and cost
   # 28 ps of setup once routed. A new hold buffer with one load is moved
-  # beside that load, so that the original driver keeps the wire.
+  # beside that load's pin, so that the original driver keeps the wire.
+  # The pin and not the cell gives the place: run 024's top put the hold
+  # buffer of u_eng_0/rst_n at the engine's origin, 72.6 um from the pin,
+  # and the pin's slew reached 117 ps at SS against the view's 80 ps.
   set moved 0
   foreach inst [$block getInsts] {
     if {[dict exists $footprints [$inst getName]] || ![string match hold* [$inst getName]]} continue
@@ -216,8 +219,11 @@ if {!$routing} {
       }
     }
     if {[llength $loads] == 1} {
-      $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation]
-      incr moved
+      lassign [[lindex $loads 0] getAvgXY] found x y
+      if {$found} {
+        $inst setLocation $x $y
+        incr moved
+      }
     }
   }
   puts "hold buffers moved beside their load: $moved"

@@ -14,9 +14,9 @@ twice, capture tables and a slot tracker, eight SRAM macros each) and the top
 
 ![Routed engine partition, cells coloured by module (run 018, release 1.0)](runs/brv_engine_final.png)
 
-![Routed top of run 023 (release 1.1 design, not released), cells coloured by module](runs/brv_top_023_final.png)
+![Routed top of run 024 (release 1.1 design, not released), cells coloured by module](runs/brv_top_024_final.png)
 
-![Routed engine of run 023, cells coloured by module](runs/brv_engine_023_final.png)
+![Routed engine of runs 023 and 024 (the same database), cells coloured by module](runs/brv_engine_023_final.png)
 
 **Status: release 1.0 (commit `5206e62`) is signed off at both levels and
 flat. Release 1.1 is not released: its release run has not been made, its
@@ -180,7 +180,10 @@ Release 1.1 is not released. What it holds, from the first commit after
 | Spine budget report, in `make figures` at the top and in flat timing | `flow/spine_budget.tcl`, `flow/budget.mk` | fails on run 018, passes on runs 022 and 023 |
 | Early timing views of each level and corner, read back as minimum library | `flow/view_limits.tcl`, `flow/abstract.tcl`, `flow/handoff*` | read back on run 023's databases (`make handoff HANDOFF_RUN=023`, manifest regenerated) |
 | Routed repair: the passes' changes replayed on the routed ECO database and only the touched nets routed again, a new session after DRT-1231, then a second flavour-swap round | `flow/fix.tcl`, `flow/fix_state.tcl`, `flow/eco.tcl`, `Makefile` | run 023: engine without change, top 1,276 nets in 19 min 43 s on the second attempt |
-| Recovery and removal checks in the routed repair, and a hold margin for the engines' `rst_n` pins in its shift pass | `flow/fix.tcl`, top settings | run 023: no constrained path at those pins (R40) |
+| Recovery and removal checks in the routed repair, and a hold margin for the engines' `rst_n` pins in its shift pass | `flow/fix.tcl`, top settings | run 024: +22.0 ps to +379.0 ps at those pins after hold repair |
+| Engine views and hand-off models with the func hold waiver from `rst_n` lifted, so that the pin carries a removal arc (R40) | `flow/abstract.tcl`, `flow/handoff.tcl` | run 024: the top's repair and sign-off time the engines' reset synchronizer removal in shift |
+| Port budgets of the top's repair stages tightened by the assembled register mean's offset: 16 ps for `clk`, 24 ps for shift outputs (R46) | `constraints/brv_top.*.sdc`, top settings | run 024 |
+| Routed repair: new hold buffers beside their one load, a last func pass for setup, and the trim, which names hold buffers to leave out of a second route pass where routed setup still misses (R47) | `flow/fix.tcl`, `flow/fix_state.tcl`, `flow/trim.tcl`, `Makefile` | run 024's top: -18.4 ps to +2.8 ps at its final reports |
 | Engine flow at 12 threads; `make signoff` as a graph; `SIGNOFF_FLAGS=--release` | engine settings, `flow/release.mk` | run 023: engine 56 min to views |
 | Pictures by module with fill hidden, LEF paths absolute | `flow/image.py` | `runs/brv_engine_023_final.png`, `runs/brv_top_023_final.png` |
 
@@ -213,7 +216,7 @@ signed off.
 
     make all                              # both levels to GDS, with reports, pictures and engine views
     make final LEVEL=brv_engine           # one level to GDS (route, ECO, routed repair, fill, hand-off files)
-    make fix LEVEL=brv_engine             # routed repair by mode, the touched nets routed again
+    make fix LEVEL=brv_engine             # routed repair by mode and for setup, touched nets routed again, then the trim
     make abstract                         # engine LEF and Liberty, one corner a session
     make signoff                          # every level from the checkout, sign-off and own checks (flow/release.mk, -j 6)
     make floorplan-check LEVEL=brv_engine # floorplan targets on the placed database
@@ -224,7 +227,7 @@ signed off.
     make figures LEVEL=brv_engine FIGURES_ODB=build/brv_engine/6_final.odb   # utilization, SLVT, skew
     make flat-timing                      # both levels flat in OpenSTA, after sign-off, with the spine budgets
     make budget                           # spine budget of both sign-off databases (also run by make figures at the top)
-    make handoff HANDOFF_RUN=018          # views of both levels for the chip, read back, runs/handoff_manifest.csv
+    make handoff HANDOFF_RUN=024          # views of both levels for the chip, read back, runs/handoff_manifest.csv
     make handoff-check-bad                # the read-back refuses a moved pin, a changed outline, a missing pin
     signoff run signoff/brv_top.toml      # sign-off of a level
 
