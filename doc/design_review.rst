@@ -624,9 +624,13 @@ its severity, the fix and the test or run that covers it.
        top's, by 13.7 ps for ``clk`` at SS and 18.9 ps for ``tck`` in shift
        at FF.
      - moderate
-     - The top's repair stages tighten the input setup and output hold
-       budgets of ``clk`` by 16 ps and the output hold budgets of shift by
-       24 ps. Sign-off reads the budgets as given.
+     - Open. The top's repair stages tighten the input setup and output
+       hold budgets of ``clk`` by 16 ps and the output hold budgets of
+       shift by 24 ps, and sign-off reads the budgets as given. Run 024
+       meets hold flat in every mode, but four paths from ``pay_valid`` to
+       the beat port's output registers still miss setup flat by up to
+       5.7 ps, since the repair does not reach the margin on them, and the
+       skew at registers of both levels is 111.9 ps against 111.1 ps.
      - flat timing (runs/023, runs/024)
    * - R47
      - Hold repair in one mode does not see the setup of another, and the
@@ -635,10 +639,14 @@ its severity, the fix and the test or run that covers it.
        ``u_steer.u_beat_port.out_data[99]_reg``, and the func path from
        ``pay_valid`` read -18.4 ps at SS once routed, with +96 ps of hold.
      - serious
-     - New hold buffers with one load are placed beside it, a last func
+     - New hold buffers with one load are placed at its pin, a last func
        pass repairs setup without removing buffers, and the trim after the
-       flavour swaps takes hold buffers off routed paths that still miss
-       setup where hold in every mode keeps its margin.
+       flavour swaps names hold buffers on routed paths that still miss
+       setup where hold in every mode keeps its margin, which a second
+       route pass then leaves out. Run 024's top went from -18.4 ps to
+       +2.8 ps. Its placement at the load's origin rather than its pin put
+       the hold buffer of ``u_eng_0/rst_n`` 72.6 um from the pin (117 ps
+       of slew at SS), which the flow now avoids; that layout is not built.
      - runs/024
 
 3. Surviving mutants

@@ -80,4 +80,8 @@ Run  Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  SLOTS  Ar
 023  eng    sign-off    +26.5     0         +5.7 FF     0         0    32     5,231       023, section 1 (SIGNOFF PASS, 27 checks)
 023  top    final       +10.4     0         +3.6 shift  0         0    32     n/a         023, section 2 (route pass again after DRT-1231)
 023  top    sign-off    +7.8      0         +5.8 FF     0         0    32     2,848       023, sections 2-3 (SIGNOFF OPEN on the throughput goal; flat -5.9 ps, -10.8 ps)
+024  eng    sign-off    +26.5     0         +5.7 FF     0         0    32     5,231       024, section 1 (rst_n removal arc in the views; SIGNOFF PASS, 27 checks)
+024  top    final       -18.4     -18.4     +9.8 FF     0         0    32     n/a         024, section 2 (make signoff stopped; shift hold buffers on a func path)
+024  top    final       +2.8      0         +9.4 FF     0         0    32     n/a         024, section 2 (fix stage again at 839d69c: setup pass, placed hold buffers, trim)
+024  top    sign-off    +4.6      0         +9.4 FF     0         0    32     2,953       024, sections 3-4 (SIGNOFF FAIL on one pin's slew; flat hold met, setup -5.7 ps)
 ===  =====  ==========  ========  ========  ==========  ========  ===  =====  ==========  ================================

@@ -46,16 +46,16 @@ brv_top,bench_sustained_beats_0_500_candidates_per_cycle,0.7517
 brv_top,bench_sustained_beats_0_500_compares_per_cycle,4.509
 brv_top,bench_sustained_beats_1_000_candidates_per_cycle,0.6667
 brv_top,bench_sustained_beats_1_000_compares_per_cycle,4.002
-brv_top,cell_area_um2,2848
+brv_top,cell_area_um2,2953.44
 brv_top,core_area_um2,230225
 brv_top,die_area_um2,234866
-brv_top,excepted_endpoints,812
+brv_top,excepted_endpoints,792
 brv_top,exceptions,17
-brv_top,hold_slack_ns,0.005785
-brv_top,max_delays_ns,9.00268
+brv_top,hold_slack_ns,0.009396
+brv_top,max_delays_ns,9.0144
 brv_top,period_ns,1.111
-brv_top,power_mw,418.161
-brv_top,setup_slack_ns,0.007789
+brv_top,power_mw,418.894
+brv_top,setup_slack_ns,0.004609
 brv_top,synth_cells,10892
 brv_top,timed_endpoints,19855
-brv_top,wire_length_um,415248
+brv_top,wire_length_um,416296

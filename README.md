@@ -20,31 +20,35 @@ twice, capture tables and a slot tracker, eight SRAM macros each) and the top
 
 **Status: release 1.0 (commit `5206e62`) is signed off at both levels and
 flat. Release 1.1 is not released: its release run has not been made, its
-top ends in SIGNOFF OPEN and flat timing is not met.** Release 1.0
-is the design of run 018: the engine and the top end in SIGNOFF PASS (28
-and 29 checks, also under `signoff run --release`), and flat timing of
-both sign-off netlists meets setup, hold and the skew at registers in every
-mode at SS and FF (section Release 1.0).
+top ends in SIGNOFF FAIL on one pin's slew and flat timing is not met.**
+Release 1.0 is the design of run 018: the engine and the top end in
+SIGNOFF PASS (28 and 29 checks, also under `signoff run --release`), and
+flat timing of both sign-off netlists meets setup, hold and the skew at
+registers in every mode at SS and FF (section Release 1.0).
 
 Release 1.1 holds four RTL mends (design review R41 to R44), the
 sustained-workload bench of the requirement, spare cells, the fenced SL
-spine launch registers, early views, the spine budget report and an
-incremental routed repair (section Release 1.1). Run 023 built both levels
-from a clean clone, with the RTL and flow of `d1dd123`, the testbench of
-`f13c3c8` and the route pass of `c317645` run by hand (runs/023). The
-engine ends in SIGNOFF PASS (27 checks, at `c317645` with the testbench of `f13c3c8`); the top ends
-in SIGNOFF OPEN (27 checks passed), its one open item the sustained
-throughput goal (R45); every spine budget is met at both levels and flat.
-Flat timing misses setup at SS by 5.9 ps on two west port paths, and hold
-at FF in shift mode by 10.8 ps at the reset synchronizer of `u_eng_0`
-(R40) and by up to 4.5 ps at three AHB outputs. Figures in the targets table are run 023's where a row names it,
-else release 1.0's (run 018).
+spine launch registers, early views, engine views with a removal arc at
+`rst_n`, the spine budget report and an incremental routed repair with a
+trim of hold buffers (section Release 1.1). Run 024 (runs/024) was started
+as `make signoff` from a clean clone of `1180069`; the top's fix and final
+stages were run again by hand at `839d69c`. The engine ends in SIGNOFF
+PASS (27 checks, at `1180069`, its database byte for byte that of run
+023). The top ends in SIGNOFF FAIL: 26 checks passed, the sustained
+throughput goal is open (R45), and the electrical check fails on the slew
+at `u_eng_0/rst_n` (117 ps against 80 ps), where the routed repair had put
+a hold buffer at the engine's origin; `80496d1` places it at the pin, in a
+layout not yet built. Flat timing meets hold in every mode, the removal
+checks behind `rst_n` included (R40), and misses setup at SS by 5.7 ps on
+four paths from `pay_valid` to the beat port and the skew at registers by
+0.8 ps (R46). Figures in the targets table are run 024's where a row names
+it, else release 1.0's (run 018).
 
 **RTL freeze:** the RTL was frozen at `2b4eba0` and changed since only at
 `d1dd123`, which mends the four defects of design review R41 to R44, each
 with a bench test that fails on the RTL before it. Later RTL changes need a
 reason from a report, a review or a failing test. The engine synthesizes
-to 36,146 cells at SLOTS 32 (run 023).
+to 36,146 cells at SLOTS 32 (runs 023 and 024).
 
 ## Targets
 
@@ -57,25 +61,25 @@ names its run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | slack >= 0 | run 023: engine +26.5 ps, `u_sched.active[125]_reg` to `u_sched.standby[10]_reg` (sign-off); top +7.8 ps in func and bist (sign-off); **flat -5.9 ps in func and bist** at SS, `pay_valid` to `u_steer.u_beat_port.held_data[60]_reg` and `pay_data[83]` to `out_data[83]_reg`, not met. Run 018: engine +43.5 ps, top +5.3 ps, flat +1.4 ps | runs/023, runs/018 |
-| Hold at SS and FF, every mode | slack >= 0 | run 023: engine +5.7 ps at FF in func and shift (sign-off); top +5.8 ps at FF in shift, +14.6 ps at FF in func and bist, +13.0 ps at SS (sign-off); flat +24.0 ps at SS, +5.7 ps at FF in func and +8.9 ps in bist, and **-10.8 ps at FF in shift** (removal of `u_eng_0/u_reset_sync` from `rst_n`, R40) with -4.5 to -1.4 ps at `ahb_hrdata[22]`, `ahb_hrdata[30]` and `ahb_hreadyout`, not met. Run 018: engine +5.4 ps, top +9.9 ps, flat +7.8 ps at FF | runs/023, runs/018 |
-| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | run 023 at peak (sign-off ir): engine 0.48% VDD, 0.50% VSS; top 1.38% VDD, 1.48% VSS; at 1.25 x (the peak figures times 1.25, grid note section 6) engine 0.60% and 0.63%, top 1.72% and 1.85%, sums 2.32% and 2.48%. Run 018: sums at 1.25 x 2.23% and 2.33% | runs/023, runs/018, grid note |
+| Setup at SS with OCV, every mode | slack >= 0 | run 024: engine +26.5 ps, `u_sched.active[125]_reg` to `u_sched.standby[10]_reg` (sign-off); top +4.6 ps in func and bist (sign-off); **flat -5.7 ps in func and bist** at SS, `pay_valid` to `u_steer.u_beat_port.out_data[61]_reg` and three more beat port registers, not met (R46). Run 018: engine +43.5 ps, top +5.3 ps, flat +1.4 ps | runs/024, runs/018 |
+| Hold at SS and FF, every mode | slack >= 0 | run 024: engine +5.7 ps at FF in func and shift (sign-off); top +9.4 ps at FF (sign-off), +15.3 ps at SS; flat +28.8 ps at SS, +5.7 ps at FF in func, +8.9 ps in bist and shift, with the removal checks behind `rst_n` timed through the views (R40). Run 018: engine +5.4 ps, top +9.9 ps, flat +7.8 ps at FF | runs/024, runs/018 |
+| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | run 024 at peak (sign-off ir): engine 0.48% VDD, 0.50% VSS; top 1.50% VDD, 1.48% VSS; at 1.25 x (the peak figures times 1.25, grid note section 6) engine 0.60% and 0.63%, top 1.87% and 1.85%, sums 2.47% and 2.47%. Run 018: sums at 1.25 x 2.23% and 2.33% | runs/024, runs/018, grid note |
 | Candidate to verdict, span up to 16 bytes | at most 12 cycles | 11 | bench `+test=latency` |
 | Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
-| SLVT share | at most 32% | run 023: engine 3.94%, top 23.10% (the SL spine launch registers and the two ECO rounds); run 018: engine 3.07%, top 5.28% | runs/023, `make figures` |
+| SLVT share | at most 32% | run 024: engine 3.94%, top 25.17% (the SL spine launch registers and the two ECO rounds); run 018: engine 3.07%, top 5.28% | runs/024, `make figures` |
 | Memory BIST, parallel march | under 50,000 cycles | 10,432 | bench `+test=bist` |
 | Sustained throughput: six compares a candidate (one matching 96-byte alternative), a candidate offered every cycle to one of 32 streams at random (four to an engine by the stream hash), 16-byte beats to random streams | at least 6.0 compares a cycle | **not met**: 5.988 with no beat, 5.394 at 0.125 beats a cycle, 4.509 at 0.5 and 4.002 at 1.0 (0.9987 to 0.6667 candidates a cycle), against 6.0. An engine's four candidate credits return over a loop of about six cycles, a candidate whose engine has no credit holds the single candidate port, and the candidate port waits for every earlier beat, whatever its engine (R45) | bench `+test=sustained`, `+test=sustained_random` |
 | Engine compare rate while ingress leaves its banks free | one compare a cycle | **not met on one-chunk candidates**: engine 0 alone makes 0.667 compares a cycle on candidates of one 16-byte alternative (the same credit loop), 1.001 on three-chunk candidates | bench `+test=sustained` |
 | Peak workload compare rate, candidates sent to the engines in turn | at least 6.9 a cycle (ceiling 7.0) | 6.971 | bench `+test=peak` |
-| Engine utilization | 52% +/- 5 (floorplan) | run 023: 54.0% routed (run 018: 54.1%), in the largest 3:2 outline within the die limit | runs/023, `make figures` |
+| Engine utilization | 52% +/- 5 (floorplan) | runs 023 and 024: 54.0% routed (run 018: 54.1%), in the largest 3:2 outline within the die limit | runs/023, `make figures` |
 | Engine die area | at most 22,300 um2 | 22,265 um2 | floorplan note section 1, sign-off goals |
-| Top die area | at most 236,000 um2 | 234,866 um2 (775.98 x 302.67 um) | sign-off goals, runs 018 and 023 |
-| Clock skew at registers | at most 111.1 ps (10% of the period) | run 023: engine 77.3 ps at SS, 46.4 ps at FF; top 44.3 ps at SS (flops 651.3 to 695.7 ps), 40.1 ps at FF, and 109.4 ps at SS with the engines' registers from their views; flat 106.1 ps at SS. Run 018: engine 45.3 ps, top 99.0 ps, flat 101.1 ps at SS | runs/023, runs/018, flat timing |
-| Clock pin slew at TT | at most 60 ps | run 023: engine at most 17.3 ps, top at most 55.5 ps (sign-off clocks); run 018: 16.1 ps and 23.8 ps | runs/023, runs/018 |
-| Engine size | about 39,200 placed cells (plan corrected from 31,500, R35) | run 023: 39,050 placed cells and 4,211 taps at SLOTS 32, 36,146 synthesized; run 018: 39,211 | runs/023, runs/018 |
-| Top size | about 15,000 own instances | run 023: 18,430 placed cells and 12,337 taps, with 70 spare cells (the routed repair added or resized 421 cells in func and 250 in shift); run 018: 19,550 placed cells | runs/023, runs/018 |
-| Spine budget, each group and direction at SS | top's part at most 450 ps, engine's at most 631 ps, from each level's register mean | run 023, sign-off databases: top at most 414.0 ps (payload in, `u_eng_3/pay_data[79]`), 398.7 ps (candidates in), 391.8 ps (BIST out), every group met; engine at most 537.4 ps (`cand_valid`); flat at most 423.6 ps (top) and 558.3 ps (engine). Run 018: top 797.3 ps (candidates in), six of ten groups over | runs/023, `make budget` |
-| Mutants caught (bench) | 26 of 30, 14 of 20 in control | sign-off of run 023: engine 96.7% and 100% in control (one survivor proved equivalent), top 100% and 95% in control; the survivors are answered in the design review | runs/023, sign-off mutants |
+| Top die area | at most 236,000 um2 | 234,866 um2 (775.98 x 302.67 um) | sign-off goals, runs 018 and 024 |
+| Clock skew at registers | at most 111.1 ps (10% of the period) | run 024: engine 77.3 ps at SS, 46.4 ps at FF; top 55.0 ps at SS (flops 653.5 to 708.5 ps), 42.4 ps at FF, and **115.2 ps at SS with the engines' registers from their views**; **flat 111.9 ps at SS**, not met (R46). Run 018: engine 45.3 ps, top 99.0 ps, flat 101.1 ps at SS | runs/024, runs/018, flat timing |
+| Clock pin slew at TT | at most 60 ps | run 024: engine at most 17.3 ps, top at most 47.3 ps (sign-off clocks); run 018: 16.1 ps and 23.8 ps | runs/024, runs/018 |
+| Engine size | about 39,200 placed cells (plan corrected from 31,500, R35) | runs 023 and 024: 39,050 placed cells and 4,211 taps at SLOTS 32, 36,146 synthesized; run 018: 39,211 | runs/023, runs/024 |
+| Top size | about 15,000 own instances | run 024: 18,874 placed cells and 12,337 taps, with 70 spare cells; run 018: 19,550 placed cells | runs/024, runs/018 |
+| Spine budget, each group and direction at SS | top's part at most 450 ps, engine's at most 631 ps, from each level's register mean | run 024, sign-off databases: top at most 410.9 ps (`vrd_valid` out), 406.2 ps (payload in), 391.2 ps (candidates in), every group met; engine at most 537.4 ps (`cand_valid`); flat at most 420.6 ps (top) and 536.1 ps (engine). Run 018: top 797.3 ps (candidates in), six of ten groups over | runs/024, `make budget` |
+| Mutants caught (bench) | 26 of 30, 14 of 20 in control | sign-off of run 024: engine 96.7% and 100% in control (one survivor proved equivalent), top 100% and 95% in control; the survivors are answered in the design review | runs/023, runs/024, sign-off mutants |
 | Coverage | 90% of lines and branches | engine 100% and 99.6%, top 99.7% and 97.0% (sign-off of run 023) | sign-off coverage |
 
 Closed: the specification and three reviews of the plan, the RTL with the
@@ -108,43 +112,51 @@ size (R35), `make signoff` as a graph (R33), the top's spare clocks tied
 launch registers, the incremental route pass of the routed repair (R39)
 and its second attempt in a new session after DRT-1231, the four RTL mends
 with their bench tests (R41 to R44), the sustained workload of the
-requirement in the bench, and in run 023 both levels rebuilt from a clean
+requirement in the bench, in run 023 both levels rebuilt from a clean
 clone, the engine in SIGNOFF PASS and every spine budget met at both
-levels and flat.
+levels and flat, and in run 024 the engine views' removal arc at `rst_n`
+(R40), with every hold check met flat.
 
 Open:
 
 * Release 1.1 is not released. Its release run, one uninterrupted
   `make signoff` from a clean checkout of the release commit with an empty
-  build folder, has not been run. `make handoff HANDOFF_RUN=023` wrote
-  and read back every view of run 023's databases (runs/handoff_manifest.csv,
-  32 views). Run 023's flow
-  took 56 min for the engine and about 2 h for the top at 12 threads, with
-  the top's route pass run twice (runs/023).
+  build folder, has not been made. Run 024's `make signoff` at `1180069`
+  was stopped when the top's flow read -18.4 ps (R47), and the top's fix
+  and final stages were run again by hand at `839d69c`. Its engine flow
+  took 46 min and its top flow 71 min at 12 threads, the top's sign-off
+  40 min and flat timing 12.5 min with the corners side by side.
+  `make handoff HANDOFF_RUN=024` wrote and read back every view of run
+  024's databases (runs/handoff_manifest.csv, 32 views).
+* The top of run 024 fails the electrical check on one pin: the slew at
+  `u_eng_0/rst_n` is 117 ps at SS and 85 ps at TT against the view's
+  80 ps, because the routed repair moved that pin's hold buffer to the
+  engine's origin, 72.6 um away. The repair of `80496d1` places it at the
+  pin; no layout has been built with it.
+* Flat timing of run 024 is not met (R46). Hold is met in every mode.
+  Setup at SS in func and bist misses by 5.7, 3.3, 2.6 and 1.0 ps on paths
+  from `pay_valid` to the beat port's output registers: the flat register
+  mean lies about 11 ps after the top's own, and the top's repair does not
+  reach its 16 ps port margin on these paths. The skew at registers is
+  111.9 ps flat and 115.2 ps in the top's own figures with the engines'
+  registers from their views, against 111.1 ps.
 * Sustained throughput is not met (R45): 5.988 to 4.002 compares a cycle
   as the beat rate rises from 0 to 1.0 a cycle, against 6.0, and 0.667 for
   one engine on one-chunk candidates. Candidate credits that cover the
   engine's credit loop, and an order of each candidate against the beats
   of its own engine only, are not built. The top's sign-off stays open on
   this goal (signoff/pending).
-* Flat timing of run 023 is not met. Setup at SS in func and bist misses by
-  5.9 ps on `pay_valid` and `pay_data[83]` to the beat port registers,
-  because the flat register mean, which sets the port budgets, lies about
-  14 ps after the top's own (the engines' registers arrive up to 26.8 ps
-  after the top's mean). Hold at FF in shift misses by 10.8 ps at the
-  removal checks of `u_eng_0/u_reset_sync` from `rst_n` (R40) and by 1.4 to
-  4.5 ps at three AHB outputs. The engine's views are written under its
-  func constraints, whose hold exception from `rst_n` leaves the pin with
-  a setup arc only, so the routed repair's rst_n margin (33 ps) read no
-  path; a view with a hold arc from `rst_n` is not built.
 * The engine's hold repair puts hold buffers at its input pins (R26, R31);
   buffering the short branches behind the port buffer is not built.
 * The top's sign-off reads the engines' late views with an early derate
   of 0.89, since sign-off takes one library per corner for a hardened
   block; the early views serve the hand-off and the chip (R30).
-* The routed repair's passes are not mode-aware; the second flavour-swap
-  round after the route pass recovers the setup that the shift pass costs
-  (run 023: +2.8 ps to +10.4 ps at the top's final reports).
+* The routed repair's passes are not mode-aware. A last func pass, hold
+  buffers at their loads' pins, the second flavour-swap round and the trim
+  recover the setup that the other modes' hold buffers cost (run 024:
+  -18.4 ps to +2.8 ps at the top's final reports), but none of them sizes
+  cells after the route pass. The setup pass, the trim and the placement at
+  the pin have not been run on the engine.
 
 ## Release 1.0
 
@@ -173,12 +185,12 @@ Release 1.1 is not released. What it holds, from the first commit after
 
 | Change | Where | State |
 |---|---|---|
-| Four RTL mends: an unheld capture fails at once (R41), the BIST drain leaves a compare in flight to it (R42), the AHB link takes no request across a reset of one side (R43), `ahb_hreadyout` high from the assertion of hresetn (R44) | `rtl/engine/eng_sched.sv`, `rtl/engine/eng_slots.sv`, `rtl/top/top_ahb.sv` | each bench test fails on `0e4b362` and passes on `d1dd123`; both levels rebuilt in run 023 |
+| Four RTL mends: an unheld capture fails at once (R41), the BIST drain leaves a compare in flight to it (R42), the AHB link takes no request across a reset of one side (R43), `ahb_hreadyout` high from the assertion of hresetn (R44) | `rtl/engine/eng_sched.sv`, `rtl/engine/eng_slots.sv`, `rtl/top/top_ahb.sv` | each bench test fails on `0e4b362` and passes on `d1dd123`; both levels rebuilt in runs 023 and 024 |
 | Sustained workload of the requirement in the bench, and the engine alone on short candidates | `tb/brv_tb.sv` | measured, not met (R45) |
 | Spare cells: 8 clusters in the engine (56 cells), 10 in the top (70 cells), the top's spare flops' clocks tied low (R36) | `flow/spares.tcl`, settings | runs 022 and 023 |
-| Spine launch registers fenced at the middle of the engines' pin span, the fence released after global placement (R37), the fenced registers swapped to SL; budget view of the engine for the top's repair stages | `flow/place_global.tcl`, `flow/eco.tcl`, `flow/budget_view.py`, top settings | every spine group met at both levels and flat in run 023 |
-| Spine budget report, in `make figures` at the top and in flat timing | `flow/spine_budget.tcl`, `flow/budget.mk` | fails on run 018, passes on runs 022 and 023 |
-| Early timing views of each level and corner, read back as minimum library | `flow/view_limits.tcl`, `flow/abstract.tcl`, `flow/handoff*` | read back on run 023's databases (`make handoff HANDOFF_RUN=023`, manifest regenerated) |
+| Spine launch registers fenced at the middle of the engines' pin span, the fence released after global placement (R37), the fenced registers swapped to SL; budget view of the engine for the top's repair stages | `flow/place_global.tcl`, `flow/eco.tcl`, `flow/budget_view.py`, top settings | every spine group met at both levels and flat in runs 023 and 024 |
+| Spine budget report, in `make figures` at the top and in flat timing | `flow/spine_budget.tcl`, `flow/budget.mk` | fails on run 018, passes on runs 022, 023 and 024 |
+| Early timing views of each level and corner, read back as minimum library | `flow/view_limits.tcl`, `flow/abstract.tcl`, `flow/handoff*` | read back on run 024's databases (`make handoff HANDOFF_RUN=024`, manifest regenerated) |
 | Routed repair: the passes' changes replayed on the routed ECO database and only the touched nets routed again, a new session after DRT-1231, then a second flavour-swap round | `flow/fix.tcl`, `flow/fix_state.tcl`, `flow/eco.tcl`, `Makefile` | run 023: engine without change, top 1,276 nets in 19 min 43 s on the second attempt |
 | Recovery and removal checks in the routed repair, and a hold margin for the engines' `rst_n` pins in its shift pass | `flow/fix.tcl`, top settings | run 024: +22.0 ps to +379.0 ps at those pins after hold repair |
 | Engine views and hand-off models with the func hold waiver from `rst_n` lifted, so that the pin carries a removal arc (R40) | `flow/abstract.tcl`, `flow/handoff.tcl` | run 024: the top's repair and sign-off time the engines' reset synchronizer removal in shift |
