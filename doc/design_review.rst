@@ -646,7 +646,9 @@ its severity, the fix and the test or run that covers it.
        route pass then leaves out. Run 024's top went from -18.4 ps to
        +2.8 ps. Its placement at the load's origin rather than its pin put
        the hold buffer of ``u_eng_0/rst_n`` 72.6 um from the pin (117 ps
-       of slew at SS), which the flow now avoids; that layout is not built.
+       of slew at SS). The buffer now goes to the pin, and the fix stage
+       run so on the same ECO database read no slew violation and +3.4 ps
+       of setup; that database was not signed off.
      - runs/024
 
 3. Surviving mutants

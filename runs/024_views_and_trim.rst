@@ -173,7 +173,23 @@ and found hold buffers to take off on two of them. After the route pass
 only flavour swaps and the trim act on such paths. The skew at registers of both levels is 111.9 ps
 against 111.1 ps.
 
-5. Not checked
+5. Fix stage under one make
+===========================
+
+The whole fix stage of ``80496d1`` was then run under one make
+(``make LEVEL=brv_top -o build/brv_top/6_eco.odb final final-reports`` at
+``c48ce91``, on a copy of this run's top folder, 34 min), through the four
+repair passes, the route pass, the trim (``hold19100`` and ``hold19264``
+again) and the second route pass. Its final reports read +3.4 ps of setup
+at SS, +9.4 ps of hold at FF and no slew violation, where this run's own
+final check report had listed the one at ``u_eng_0/rst_n``::
+
+    u_eng_0/rst_n                          80.00  116.77  -36.77 (VIOLATED)
+
+``hold19081`` stands at (77.1, 171.45) um, beside the pin. That database
+was not signed off and flat timing was not run on it.
+
+6. Not checked
 ==============
 
 No ``make signoff`` ran through from a clean checkout: the graph was

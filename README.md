@@ -132,7 +132,9 @@ Open:
   `u_eng_0/rst_n` is 117 ps at SS and 85 ps at TT against the view's
   80 ps, because the routed repair moved that pin's hold buffer to the
   engine's origin, 72.6 um away. The repair of `80496d1` places it at the
-  pin; no layout has been built with it.
+  pin. Run under one make on a copy of run 024's top, that fix stage read
+  +3.4 ps of setup, +9.4 ps of hold and no slew violation in the final
+  reports (runs/024, section 5). It was not signed off.
 * Flat timing of run 024 is not met (R46). Hold is met in every mode.
   Setup at SS in func and bist misses by 5.7, 3.3, 2.6 and 1.0 ps on paths
   from `pay_valid` to the beat port's output registers: the flat register
