@@ -604,16 +604,26 @@ its severity, the fix and the test or run that covers it.
    * - R45
      - Under the sustained workload of the requirement (six compares a
        candidate, a candidate offered every cycle to one of 32 random
-       streams, beats to random streams) the block makes 5.988, 5.394,
-       4.509 and 4.002 compares a cycle at 0, 0.125, 0.5 and 1.0 beats a
-       cycle, against 6.0. One engine alone makes 0.667 compares a cycle
+       streams, beats to random streams) the block makes 5.984, 5.389,
+       4.482 and 2.998 compares a cycle at 0, 0.125, 0.5 and 1.0 beats a
+       cycle, the lowest over six or twelve stream draws of 8,000-cycle
+       windows, against 6.0. One engine alone makes 0.667 compares a cycle
        on one-chunk candidates. An engine's four candidate credits return
        over a loop of about six cycles, and a candidate whose engine has no
        credit holds the single candidate port. The candidate port also
-       waits for every earlier beat, whatever its engine (R14).
+       waits for every earlier beat, whatever its engine (R14). At one
+       beat a cycle the beat port stays one beat behind for good once a
+       beat has waited in its hold for an engine with no free queue entry:
+       each candidate then counts two beats ahead of it, is launched three
+       cycles after its acceptance, and the candidate port takes two
+       candidates in four cycles (0.5 a cycle, 3.0 compares). Before that
+       first wait, which the draws met within 14,000 cycles, the port takes
+       two in three (4.0 compares).
      - serious
      - Open. Candidate credits that cover the loop, and an order against
-       the beats of the candidate's own engine only, are not built.
+       the beats of the candidate's own engine only, are not built. The
+       bench measures one beat a cycle after 24,000 cycles of load and
+       fails a window whose 2,000-cycle parts differ by more than 2%.
      - bench ``+test=sustained`` and ``+test=sustained_random``
    * - R46
      - Flat timing of run 023 misses setup at SS by 5.9 ps on two west

@@ -1052,8 +1052,16 @@ module brv_tb;
   // ==========================================================================
 
   localparam int SUSTAINED_WARMUP = 300;
-  localparam int SUSTAINED_WINDOW = 4000;
+  localparam int SUSTAINED_WINDOW = 8000;
   localparam int ENGINE_WINDOW    = 2000;
+  // At one beat a cycle the port changes state for good once a beat has
+  // waited in the beat port's hold, which twelve stream draws met within
+  // 14,000 cycles. The load runs this long before the window opens, and
+  // the window's 2,000-cycle parts must agree, so that the figure is the
+  // settled state's and not that of the start.
+  localparam int SUSTAINED_SETTLE = 24000;
+  localparam int SUSTAINED_PART   = 2000;
+  localparam real SUSTAINED_SPREAD = 0.02;
 
   // matching single alternative inside one period-16 run of accepted bytes
   function automatic bit span_candidate(int sid, int length, output logic [63:0] record);
@@ -1080,7 +1088,7 @@ module brv_tb;
 
   // Candidates are kept queued so that one is offered every cycle. Beats go
   // to random streams with a chance of beat_permille in 1000 each cycle.
-  task automatic offer_load(int sids[$], int length, int beat_permille, int window,
+  task automatic offer_load(int sids[$], int length, int beat_permille, int warmup, int window,
                             output longint window_start, output longint window_end,
                             output longint beats);
     int          sid;
@@ -1089,9 +1097,9 @@ module brv_tb;
 
     window_start = -1;
     beats_before = 0;
-    for (int cycle = 0; cycle < SUSTAINED_WARMUP + window; cycle++) begin
+    for (int cycle = 0; cycle < warmup + window; cycle++) begin
       @(posedge clk);
-      if (cycle == SUSTAINED_WARMUP) begin
+      if (cycle == warmup) begin
         window_start = edge_count;
         beats_before = pay_accepted;
       end
@@ -1127,7 +1135,12 @@ module brv_tb;
     real    cycles;
     string  label;
 
-    offer_load(sids, 96, beat_permille, SUSTAINED_WINDOW, window_start, window_end, beats);
+    real    part;
+    real    lowest_part;
+    real    highest_part;
+
+    offer_load(sids, 96, beat_permille, (beat_permille >= 1000) ? SUSTAINED_SETTLE : SUSTAINED_WARMUP,
+               SUSTAINED_WINDOW, window_start, window_end, beats);
     compares   = compares_between(window_start, window_end);
     candidates = accepted_between(window_start, window_end);
     cycles     = real'(window_end - window_start);
@@ -1135,6 +1148,25 @@ module brv_tb;
     label      = $sformatf("%0d_%03d", beat_permille / 1000, beat_permille % 1000);
     $display("sustained, %0d beats offered per 1000 cycles, edges %0d to %0d: %0d candidates, %0d compares, %0d beats accepted (%0.3f per cycle)",
              beat_permille, window_start, window_end, candidates, compares, beats, real'(beats) / cycles);
+
+    // the window's parts, each checked against the whole at one beat a cycle
+    lowest_part  = 0.0;
+    highest_part = 0.0;
+    for (longint first = window_start; first + SUSTAINED_PART <= window_end; first += SUSTAINED_PART) begin
+      part = real'(compares_between(first, first + SUSTAINED_PART)) / real'(SUSTAINED_PART);
+      if (first == window_start || part < lowest_part) begin
+        lowest_part = part;
+      end
+      if (first == window_start || part > highest_part) begin
+        highest_part = part;
+      end
+    end
+    $display("sustained, %0d beats offered per 1000 cycles: %0d-cycle parts from %0.3f to %0.3f compares a cycle",
+             beat_permille, SUSTAINED_PART, lowest_part, highest_part);
+    if (beat_permille >= 1000 && (highest_part - lowest_part > SUSTAINED_SPREAD * rate)) begin
+      fail($sformatf("sustained at %0d beats per 1000 cycles: parts of the window from %0.3f to %0.3f compares a cycle, so the state changed inside it",
+                     beat_permille, lowest_part, highest_part));
+    end
     $display("FIGURE sustained_beats_%s_compares_per_cycle %0.3f", label, rate);
     $display("FIGURE sustained_beats_%s_candidates_per_cycle %0.4f", label, real'(candidates) / cycles);
   endtask
@@ -1153,7 +1185,7 @@ module brv_tb;
         own.push_back(sids[i]);
       end
     end
-    offer_load(own, length, 0, ENGINE_WINDOW, window_start, window_end, beats);
+    offer_load(own, length, 0, SUSTAINED_WARMUP, ENGINE_WINDOW, window_start, window_end, beats);
     compares   = compares_between(window_start, window_end);
     candidates = accepted_between(window_start, window_end);
     $display("engine %0d on%s, %0d-byte candidates, edges %0d to %0d: %0d candidates, %0d compares",
@@ -4110,6 +4142,7 @@ module brv_tb;
 
     case (test_name)
       "sustained":          watchdog_ns = 80000.0;
+      "sustained_random":   watchdog_ns = 120000.0;
       "bist", "bist_fault": watchdog_ns = 120000.0;
       "resets", "streams":  watchdog_ns = 150000.0;
       "random":             watchdog_ns = 120000.0;

@@ -68,7 +68,7 @@ names its run.
 | Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
 | SLVT share | at most 32% | run 024: engine 3.94%, top 25.17% (the SL spine launch registers and the two ECO rounds); run 018: engine 3.07%, top 5.28% | runs/024, `make figures` |
 | Memory BIST, parallel march | under 50,000 cycles | 10,432 | bench `+test=bist` |
-| Sustained throughput: six compares a candidate (one matching 96-byte alternative), a candidate offered every cycle to one of 32 streams at random (four to an engine by the stream hash), 16-byte beats to random streams | at least 6.0 compares a cycle | **not met**: 5.988 with no beat, 5.394 at 0.125 beats a cycle, 4.509 at 0.5 and 4.002 at 1.0 (0.9987 to 0.6667 candidates a cycle), against 6.0. An engine's four candidate credits return over a loop of about six cycles, a candidate whose engine has no credit holds the single candidate port, and the candidate port waits for every earlier beat, whatever its engine (R45) | bench `+test=sustained`, `+test=sustained_random` |
+| Sustained throughput: six compares a candidate (one matching 96-byte alternative), a candidate offered every cycle to one of 32 streams at random (four to an engine by the stream hash), 16-byte beats to random streams | at least 6.0 compares a cycle | **not met**: 5.984 with no beat, 5.389 at 0.125 beats a cycle, 4.482 at 0.5 and 2.998 at 1.0, the lowest over six (`sustained`) or twelve (`sustained_random`) stream draws of 8,000-cycle windows; the bench's own draw gives 5.986, 5.400, 4.495 and 2.999 (0.9989 to 0.5001 candidates a cycle). An engine's four candidate credits return over a loop of about six cycles, a candidate whose engine has no credit holds the single candidate port, and the candidate port waits for every earlier beat, whatever its engine. At one beat a cycle the beat port stays one beat behind once a beat has waited in its hold, so each candidate waits for two beats and the port takes two candidates in four cycles (R45) | bench `+test=sustained`, `+test=sustained_random`, runs/025 |
 | Engine compare rate while ingress leaves its banks free | one compare a cycle | **not met on one-chunk candidates**: engine 0 alone makes 0.667 compares a cycle on candidates of one 16-byte alternative (the same credit loop), 1.001 on three-chunk candidates | bench `+test=sustained` |
 | Peak workload compare rate, candidates sent to the engines in turn | at least 6.9 a cycle (ceiling 7.0) | 6.971 | bench `+test=peak` |
 | Engine utilization | 52% +/- 5 (floorplan) | runs 023 and 024: 54.0% routed (run 018: 54.1%), in the largest 3:2 outline within the die limit | runs/023, `make figures` |
@@ -142,7 +142,7 @@ Open:
   reach its 16 ps port margin on these paths. The skew at registers is
   111.9 ps flat and 115.2 ps in the top's own figures with the engines'
   registers from their views, against 111.1 ps.
-* Sustained throughput is not met (R45): 5.988 to 4.002 compares a cycle
+* Sustained throughput is not met (R45): 5.984 to 2.998 compares a cycle
   as the beat rate rises from 0 to 1.0 a cycle, against 6.0, and 0.667 for
   one engine on one-chunk candidates. Candidate credits that cover the
   engine's credit loop, and an order of each candidate against the beats
