@@ -100,7 +100,8 @@ if {!$routing} {
     }
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {round($clock_sink_reach_um * $dbu)}]
-    set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_[lindex $vt_flavours 0]]
+    set leaf_master_name BUFx12f_ASAP7_75t_[lindex $vt_flavours 0]
+    set leaf_master [[ord::get_db] findMaster $leaf_master_name]
     set far_index 0
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} continue
@@ -163,6 +164,17 @@ if {!$routing} {
       }
     }
     puts "clock far leaves: $far_index"
+
+    # The engines' clock balance on the routed wires, and a later clock for
+    # registers whose input paths miss setup where their output paths have
+    # room (flow/fix_clock.tcl)
+    source $::env(FLOW_DIR)/fix_clock.tcl
+    if {[info exists fix_engine_balance] && $fix_engine_balance} {
+      fix_engine_balance $block $clock_pin_masters $abstract_libs $leaf_master_name
+    }
+    if {[info exists fix_clock_lag_cell]} {
+      fix_clock_lag $block $fix_clock_lag_cell $fix_clock_lag_output_margin_ps $fix_hold_margin $fix_clock_lag_estimate_ps
+    }
   }
 
   # Unchanged cells are locked so that only new and resized cells move.
@@ -258,6 +270,9 @@ if {!$routing} {
   puts "fix $::env(PASS): $changed cells added or resized"
   report_worst_slack -max
   report_worst_slack -min
+  if {[info exists ::fix_clock_unused] && [llength $::fix_clock_unused]} {
+    fix_clock_destroy_unused
+  }
   write_db $out_dir/$stage_output
   write_fix_state $block $out_dir/[file rootname $stage_output].state
   exit
