@@ -636,12 +636,17 @@ its severity, the fix and the test or run that covers it.
      - moderate
      - Open. The top's repair stages tighten the input setup and output
        hold budgets of ``clk`` by 16 ps and the output hold budgets of
-       shift by 24 ps, and sign-off reads the budgets as given. Run 024
-       meets hold flat in every mode, but four paths from ``pay_valid`` to
-       the beat port's output registers still miss setup flat by up to
-       5.7 ps, since the repair does not reach the margin on them, and the
-       skew at registers of both levels is 111.9 ps against 111.1 ps.
-     - flat timing (runs/023, runs/024)
+       shift by 24 ps, and sign-off reads the budgets as given. Runs 024
+       and 025 meet hold flat in every mode, and run 025 the skew at
+       registers of both levels (110.2 ps against 111.1 ps), but four
+       paths from ``pay_valid`` to the beat port's output registers still
+       miss setup flat by up to 6.5 ps: the repair passes cannot buffer
+       routed nets and do not reach the margin on them. A later clock for
+       such registers and a rebalance of the engines' clock pins in the
+       routed repair (``flow/fix_clock.tcl``, enabled nowhere) left the
+       top's setup at +2.6 ps on a copy of run 024's top and broke hold at
+       ``u_eng_0/rst_n``.
+     - flat timing (runs/023, runs/024, runs/025)
    * - R47
      - Hold repair in one mode does not see the setup of another, and the
        repair passes see their new nets unrouted. In run 024 the top's shift

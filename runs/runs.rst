@@ -84,4 +84,7 @@ Run  Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  SLOTS  Ar
 024  top    final       -18.4     -18.4     +9.8 FF     0         0    32     n/a         024, section 2 (make signoff stopped; shift hold buffers on a func path)
 024  top    final       +2.8      0         +9.4 FF     0         0    32     n/a         024, section 2 (fix stage again at 839d69c: setup pass, placed hold buffers, trim)
 024  top    sign-off    +4.6      0         +9.4 FF     0         0    32     2,953       024, sections 3-4 (SIGNOFF FAIL on one pin's slew; flat hold met, setup -5.7 ps)
+025  eng    sign-off    +26.5     0         +5.7 FF     0         0    32     5,231       025, section 1 (release run of release 1.1; database of runs 023 and 024; SIGNOFF PASS, 27 checks)
+025  top    sign-off    +5.3      0         +9.4 FF     0         0    32     2,953       025, sections 2-4 (SIGNOFF OPEN on the throughput goal; flat hold met, setup -6.5 ps)
+025  top    final       +2.6      0         -7.1 FF     0         0    32     n/a         025, section 5 (trial on a copy of run 024's top: engine balance and clock lag; not adopted)
 ===  =====  ==========  ========  ========  ==========  ========  ===  =====  ==========  ================================

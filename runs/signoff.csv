@@ -51,11 +51,11 @@ brv_top,core_area_um2,230225
 brv_top,die_area_um2,234866
 brv_top,excepted_endpoints,792
 brv_top,exceptions,17
-brv_top,hold_slack_ns,0.009396
-brv_top,max_delays_ns,9.0144
+brv_top,hold_slack_ns,0.009403
+brv_top,max_delays_ns,9.01405
 brv_top,period_ns,1.111
-brv_top,power_mw,418.894
-brv_top,setup_slack_ns,0.004609
+brv_top,power_mw,418.897
+brv_top,setup_slack_ns,0.005297
 brv_top,synth_cells,10892
 brv_top,timed_endpoints,19855
-brv_top,wire_length_um,416296
+brv_top,wire_length_um,416166
