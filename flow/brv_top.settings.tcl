@@ -155,6 +155,8 @@ set fences {
     u_steer.u_cand_port.out_data* u_steer.u_beat_port.out_data*
   } {366.120 140.130 390.096 158.220}
 }
+# Each fenced register's own input gate joins its fence (place_global.tcl)
+set fence_input_gates 1
 
 # Spare cell clusters (um from the die origin): eight along the spine, one
 # by the TAP and BIST sequencer, one in the north channel by the AHB slave.

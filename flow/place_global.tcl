@@ -74,6 +74,33 @@ if {[info exists fences]} {
       error "fence $name: no instance matches $patterns"
     }
     puts "fence $name: $fenced instances in $box"
+    # A fenced register's input gate, the one cell whose output drives its
+    # D pin and nothing else, joins it, so that the gate's select comes to
+    # the register and not the register's input to the gate. Left free, the
+    # beat port's output multiplexers stood at x 203 um, between the west
+    # pins and the held data, while their select came from the port's
+    # control at x 305 um and their registers stood at x 366 to 390 um
+    # (run 025): the path from pay_valid crossed 580 um of wire.
+    if {[info exists fence_input_gates] && $fence_input_gates} {
+      set gates 0
+      foreach inst [$group getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set d [$inst findITerm D]
+        if {$d eq "NULL" || [set net [$d getNet]] eq "NULL"} continue
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set gate [$driver getInst]
+        set master [[$gate getMaster] getName]
+        if {[regexp {^(SDF|DFF|BUF|INV|TIE)} $master] || [$gate getGroup] ne "NULL"} continue
+        $group addInst $gate
+        incr gates
+      }
+      if {$gates == 0} {
+        error "fence $name: no register has an input gate of its own"
+      }
+      puts "fence $name: $gates input gates of its registers"
+    }
   }
 }
 
