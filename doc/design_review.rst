@@ -634,19 +634,24 @@ its severity, the fix and the test or run that covers it.
        top's, by 13.7 ps for ``clk`` at SS and 18.9 ps for ``tck`` in shift
        at FF.
      - moderate
-     - Open. The top's repair stages tighten the input setup and output
+     - Closed. The top's repair stages tighten the input setup and output
        hold budgets of ``clk`` by 16 ps and the output hold budgets of
-       shift by 24 ps, and sign-off reads the budgets as given. Runs 024
-       and 025 meet hold flat in every mode, and run 025 the skew at
-       registers of both levels (110.2 ps against 111.1 ps), but four
-       paths from ``pay_valid`` to the beat port's output registers still
-       miss setup flat by up to 6.5 ps: the repair passes cannot buffer
-       routed nets and do not reach the margin on them. A later clock for
-       such registers and a rebalance of the engines' clock pins in the
-       routed repair (``flow/fix_clock.tcl``, enabled nowhere) left the
-       top's setup at +2.6 ps on a copy of run 024's top and broke hold at
-       ``u_eng_0/rst_n``.
-     - flat timing (runs/023, runs/024, runs/025)
+       shift by 24 ps, and sign-off reads the budgets as given; with that,
+       runs 024 and 025 met hold flat in every mode. The setup misses that
+       remained lay on the paths from ``pay_valid`` to the beat port's
+       output registers. Global placement had put their multiplexers at
+       x 203 um, between the west pins and the held data, while the select
+       came from the port's control at x 305 um and the registers stood in
+       the spine fence at x 366 to 390 um, so that the path crossed about
+       580 um of wire. Each fenced register's own input gate now joins its
+       fence through global placement (``fence_input_gates``,
+       ``flow/place_global.tcl``). Run 026: the top's final reports read
+       +28.0 ps of setup at SS (run 025: +3.4 ps), its sign-off +17.7 ps,
+       and flat timing setup and hold met in every mode at SS and FF (setup +15.7 ps at SS, hold +5.7 ps at FF), with a skew at registers of 96.2 ps. A later clock for such registers and
+       a rebalance of the engines' clock pins in the routed repair
+       (``flow/fix_clock.tcl``, enabled in no level) had been tried before
+       on a copy of run 024's top and did not gain.
+     - flat timing (runs/023 to runs/026)
    * - R47
      - Hold repair in one mode does not see the setup of another, and the
        repair passes see their new nets unrouted. In run 024 the top's shift

@@ -87,4 +87,7 @@ Run  Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  SLOTS  Ar
 025  eng    sign-off    +26.5     0         +5.7 FF     0         0    32     5,231       025, section 1 (release run of release 1.1; database of runs 023 and 024; SIGNOFF PASS, 27 checks)
 025  top    sign-off    +5.3      0         +9.4 FF     0         0    32     2,953       025, sections 2-4 (SIGNOFF OPEN on the throughput goal; flat hold met, setup -6.5 ps)
 025  top    final       +2.6      0         -7.1 FF     0         0    32     n/a         025, section 5 (trial on a copy of run 024's top: engine balance and clock lag; not adopted)
+026  top    final       +28.0     0         +13.0 FF    0         0    32     n/a         026, section 1 (scratch build on run 025's netlist: fence input gates; same databases as run 026)
+026  eng    sign-off    +26.5     0         +5.7 FF     0         0    32     5,231       026, section 2 (release run of release 1.2; database of runs 023 to 025; SIGNOFF PASS, 27 checks)
+026  top    sign-off    +17.7     0         +13.0 FF    0         0    32     2,923       026, sections 3-5 (SIGNOFF OPEN on the throughput goal; flat timing met: setup +15.7 ps, hold +5.7 ps FF)
 ===  =====  ==========  ========  ========  ==========  ========  ===  =====  ==========  ================================

@@ -14,68 +14,72 @@ twice, capture tables and a slot tracker, eight SRAM macros each) and the top
 
 ![Routed engine partition, cells coloured by module (run 018, release 1.0)](runs/brv_engine_final.png)
 
-![Routed top of run 025 (release 1.1), cells coloured by module](runs/brv_top_025_final.png)
+![Routed top of run 026 (release 1.2), cells coloured by module](runs/brv_top_026_final.png)
 
-![Routed engine of runs 023 to 025 (the same database, release 1.1), cells coloured by module](runs/brv_engine_023_final.png)
+![Routed engine of runs 023 to 026 (the same database, releases 1.1 and 1.2), cells coloured by module](runs/brv_engine_023_final.png)
 
-**Status: release 1.1 is commit `0b476bb`, built by its release run (run
-025). Its engine is in SIGNOFF PASS; its top is in SIGNOFF OPEN, open only
-on the sustained throughput goal (R45), and flat timing misses setup by
-6.5 ps. Release 1.0 (commit `5206e62`) is signed off at both levels and
-flat.** Figures in this file are run 025's unless a row names another run;
-the sustained throughput figures come from the bench of `3cc7a46`.
+**Status: release 1.2 is commit `ad0b7fa`, built by its release run (run
+026). Its engine is in SIGNOFF PASS; its top is in SIGNOFF OPEN, open only
+on the sustained throughput goal (R45); flat timing is met in every mode
+at SS and FF. Release 1.1 is commit `0b476bb` (run 025, flat setup short
+by 6.5 ps) and release 1.0 commit `5206e62` (run 018, both levels signed
+off and flat timing met).** Figures in this file are run 026's unless a
+row names another run.
 
-Run 025 (runs/025) was one uninterrupted `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of `0b476bb` with an empty build
-folder, 3 h 08 min on 15 cores. The engine ends in SIGNOFF PASS (27
-checks), its database byte for byte that of runs 023 and 024. The top ends
-in SIGNOFF OPEN: 27 checks passed, the electrical check among them, and
-the goals check is open on the throughput row of signoff/pending. Flat
-timing of both sign-off netlists meets hold in every mode and the skew at
-registers (110.2 ps), and misses setup at SS by 6.5 ps on four paths from
-`pay_valid` to the beat port (R46). The top's own figures, which take the
-engines' registers from the views, read a skew of 113.6 ps against 111.1
-ps. Release 1.0 is the design of run 018: both levels in SIGNOFF PASS (28
-and 29 checks, also under `signoff run --release`) and flat timing met in
-every mode at SS and FF (section Release 1.0).
+Run 026 (runs/026) was one uninterrupted `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of `ad0b7fa` with an empty build
+folder, 2 h 57 min on 15 cores. The engine ends in SIGNOFF PASS (27
+checks), its database byte for byte that of runs 023 to 025. The top ends
+in SIGNOFF OPEN: 27 checks passed, and the goals check is open on the
+throughput row of signoff/pending, which its bench measures at 2.999
+compares a cycle at one beat a cycle. Flat timing of both sign-off
+netlists meets setup and hold in every mode at SS and FF (setup +15.7 ps at SS, hold +5.7 ps at FF), the
+skew at registers (96.2 ps) and every spine budget. The top's own
+figures, which take the engines' registers from the views, read a skew of
+99.5 ps against 111.1 ps. The one change from release 1.1 is in the
+top's placement: each fenced spine register's own input gate joins the
+fence (R46). Release 1.0 is the design of run 018: both levels in SIGNOFF
+PASS (28 and 29 checks, also under `signoff run --release`) and flat
+timing met in every mode at SS and FF (section Release 1.0).
 
 **RTL freeze:** the RTL was frozen at `2b4eba0` and changed since only at
 `d1dd123`, which mends the four defects of design review R41 to R44, each
 with a bench test that fails on the RTL before it. Later RTL changes need a
 reason from a report, a review or a failing test. The engine synthesizes
-to 36,146 cells at SLOTS 32 (runs 023 to 025).
+to 36,146 cells at SLOTS 32 (runs 023 to 026).
 
 ## Targets
 
 The targets of the specification are given against the measured figures in
-the following table. Run 025 (release 1.1, runs/025) was built from a
-clean clone of `0b476bb`, with the RTL of `d1dd123`; run 018 (release 1.0) built its engine at
+the following table. Run 026 (release 1.2, runs/026) was built from a
+clean clone of `ad0b7fa`, and run 025 (release 1.1, runs/025) from one of
+`0b476bb`, both with the RTL of `d1dd123`; run 018 (release 1.0) built its engine at
 `983dcc9` (from the routed repair on at `f81f56d`) and its top at
 `e95a1ea` (the last stages at `7312d97`), from the RTL of `2b4eba0`. A row
 names its run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | slack >= 0 | run 025: engine +26.5 ps, `u_sched.active[125]_reg` to `u_sched.standby[10]_reg` (sign-off); top +5.3 ps in func and bist (sign-off); **flat -6.5 ps in func and bist** at SS, `pay_valid` to `u_steer.u_beat_port.out_data[61]_reg` and three more beat port registers, not met (R46). Run 018: engine +43.5 ps, top +5.3 ps, flat +1.4 ps | runs/025, runs/018 |
-| Hold at SS and FF, every mode | slack >= 0 | run 025: engine +5.7 ps at FF (sign-off); top +9.4 ps at FF (sign-off); flat +28.8 ps at SS, +5.7 ps at FF in func, +8.9 ps in bist and shift, with the removal checks behind `rst_n` timed through the views (R40). Run 018: engine +5.4 ps, top +9.9 ps, flat +7.8 ps at FF | runs/025, runs/018 |
-| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | run 025 at peak (sign-off ir): engine 0.48% VDD, 0.50% VSS; top 1.49% VDD, 1.48% VSS; at 1.25 x (the peak figures times 1.25, grid note section 6) engine 0.60% and 0.63%, top 1.87% and 1.85%, sums 2.47% and 2.48%. Run 018: sums at 1.25 x 2.23% and 2.33% | runs/025, runs/018, grid note |
+| Setup at SS with OCV, every mode | slack >= 0 | run 026: engine +26.5 ps, `u_sched.active[125]_reg` to `u_sched.standby[10]_reg` (sign-off); top +17.7 ps in func and bist, `cand_data[63]` to `u_steer.u_cand_port.credit[22]_reg` (sign-off); flat +15.7 ps in func and bist at SS, `cand_data[63]` to `u_steer.u_cand_port.credit[22]_reg`, and +200.1 ps at FF. Run 025: top +5.3 ps, flat -6.5 ps at SS from `pay_valid` to the beat port (R46). Run 018: engine +43.5 ps, top +5.3 ps, flat +1.4 ps | runs/026, runs/025, runs/018 |
+| Hold at SS and FF, every mode | slack >= 0 | run 026: engine +5.7 ps at FF (sign-off); top +13.0 ps at FF (sign-off), `u_clkrst.u_ahb_reset.stage1_reg` to `stage2_reg`; flat +28.8 ps at SS, +5.7 ps at FF in func, +8.9 ps in bist and shift, with the removal checks behind `rst_n` timed through the views (R40). Run 025: top +9.4 ps, flat +5.7 ps at FF. Run 018: engine +5.4 ps, top +9.9 ps, flat +7.8 ps at FF | runs/026, runs/025, runs/018 |
+| Static IR drop per rail at 1.25 x peak | 3% (0.8% engine, 1.6% top at peak) | run 026 at peak (sign-off ir): engine 0.48% VDD, 0.50% VSS; top 1.58% VDD, 1.59% VSS (run 025: 1.49% and 1.48%); at 1.25 x (the peak figures times 1.25, grid note section 6) engine 0.60% and 0.63%, top 1.98% and 1.99%, sums 2.58% and 2.62%. Run 018: sums at 1.25 x 2.23% and 2.33% | runs/026, runs/018, grid note |
 | Candidate to verdict, span up to 16 bytes | at most 12 cycles | 11 | bench `+test=latency` |
 | Mismatch cancels the slot's next read in the following cycle | assertion | holds in every bench run and in gate-level simulation (`cancel_gate` in `eng_sched`) | sign-off bench, gatesim |
-| SLVT share | at most 32% | run 025: engine 3.94%, top 25.17% (the SL spine launch registers and the two ECO rounds); run 018: engine 3.07%, top 5.28% | runs/025, `make figures` |
+| SLVT share | at most 32% | run 026: engine 3.94%, top 22.55% (the SL spine launch registers and the ECO rounds; run 025: 25.17%); run 018: engine 3.07%, top 5.28% | runs/026, `make figures` |
 | Memory BIST, parallel march | under 50,000 cycles | 10,432 | bench `+test=bist` |
 | Sustained throughput: six compares a candidate (one matching 96-byte alternative), a candidate offered every cycle to one of 32 streams at random (four to an engine by the stream hash), 16-byte beats to random streams | at least 6.0 compares a cycle | **not met**: 5.984 with no beat, 5.389 at 0.125 beats a cycle, 4.482 at 0.5 and 2.998 at 1.0, the lowest over six (`sustained`) or twelve (`sustained_random`) stream draws of 8,000-cycle windows; the bench's own draw gives 5.986, 5.400, 4.495 and 2.999 (0.9989 to 0.5001 candidates a cycle). An engine's four candidate credits return over a loop of about six cycles, a candidate whose engine has no credit holds the single candidate port, and the candidate port waits for every earlier beat, whatever its engine. At one beat a cycle the beat port stays one beat behind once a beat has waited in its hold, so each candidate waits for two beats and the port takes two candidates in four cycles (R45) | bench `+test=sustained`, `+test=sustained_random`, runs/025 |
 | Engine compare rate while ingress leaves its banks free | one compare a cycle | **not met on one-chunk candidates**: engine 0 alone makes 0.667 compares a cycle on candidates of one 16-byte alternative (the same credit loop), 1.001 on three-chunk candidates | bench `+test=sustained` |
 | Peak workload compare rate, candidates sent to the engines in turn | at least 6.9 a cycle (ceiling 7.0) | 6.971 | bench `+test=peak` |
-| Engine utilization | 52% +/- 5 (floorplan) | runs 023 to 025: 54.0% routed (run 018: 54.1%), in the largest 3:2 outline within the die limit | runs/023, `make figures` |
+| Engine utilization | 52% +/- 5 (floorplan) | runs 023 to 026: 54.0% routed (run 018: 54.1%), in the largest 3:2 outline within the die limit | runs/023, `make figures` |
 | Engine die area | at most 22,300 um2 | 22,265 um2 | floorplan note section 1, sign-off goals |
-| Top die area | at most 236,000 um2 | 234,866 um2 (775.98 x 302.67 um) | sign-off goals, runs 018 and 025 |
-| Clock skew at registers | at most 111.1 ps (10% of the period) | run 025: engine 77.3 ps at SS, 46.4 ps at FF; top 54.9 ps at SS (flops 653.5 to 708.4 ps), 42.4 ps at FF; flat 110.2 ps at SS, met; **113.6 ps at SS in the top's own figures with the engines' registers from their views**, not met (signoff/pending). Run 018: engine 45.3 ps, top 99.0 ps, flat 101.1 ps at SS | runs/025, runs/018, flat timing |
-| Clock pin slew at TT | at most 60 ps | run 025: engine at most 17.3 ps, top at most 47.3 ps (sign-off clocks); run 018: 16.1 ps and 23.8 ps | runs/025, runs/018 |
-| Engine size | about 39,200 placed cells (plan corrected from 31,500, R35) | runs 023 to 025: 39,050 placed cells and 4,211 taps at SLOTS 32, 36,146 synthesized; run 018: 39,211 | runs/023, runs/025 |
-| Top size | about 15,000 own instances | run 025: 18,874 placed cells and 12,337 taps, with 70 spare cells; run 018: 19,550 placed cells | runs/025, runs/018 |
-| Spine budget, each group and direction at SS | top's part at most 450 ps, engine's at most 631 ps, from each level's register mean | run 025, sign-off databases: top at most 406.5 ps (payload in), 405.6 ps (`vrd_valid` out), 391.3 ps (candidates in), every group met; engine at most 537.4 ps (`cand_valid`); flat at most 415.3 ps (top) and 536.0 ps (engine). Run 018: top 797.3 ps (candidates in), six of ten groups over | runs/025, `make budget` |
-| Mutants caught (bench) | 26 of 30, 14 of 20 in control | sign-off of run 025: engine 96.7% and 100% in control (one survivor proved equivalent), top 100% and 95% in control; the survivors are answered in the design review | runs/025, sign-off mutants |
-| Coverage | 90% of lines and branches | engine 100% and 99.6%, top 99.7% and 97.0% (sign-off of run 025) | sign-off coverage |
+| Top die area | at most 236,000 um2 | 234,866 um2 (775.98 x 302.67 um) | sign-off goals, runs 018 and 026 |
+| Clock skew at registers | at most 111.1 ps (10% of the period) | run 026: engine 77.3 ps at SS, 46.4 ps at FF; top 51.3 ps at SS, 40.9 ps at FF, and 99.5 ps at SS with the engines' registers from their views; flat 96.2 ps at SS. Run 025: top with the views 113.6 ps, missed; flat 110.2 ps. Run 018: engine 45.3 ps, top 99.0 ps, flat 101.1 ps at SS | runs/026, runs/025, runs/018, flat timing |
+| Clock pin slew at TT | at most 60 ps | run 026: engine at most 17.3 ps, top at most 38.1 ps (sign-off clocks); run 018: 16.1 ps and 23.8 ps | runs/026, runs/018 |
+| Engine size | about 39,200 placed cells (plan corrected from 31,500, R35) | runs 023 to 026: 39,050 placed cells and 4,211 taps at SLOTS 32, 36,146 synthesized; run 018: 39,211 | runs/023, runs/026 |
+| Top size | about 15,000 own instances | run 026: 18,598 placed cells and 12,337 taps, with 70 spare cells (run 025: 18,874); run 018: 19,550 placed cells | runs/026, runs/018 |
+| Spine budget, each group and direction at SS | top's part at most 450 ps, engine's at most 631 ps, from each level's register mean | run 026, sign-off databases: top at most 423.4 ps (payload in), 396.7 ps (`vrd_valid` out), 382.9 ps (candidates in), every group met; engine at most 537.4 ps (`cand_valid`); flat at most 436.6 ps (top, payload in) and 529.0 ps (engine, `cand_valid`). Run 018: top 797.3 ps (candidates in), six of ten groups over | runs/026, `make budget` |
+| Mutants caught (bench) | 26 of 30, 14 of 20 in control | sign-off of run 026: engine 96.7% and 100% in control (one survivor proved equivalent), top 100% and 95% in control; the survivors are answered in the design review | runs/026, sign-off mutants |
+| Coverage | 90% of lines and branches | engine 100% and 99.6%, top 99.7% and 97.0% (sign-off of run 026) | sign-off coverage |
 
 Closed: the specification and three reviews of the plan, the RTL with the
 fixes of design review R13, R14, R22 and R41 to R44 and its testbench (12
@@ -114,31 +118,20 @@ levels and flat, in run 024 the engine views' removal arc at `rst_n`
 release 1.1 from a clean clone, with the engine in SIGNOFF PASS, the top's
 electrical check passed (hold buffers at their load's pin), the flat skew
 at registers met and the hand-off views read back; the sustained figures
-measured in settled windows, independent of the stream draw (R45).
+measured in settled windows, independent of the stream draw (R45). For
+release 1.2: each fenced spine register's own input gate in the fence
+(R46), and in run 026 its release run from a clean clone, with the engine
+in SIGNOFF PASS, flat setup and hold met in every mode, the top's skew
+with the engines' views met (99.5 ps) and the hand-off views read back.
 
 Open:
 
-* The top of release 1.1 is in SIGNOFF OPEN, not PASS: its goals check is
-  open on the sustained throughput row of signoff/pending (below). Run
-  025's sign-off read the bench of `0b476bb` (4.002 at one beat a cycle);
-  the bench of `3cc7a46` gives the design's figure, 2.999.
-* Flat timing of release 1.1 misses setup (R46). Hold is met in every
-  mode and the skew at registers is 110.2 ps flat. Setup at SS in func and
-  bist misses by 6.5, 3.5, 3.3 and 1.5 ps on paths from `pay_valid` to
-  the beat port's output registers: the flat register mean lies about
-  11 ps after the top's own, and the top's repair does not reach its
-  16 ps port margin on these paths, since its passes cannot buffer routed
-  nets. A later clock for such registers and a rebalance of the engines'
-  clock pins in the routed repair (`flow/fix_clock.tcl`, enabled in no
-  level) were tried on a copy of run 024's top and did not gain: +2.6 ps
-  of setup at the top, and a hold miss at `u_eng_0/rst_n` (runs/025,
-  section 5). This is the third attempt on these paths after runs 023
-  and 024.
-* The top's own figures, which take the engines' registers from the
-  views' tree arcs, read a skew of 113.6 ps against 111.1 ps: the engines'
-  registers arrive from 13.4 ps before to 19.5 ps after the top's mean on
-  the routed wires, where the tree stage balanced them within 8 ps on
-  estimated ones.
+* The top of release 1.2 is in SIGNOFF OPEN, not PASS: its goals check is
+  open on the sustained throughput row of signoff/pending (below), at
+  2.999 compares a cycle at one beat a cycle in run 026's sign-off.
+* The top's IR drop at peak is 1.58% on VDD and 1.59% on VSS in run 026
+  against 1.6% (run 025: 1.49% and 1.48%), met with 0.01 point to spare;
+  the 207 gates that joined the spine fence stand beside its registers.
 * Sustained throughput is not met (R45): 5.984 to 2.998 compares a cycle
   as the beat rate rises from 0 to 1.0 a cycle, against 6.0, and 0.667 for
   one engine on one-chunk candidates. Candidate credits that cover the
@@ -155,7 +148,12 @@ Open:
   recover the setup that the other modes' hold buffers cost (run 024:
   -18.4 ps to +2.8 ps at the top's final reports; run 025: +3.4 ps), but
   none of them sizes cells after the route pass. On the engine they
-  changed no cell in run 025.
+  changed no cell in runs 025 and 026.
+* The routed repair's clock edits (`flow/fix_clock.tcl`: an engine
+  clock-pin rebalance and a clock lag for registers) are enabled in no
+  level since release 1.2 no longer needs them; they run as of `6cf185b`
+  through their settings in a level's settings file, and were tried only
+  on a copy of run 024's top (runs/025, section 5).
 
 ## Release 1.0
 
@@ -211,6 +209,29 @@ records. What release 1.1 holds, from the first commit after `5206e62` on:
 | Routed repair: new hold buffers beside their one load, a last func pass for setup, and the trim, which names hold buffers to leave out of a second route pass where routed setup still misses (R47) | `flow/fix.tcl`, `flow/fix_state.tcl`, `flow/trim.tcl`, `Makefile` | run 024's top: -18.4 ps to +2.8 ps at its final reports; run 025: +3.4 ps, no slew violation |
 | Engine flow at 12 threads; `make signoff` as a graph; `SIGNOFF_FLAGS=--release` | engine settings, `flow/release.mk` | run 023: engine 56 min to views |
 | Pictures by module with fill hidden, LEF paths absolute | `flow/image.py` | `runs/brv_engine_023_final.png`, `runs/brv_top_023_final.png` |
+
+## Release 1.2
+
+Release 1.2 is commit `ad0b7fa`. Its design is the RTL of `d1dd123`, as in
+release 1.1, built by the flow of `ad0b7fa`. It is rebuilt from a clean
+checkout of that commit with an empty build folder, in a new clone of this
+repository:
+
+    git checkout ad0b7fa
+    make signoff SIGNOFF_FLAGS=--record   # 2 h 57 min on 15 cores (run 026)
+    make handoff HANDOFF_RUN=026
+
+Run 026 is its release run: the engine in SIGNOFF PASS, the top in SIGNOFF
+OPEN on the throughput goal only, flat timing met in every mode at SS and
+FF, and the top's own figures met. `signoff run --release` would fail on
+the top, whose pending list is not empty. The commits after `ad0b7fa`
+change records only. What release 1.2 holds beyond release 1.1:
+
+| Change | Where | State |
+|---|---|---|
+| Sustained beat rates measured over settled 8,000-cycle windows, a window whose 2,000-cycle parts differ by more than 2% failing the bench (R45) | `tb/brv_tb.sv` | `3cc7a46`; run 026's sign-off: 2.999 compares a cycle at one beat a cycle |
+| Clock edits of the routed repair's func pass (engine clock-pin rebalance, clock lag for registers), enabled in no level | `flow/fix_clock.tcl`, `flow/fix.tcl` | `6cf185b`; tried on a copy of run 024's top only (runs/025, section 5), not adopted |
+| Each fenced spine register's own input gate (the one cell that drives its D pin and nothing else) joins the fence through global placement (R46) | `flow/place_global.tcl`, top settings | `ad0b7fa`; run 026: the top's final reports +28.0 ps of setup at SS (run 025: +3.4 ps), sign-off +17.7 ps, flat timing met in every mode |
 
 A later release run is started the same way, or with
 `SIGNOFF_FLAGS=--release` once the pending list (signoff/pending) is empty.
