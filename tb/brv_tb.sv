@@ -75,9 +75,10 @@ module brv_tb;
   logic [15:0]   scan_in       = '0;
   logic [15:0]   scan_out;
 
-  // single slave on the bus, or another slave's data phase
+  // single slave on the bus, or another slave's data phase, ready or waited
   bit ahb_hready_other = 1'b0;
-  assign ahb_hready = ahb_hready_other ? 1'b1 : ahb_hreadyout;
+  bit ahb_hready_low   = 1'b0;
+  assign ahb_hready = ahb_hready_low ? 1'b0 : ahb_hready_other ? 1'b1 : ahb_hreadyout;
 
   brv_top dut (
     .clk           (clk),
@@ -3277,6 +3278,7 @@ module brv_tb;
         fail($sformatf("AHB: SCRATCH reads 0x%08h after writing 0x%08h", data, pattern));
       end
     end
+    ahb_other_transfers();
     ahb_poke(REG_SCRATCH, 32'hC0DE_0042, "SCRATCH");
     ahb_expect(REG_CORE_STATUS, 32'h1, "CORE_STATUS");
     ahb_poke(REG_CORE_STATUS, 32'h0, "CORE_STATUS");
@@ -3803,6 +3805,141 @@ module brv_tb;
       ahb_expect(REG_ERR_STATUS, 32'h1, $sformatf("ERR_STATUS after a lone hresetn in phase %0d", k));
       ahb_expect(REG_DROP_COUNT, model.drop_count, $sformatf("DROP_COUNT after a lone hresetn in phase %0d", k));
     end
+  endtask
+
+  // ==========================================================================
+  // Bus cycles that are not an address phase of this slave
+  // ==========================================================================
+
+  // An AHB-Lite slave takes an address phase only in a cycle where HSEL,
+  // HREADY and HTRANS[1] are all high. The other slaves' transfers (HSEL low
+  // with NONSEQ or SEQ) and IDLE or BUSY cycles with HSEL high must leave
+  // every register as it was and the slave idle: HREADYOUT high and OKAY in
+  // each cycle, the transfers' address and data phases overlapped as the bus
+  // runs them.
+  task automatic ahb_not_addressed(input logic select, input logic [1:0] trans, input bit write,
+                                   input logic [11:0] address, input logic [31:0] write_data,
+                                   input int transfers, input string what);
+    @(posedge hclk);
+    #(0.1);
+    for (int i = 0; i <= transfers; i++) begin
+      if (i < transfers) begin
+        ahb_hsel   <= select;
+        ahb_haddr  <= address;
+        ahb_htrans <= (trans == 2'b10 && i > 0) ? 2'b11 : trans;
+        ahb_hwrite <= write;
+        ahb_hsize  <= 3'b010;
+      end else begin
+        ahb_hsel   <= 1'b0;
+        ahb_htrans <= 2'b00;
+      end
+      // the data phase of the cycle before
+      ahb_hwdata <= (i > 0 && write) ? write_data ^ 32'(i) : 32'h0;
+      @(hclk_sample);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("AHB: hreadyout %b hresp %b in cycle %0d of %s", ahb_hreadyout, ahb_hresp, i, what));
+      end
+      @(posedge hclk);
+      #(0.1);
+    end
+    ahb_hwdata <= 32'h0;
+  endtask
+
+  // A transfer to this slave whose address phase waits while another
+  // slave's data phase holds HREADY low: the slave takes the address phase
+  // once, in the cycle where HREADY rises, and stays idle until then. The
+  // write data on the bus in the waited cycles belongs to the other slave.
+  task automatic ahb_waited_address(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                    input logic [31:0] other_data, input int waited, output logic [31:0] read_data,
+                                    output int response);
+    int wait_states;
+    read_data = '0;
+    response  = RESP_ABORTED;
+    ahb_busy  = 1'b1;
+
+    @(posedge hclk);
+    #(0.1);
+    ahb_hready_low = 1'b1;
+    ahb_hsel      <= 1'b1;
+    ahb_haddr     <= address;
+    ahb_htrans    <= 2'b10;
+    ahb_hwrite    <= write;
+    ahb_hsize     <= 3'b010;
+    ahb_hwdata    <= other_data;
+    for (int i = 0; i < waited; i++) begin
+      @(hclk_sample);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("AHB: hreadyout %b hresp %b in waited cycle %0d of an address phase to 0x%03h",
+                       ahb_hreadyout, ahb_hresp, i, address));
+      end
+      @(posedge hclk);
+      #(0.1);
+      if (i == waited - 1) begin
+        ahb_hready_low = 1'b0;
+      end
+    end
+
+    // the other slave's data phase has ended: this address phase is taken
+    @(posedge hclk);
+    #(0.1);
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= write ? write_data : 32'h0;
+    wait_states = 0;
+    forever begin
+      @(hclk_sample);
+      if (ahb_hreadyout === 1'b1) begin
+        response  = (ahb_hresp === 1'b1) ? RESP_ERROR : RESP_OKAY;
+        read_data = ahb_hrdata;
+        break;
+      end
+      wait_states++;
+      if (wait_states > 300) begin
+        fail($sformatf("AHB: waited address phase to 0x%03h hangs with HREADYOUT low", address));
+        break;
+      end
+      @(posedge hclk);
+    end
+    @(posedge hclk);
+    #(0.1);
+    ahb_hwdata <= 32'h0;
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic ahb_other_transfers();
+    logic [31:0] data;
+    int          response;
+
+    ahb_poke(REG_SCRATCH, 32'h3C3C_0F0F, "SCRATCH");
+    // the other slaves' transfers, at this slave's offsets
+    ahb_not_addressed(1'b0, 2'b10, 1'b1, REG_SCRATCH, 32'hDEAD_0001, 4, "writes to another slave");
+    ahb_not_addressed(1'b0, 2'b10, 1'b0, REG_SCRATCH, 32'h0, 3, "reads from another slave");
+    ahb_not_addressed(1'b0, 2'b10, 1'b1, REG_ERR_STATUS, 32'hFFFF_FFFF, 2, "core writes to another slave");
+    ahb_not_addressed(1'b0, 2'b10, 1'b0, REG_DROP_COUNT, 32'h0, 2, "core reads from another slave");
+    ahb_not_addressed(1'b0, 2'b10, 1'b1, 12'h0FC, 32'hFFFF_FFFF, 2, "unmapped writes to another slave");
+    ahb_expect(REG_SCRATCH, 32'h3C3C_0F0F, "SCRATCH after writes to another slave");
+    // IDLE and BUSY with this slave selected
+    ahb_not_addressed(1'b1, 2'b00, 1'b1, REG_SCRATCH, 32'hDEAD_0002, 3, "IDLE writes");
+    ahb_not_addressed(1'b1, 2'b01, 1'b1, REG_SCRATCH, 32'hDEAD_0003, 3, "BUSY writes");
+    ahb_not_addressed(1'b1, 2'b00, 1'b0, REG_BIST_STATUS, 32'h0, 2, "IDLE core reads");
+    ahb_not_addressed(1'b1, 2'b01, 1'b1, 12'h0FC, 32'hFFFF_FFFF, 2, "BUSY unmapped writes");
+    ahb_expect(REG_SCRATCH, 32'h3C3C_0F0F, "SCRATCH after IDLE and BUSY cycles");
+
+    // address phases waited by another slave's data phase
+    ahb_waited_address(1'b0, REG_DROP_COUNT, 32'h0, 32'hDEAD_0004, 3, data, response);
+    if (response != RESP_OKAY || data !== 32'h0) begin
+      fail($sformatf("AHB: waited DROP_COUNT read gives 0x%08h response %0d", data, response));
+    end
+    ahb_waited_address(1'b1, REG_SCRATCH, 32'h6996_A55A, 32'hDEAD_0005, 3, data, response);
+    if (response != RESP_OKAY) begin
+      fail($sformatf("AHB: waited SCRATCH write response %0d", response));
+    end
+    ahb_waited_address(1'b0, 12'h0FC, 32'h0, 32'hDEAD_0006, 2, data, response);
+    if (response != RESP_OKAY || data !== 32'h0) begin
+      fail($sformatf("AHB: waited unmapped read gives 0x%08h response %0d", data, response));
+    end
+    ahb_expect(REG_SCRATCH, 32'h6996_A55A, "SCRATCH after a waited write");
+    ahb_expect(REG_ERR_STATUS, 32'h0, "ERR_STATUS after the other slaves' transfers");
   endtask
 
   // ==========================================================================
