@@ -90,4 +90,6 @@ Run  Level  Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  SLOTS  Ar
 026  top    final       +28.0     0         +13.0 FF    0         0    32     n/a         026, section 1 (scratch build on run 025's netlist: fence input gates; same databases as run 026)
 026  eng    sign-off    +26.5     0         +5.7 FF     0         0    32     5,231       026, section 2 (release run of release 1.2; database of runs 023 to 025; SIGNOFF PASS, 27 checks)
 026  top    sign-off    +17.7     0         +13.0 FF    0         0    32     2,923       026, sections 3-5 (SIGNOFF OPEN on the throughput goal; flat timing met: setup +15.7 ps, hold +5.7 ps FF)
+027  eng    sign-off    +26.5     0         +5.7 FF     0         0    32     5,231       027, section 2 (release run of release 1.3; database of runs 023 to 026; SIGNOFF PASS, 27 checks)
+027  top    sign-off    +17.7     0         +13.0 FF    0         0    32     2,923       027, sections 3-4 (database of run 026; SIGNOFF OPEN on the throughput goal; flat timing met)
 ===  =====  ==========  ========  ========  ==========  ========  ===  =====  ==========  ================================

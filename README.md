@@ -18,17 +18,26 @@ twice, capture tables and a slot tracker, eight SRAM macros each) and the top
 
 ![Routed engine of runs 023 to 026 (the same database, releases 1.1 and 1.2), cells coloured by module](runs/brv_engine_023_final.png)
 
-**Status: release 1.2 is commit `ad0b7fa`, built by its release run (run
-026). Its engine is in SIGNOFF PASS; its top is in SIGNOFF OPEN, open only
+**Status: release 1.3 is commit `b469526`, built by its release run (run
+027). Its engine is in SIGNOFF PASS; its top is in SIGNOFF OPEN, open only
 on the sustained throughput goal (R45); flat timing is met in every mode
-at SS and FF. Release 1.1 is commit `0b476bb` (run 025, flat setup short
-by 6.5 ps) and release 1.0 commit `5206e62` (run 018, both levels signed
-off and flat timing met).** Figures in this file are run 026's unless a
-row names another run.
+at SS and FF. Release 1.2 is commit `ad0b7fa` (run 026, the same
+databases), release 1.1 commit `0b476bb` (run 025, flat setup short by
+6.5 ps) and release 1.0 commit `5206e62` (run 018, both levels signed off
+and flat timing met).** Figures in this file are run 026's unless a row
+names another run; run 027 rebuilt both levels to the same final
+databases (the same sha256) and its sign-off wrote the same figures.
 
-Run 026 (runs/026) was one uninterrupted `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of `ad0b7fa` with an empty build
-folder, 2 h 57 min on 15 cores. The engine ends in SIGNOFF PASS (27
+Run 027 (runs/027) was one uninterrupted `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of `b469526` with an empty build
+folder, 3 h 57 min on 15 cores. Release 1.3 changes the bench only: the
+registers test now drives the bus cycles that the AHB-Lite slave must not
+take as an address phase (other slaves' transfers, IDLE and BUSY, and an
+address phase waited by another slave's data phase), and fails on each of
+three faults of the slave's address-phase term (runs/027, section 1).
+
+Run 026 (runs/026) was the same command from a clean clone of `ad0b7fa`,
+2 h 57 min. The engine ends in SIGNOFF PASS (27
 checks), its database byte for byte that of runs 023 to 025. The top ends
 in SIGNOFF OPEN: 27 checks passed, and the goals check is open on the
 throughput row of signoff/pending, which its bench measures at 2.999
@@ -78,8 +87,8 @@ names its run.
 | Engine size | about 39,200 placed cells (plan corrected from 31,500, R35) | runs 023 to 026: 39,050 placed cells and 4,211 taps at SLOTS 32, 36,146 synthesized; run 018: 39,211 | runs/023, runs/026 |
 | Top size | about 15,000 own instances | run 026: 18,598 placed cells and 12,337 taps, with 70 spare cells (run 025: 18,874); run 018: 19,550 placed cells | runs/026, runs/018 |
 | Spine budget, each group and direction at SS | top's part at most 450 ps, engine's at most 631 ps, from each level's register mean | run 026, sign-off databases: top at most 423.4 ps (payload in), 396.7 ps (`vrd_valid` out), 382.9 ps (candidates in), every group met; engine at most 537.4 ps (`cand_valid`); flat at most 436.6 ps (top, payload in) and 529.0 ps (engine, `cand_valid`). Run 018: top 797.3 ps (candidates in), six of ten groups over | runs/026, `make budget` |
-| Mutants caught (bench) | 26 of 30, 14 of 20 in control | sign-off of run 026: engine 96.7% and 100% in control (one survivor proved equivalent), top 100% and 95% in control; the survivors are answered in the design review | runs/026, sign-off mutants |
-| Coverage | 90% of lines and branches | engine 100% and 99.6%, top 99.7% and 97.0% (sign-off of run 026) | sign-off coverage |
+| Mutants caught (bench) | 26 of 30, 14 of 20 in control | sign-off of runs 026 and 027: engine 96.7% and 100% in control (one survivor proved equivalent), top 100% and 95% in control; the survivors are answered in the design review | runs/026, sign-off mutants |
+| Coverage | 90% of lines and branches | engine 100% and 99.6%, top 99.7% and 97.0% (sign-off of runs 026 and 027) | sign-off coverage |
 
 Closed: the specification and three reviews of the plan, the RTL with the
 fixes of design review R13, R14, R22 and R41 to R44 and its testbench (12
@@ -123,12 +132,16 @@ release 1.2: each fenced spine register's own input gate in the fence
 (R46), and in run 026 its release run from a clean clone, with the engine
 in SIGNOFF PASS, flat setup and hold met in every mode, the top's skew
 with the engines' views met (99.5 ps) and the hand-off views read back.
+For release 1.3: the bench's test of the bus cycles that are not an
+address phase of the AHB-Lite slave, and in run 027 its release run from
+a clean clone, with the databases and sign-off figures of run 026.
 
 Open:
 
-* The top of release 1.2 is in SIGNOFF OPEN, not PASS: its goals check is
+* The top of release 1.3 is in SIGNOFF OPEN, not PASS: its goals check is
   open on the sustained throughput row of signoff/pending (below), at
-  2.999 compares a cycle at one beat a cycle in run 026's sign-off.
+  2.999 compares a cycle at one beat a cycle in the sign-off of runs 026
+  and 027.
 * The top's IR drop at peak is 1.58% on VDD and 1.59% on VSS in run 026
   against 1.6% (run 025: 1.49% and 1.48%), met with 0.01 point to spare;
   the 207 gates that joined the spine fence stand beside its registers.
@@ -224,14 +237,35 @@ repository:
 Run 026 is its release run: the engine in SIGNOFF PASS, the top in SIGNOFF
 OPEN on the throughput goal only, flat timing met in every mode at SS and
 FF, and the top's own figures met. `signoff run --release` would fail on
-the top, whose pending list is not empty. The commits after `ad0b7fa`
-change records only. What release 1.2 holds beyond release 1.1:
+the top, whose pending list is not empty. The commits after `ad0b7fa` up
+to `ed2cbb2` change records only. What release 1.2 holds beyond release
+1.1:
 
 | Change | Where | State |
 |---|---|---|
 | Sustained beat rates measured over settled 8,000-cycle windows, a window whose 2,000-cycle parts differ by more than 2% failing the bench (R45) | `tb/brv_tb.sv` | `3cc7a46`; run 026's sign-off: 2.999 compares a cycle at one beat a cycle |
 | Clock edits of the routed repair's func pass (engine clock-pin rebalance, clock lag for registers), enabled in no level | `flow/fix_clock.tcl`, `flow/fix.tcl` | `6cf185b`; tried on a copy of run 024's top only (runs/025, section 5), not adopted |
 | Each fenced spine register's own input gate (the one cell that drives its D pin and nothing else) joins the fence through global placement (R46) | `flow/place_global.tcl`, top settings | `ad0b7fa`; run 026: the top's final reports +28.0 ps of setup at SS (run 025: +3.4 ps), sign-off +17.7 ps, flat timing met in every mode |
+
+## Release 1.3
+
+Release 1.3 is commit `b469526`. Its design is that of release 1.2: the
+RTL of `d1dd123` built by the flow of `ad0b7fa`. It is rebuilt from a clean
+checkout of that commit with an empty build folder, in a new clone of this
+repository:
+
+    git checkout b469526
+    make signoff SIGNOFF_FLAGS=--record   # 3 h 57 min on 15 cores (run 027)
+
+Run 027 is its release run: both levels' final databases have the sha256
+of run 026's, the engine is in SIGNOFF PASS, the top in SIGNOFF OPEN on the
+throughput goal only, with every figure of run 026, and flat timing is met
+in every mode at SS and FF. The hand-off views were not made again: runs/handoff_manifest.csv is run 026's, from final databases of the same sha256 (runs/027, section 5). What release 1.3 holds beyond
+release 1.2:
+
+| Change | Where | State |
+|---|---|---|
+| The registers test drives other slaves' NONSEQ and SEQ transfers, IDLE and BUSY cycles with `ahb_hsel` high, and address phases held while another slave's data phase keeps `ahb_hready` low; each must leave the slave idle with `ahb_hreadyout` high and OKAY, and SCRATCH unchanged (Interface, section 4.1, which now states the rule) | `tb/brv_tb.sv`, `doc/interface.rst` | `b469526`; fails on three faults of the address-phase term of `top_ahb`, each in its own way, and passes without them (runs/027, section 1); gate-level simulation of run 027 passes it on both netlists |
 
 A later release run is started the same way, or with
 `SIGNOFF_FLAGS=--release` once the pending list (signoff/pending) is empty.
