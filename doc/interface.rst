@@ -293,9 +293,10 @@ and 8 for one.
 The AHB-Lite slave takes an address phase only in a cycle where
 ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are all high, that is a
 NONSEQ or SEQ transfer to this slave as the bus completes the data phase
-before it. IDLE and BUSY transfers, transfers to other slaves and cycles
-with ``ahb_hready`` low leave every register unchanged and the slave idle,
-with ``ahb_hreadyout`` high and an OKAY response. The slave decodes
+before it. IDLE and BUSY transfers and transfers to other slaves leave
+every register unchanged and the slave idle, with ``ahb_hreadyout`` high and
+an OKAY response. An address phase presented while ``ahb_hready`` is low is
+taken once, in the cycle in which ``ahb_hready`` is high. The slave decodes
 ``ahb_haddr[11:0]`` and takes every access as a 32-bit word, whatever
 ``ahb_hsize`` says. The address must be a multiple of
 4, and the outcome of any other address is free. Registers in the ``hclk``

@@ -30,8 +30,9 @@ databases (the same sha256) and its sign-off wrote the same figures.
 
 Run 027 (runs/027) was one uninterrupted `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone of `b469526` with an empty build
-folder, 3 h 57 min on 15 cores. Release 1.3 changes the bench only: the
-registers test now drives the bus cycles that the AHB-Lite slave must not
+folder, 3 h 57 min on 15 cores. Release 1.3 changes the bench and section
+4.1 of the interface, not the design, which is that of release 1.2: the
+registers test drives the bus cycles that the AHB-Lite slave must not
 take as an address phase (other slaves' transfers, IDLE and BUSY, and an
 address phase waited by another slave's data phase), and fails on each of
 three faults of the slave's address-phase term (runs/027, section 1).
@@ -265,7 +266,7 @@ release 1.2:
 
 | Change | Where | State |
 |---|---|---|
-| The registers test drives other slaves' NONSEQ and SEQ transfers, IDLE and BUSY cycles with `ahb_hsel` high, and address phases held while another slave's data phase keeps `ahb_hready` low; each must leave the slave idle with `ahb_hreadyout` high and OKAY, and SCRATCH unchanged (Interface, section 4.1, which now states the rule) | `tb/brv_tb.sv`, `doc/interface.rst` | `b469526`; fails on three faults of the address-phase term of `top_ahb`, each in its own way, and passes without them (runs/027, section 1); gate-level simulation of run 027 passes it on both netlists |
+| The registers test drives other slaves' NONSEQ and SEQ transfers and IDLE and BUSY cycles with `ahb_hsel` high, each of which must leave the slave idle with `ahb_hreadyout` high and OKAY and SCRATCH unchanged, and address phases held while another slave's data phase keeps `ahb_hready` low, in which the slave must stay idle until `ahb_hready` is high and then take the transfer once, with its own data. Section 4.1 of the interface states the address-phase rule | `tb/brv_tb.sv`, `doc/interface.rst` | `b469526`; fails on three faults of the address-phase term of `top_ahb`, each in its own way, and passes without them (runs/027, section 1); gate-level simulation of run 027 passes it on both netlists |
 
 A later release run is started the same way, or with
 `SIGNOFF_FLAGS=--release` once the pending list (signoff/pending) is empty.
