@@ -18,7 +18,9 @@ twice, capture tables and a slot tracker, eight SRAM macros each) and the top
 
 ![Routed engine of runs 023 to 026 (the same database, releases 1.1 and 1.2), cells coloured by module](runs/brv_engine_023_final.png)
 
-**Status: release 1.3 is commit `b469526`, built by its release run (run
+**Status: release 1.4 is commit `610b4c5`, which changes documents only
+and had no release run of its own; its figures are run 027's (section
+Release 1.4). Release 1.3 is commit `b469526`, built by its release run (run
 027). Its engine is in SIGNOFF PASS; its top is in SIGNOFF OPEN, open only
 on the sustained throughput goal (R45); flat timing is met in every mode
 at SS and FF. Release 1.2 is commit `ad0b7fa` (run 026, the same
@@ -135,7 +137,9 @@ in SIGNOFF PASS, flat setup and hold met in every mode, the top's skew
 with the engines' views met (99.5 ps) and the hand-off views read back.
 For release 1.3: the bench's test of the bus cycles that are not an
 address phase of the AHB-Lite slave, and in run 027 its release run from
-a clean clone, with the databases and sign-off figures of run 026.
+a clean clone, with the databases and sign-off figures of run 026. For
+release 1.4: section 4.1 of the interface on address phases presented
+while `ahb_hready` is low.
 
 Open:
 
@@ -247,6 +251,16 @@ to `ed2cbb2` change records only. What release 1.2 holds beyond release
 | Sustained beat rates measured over settled 8,000-cycle windows, a window whose 2,000-cycle parts differ by more than 2% failing the bench (R45) | `tb/brv_tb.sv` | `3cc7a46`; run 026's sign-off: 2.999 compares a cycle at one beat a cycle |
 | Clock edits of the routed repair's func pass (engine clock-pin rebalance, clock lag for registers), enabled in no level | `flow/fix_clock.tcl`, `flow/fix.tcl` | `6cf185b`; tried on a copy of run 024's top only (runs/025, section 5), not adopted |
 | Each fenced spine register's own input gate (the one cell that drives its D pin and nothing else) joins the fence through global placement (R46) | `flow/place_global.tcl`, top settings | `ad0b7fa`; run 026: the top's final reports +28.0 ps of setup at SS (run 025: +3.4 ps), sign-off +17.7 ps, flat timing met in every mode |
+
+## Release 1.4
+
+Release 1.4 is commit `610b4c5`. It holds the same design, bench and flow
+as release 1.3 and changes section 4.1 of the interface, which states the
+address-phase rule of the AHB-Lite slave, and this file. Nothing that the
+build reads differs (`git diff --stat b469526 610b4c5` lists only this
+file, `doc/interface.rst` and the run 027 records), so release 1.4 is
+rebuilt with the commands of release 1.3 at `610b4c5`, and no release run
+was made for it.
 
 ## Release 1.3
 
